@@ -1,0 +1,343 @@
+Organpipe-DCE interface
+=======================
+
+``dce_top`` takes one 2,048-bit stripe slot per core cycle on its south edge and
+returns it on its west and east edges nine cycles later. It is controlled through
+a 32-bit AXI4-Lite slave on the forwarded clock ``s_axi_aclk``. The hardened
+``dce_slice`` is placed eight times inside it. Function, latency and clocking are
+given in the Organpipe-DCE specification. This document gives what is seen at the
+ports and registers.
+
+Top ports
+---------
+
+All ports of ``dce_top`` are listed below. ``clk`` is ``core_clk`` in mode
+``func`` and ``scan_clk`` in mode ``shift``.
+
+.. table:: dce_top ports
+
+   =================  ===  =====  ===============  ==========  =============================
+   port               dir  width  clock            edge        meaning
+   =================  ===  =====  ===============  ==========  =============================
+   ``clk``            in   1                       south       core clock, enters at the
+                                                               foot of the spine
+   ``rst_n``          in   1      asynchronous     south       core reset, active low
+   ``stripe_valid``   in   1      ``clk``          south       the slot on ``stripe_row``
+                                                               and ``stripe_pixels`` is
+                                                               offered
+   ``stripe_ready``   out  1      ``clk``          south       a slot is accepted in a cycle
+                                                               with both valid and ready
+                                                               high
+   ``stripe_row``     in   8      ``clk``          south       beamlet row index of the slot
+   ``stripe_pixels``  in   2048   ``clk``          south       512 four-bit dose codes,
+                                                               slice k on bits 256k+255:256k
+   ``beam_valid``     out  8      ``clk``          west, east  bit k is slice k's output
+                                                               slot valid
+   ``beam_row``       out  64     ``clk``          west, east  slice k on bits 8k+7:8k, 0
+                                                               when its valid is low
+   ``beam_pixels``    out  2048   ``clk``          west, east  slice k on bits
+                                                               256k+255:256k, 0 when its
+                                                               valid is low
+   ``s_axi_aclk``     out  1                       south       forwarded ``axi_clk``,
+                                                               ``core_clk`` divided by 2
+   ``s_axi_aresetn``  in   1      ``s_axi_aclk``   south       AXI reset, active low
+   ``s_axi_awvalid``  in   1      ``s_axi_aclk``   south       write address valid
+   ``s_axi_awready``  out  1      ``s_axi_aclk``   south       write address ready
+   ``s_axi_awaddr``   in   8      ``s_axi_aclk``   south       write byte address
+   ``s_axi_wvalid``   in   1      ``s_axi_aclk``   south       write data valid
+   ``s_axi_wready``   out  1      ``s_axi_aclk``   south       write data ready
+   ``s_axi_wdata``    in   32     ``s_axi_aclk``   south       write data
+   ``s_axi_wstrb``    in   4      ``s_axi_aclk``   south       write byte strobes, 4'hF only
+   ``s_axi_bvalid``   out  1      ``s_axi_aclk``   south       write response valid
+   ``s_axi_bready``   in   1      ``s_axi_aclk``   south       write response ready
+   ``s_axi_bresp``    out  2      ``s_axi_aclk``   south       OKAY (00) or SLVERR (10)
+   ``s_axi_arvalid``  in   1      ``s_axi_aclk``   south       read address valid
+   ``s_axi_arready``  out  1      ``s_axi_aclk``   south       read address ready
+   ``s_axi_araddr``   in   8      ``s_axi_aclk``   south       read byte address
+   ``s_axi_rvalid``   out  1      ``s_axi_aclk``   south       read data valid
+   ``s_axi_rready``   in   1      ``s_axi_aclk``   south       read data ready
+   ``s_axi_rdata``    out  32     ``s_axi_aclk``   south       read data
+   ``s_axi_rresp``    out  2      ``s_axi_aclk``   south       OKAY (00) or SLVERR (10)
+   ``irq``            out  1      ``s_axi_aclk``   south       level interrupt, (done and
+                                                               irq_done_enable) or (error
+                                                               and irq_error_enable)
+   ``test_mode``      in   1      static           south       1 in shift mode, 0 in
+                                                               functional mode
+   ``scan_en``        in   1      ``clk`` (shift)  south       scan shift enable
+   ``scan_in``        in   56     ``clk`` (shift)  south       chain 6k+m is slice k's chain
+                                                               m, chains 48 to 55 are the
+                                                               top's own
+   ``scan_out``       out  56     ``clk`` (shift)  south       same numbering as ``scan_in``
+   =================  ===  =====  ===============  ==========  =============================
+
+Stripe and beam ports
+~~~~~~~~~~~~~~~~~~~~~
+
+``stripe_ready`` is 1 only while the sequencer is in RUN, and falls in the cycle
+after the stripe's last slot (the SLOTS-th accepted slot) is accepted. It is 0
+during a core reset. ``stripe_row`` and ``stripe_pixels`` are ignored in a cycle
+in which no slot is accepted, and that cycle becomes an invalid slot. A slot
+accepted in cycle k appears on the beam ports in cycle k + 9, and a repaired
+pixel in cycle k + 9 + T, or k + 10 + T when it was carried. The eight bits of
+``beam_valid`` are equal in every cycle, since every slice sees the same slots.
+
+AXI4-Lite transfers
+~~~~~~~~~~~~~~~~~~~
+
+The slave takes one write at a time, with address and data together, and one
+read at a time. Reads and writes are independent, so one of each can be accepted
+in the same cycle.
+
+.. table:: AXI handshakes
+
+   ========  ===============================================================================
+   transfer  behaviour
+   ========  ===============================================================================
+   write     ``s_axi_awready`` and ``s_axi_wready`` are asserted together for one cycle, in
+             the cycle after ``s_axi_awvalid`` and ``s_axi_wvalid`` are both seen high with
+             no write response outstanding. The write takes effect at the handshake edge.
+             ``s_axi_bvalid`` rises in the next cycle and holds, with ``s_axi_bresp``, until
+             ``s_axi_bready``.
+   read      ``s_axi_arready`` is asserted for one cycle, in the cycle after
+             ``s_axi_arvalid`` is seen high with no read response outstanding. The value is
+             taken at the handshake edge. ``s_axi_rvalid`` rises in the next cycle and
+             holds, with ``s_axi_rdata`` and ``s_axi_rresp``, until ``s_axi_rready``.
+   ========  ===============================================================================
+
+A write with ``s_axi_wstrb`` other than 4'hF gets SLVERR and has no effect. An
+address outside the map, or with bits 1:0 not 0, gets SLVERR. Such a read returns
+0 and such a write has no effect. A write to a read-only register gets SLVERR and
+has no effect. A read of COMMAND returns 0 with OKAY.
+
+Registers
+---------
+
+Byte addresses are on ``s_axi_awaddr`` and ``s_axi_araddr``. Bits not listed read
+as 0 and are ignored on a write.
+
+.. table:: Register map
+
+   =======  ================  ======  ==========  ==========================================
+   address  name              access  reset       content
+   =======  ================  ======  ==========  ==========================================
+   0x00     CTRL              RW      0x00000001  repair and interrupt enables
+   0x04     COMMAND           W                   start, fault-map commands, flag clear
+   0x08     STATUS            R       0x00000000  busy, flags and core reset state
+   0x0C     SLOTS             RW      0x00000000  [23:0] stripe length in valid slots
+   0x10     FM_ADDR           RW      0x00000000  [7:0] row, [8] word (0 mask, 1 field),
+                                                  [11:9] slice
+   0x14     FM_WDATA_LO       RW      0x00000000  fault-map write data bits 31:0
+   0x18     FM_WDATA_HI       RW      0x00000000  fault-map write data bits 63:32
+   0x1C     FM_RDATA_LO       R       0x00000000  bits 31:0 of the last fault-map read
+   0x20     FM_RDATA_HI       R       0x00000000  bits 63:32 of the last fault-map read
+   0x24     DEAD_COUNT        R       0x00000000  dead pixels of the current or last stripe
+   0x28     REPAIRED_COUNT    R       0x00000000  granted pixels of the current or last
+                                                  stripe
+   0x2C     UNREPAIRED_COUNT  R       0x00000000  DEAD_COUNT - REPAIRED_COUNT modulo 2^32
+   0x30     ERROR_COUNT       R       0x00000000  slice slots with an entry error
+   0x34     ERROR_ROW         R       0x00000000  [7:0] row, [10:8] slice, [31] valid, of
+                                                  the first entry error
+   0x38     SLOT_COUNT        R       0x00000000  valid slots accepted in the current or
+                                                  last stripe
+   0x3C     ID                R       0x0DCE0001  constant
+   =======  ================  ======  ==========  ==========================================
+
+CTRL, SLOTS and the FM registers are reset by the AXI reset. STATUS, the counters,
+ERROR_ROW and SLOT_COUNT are reset by the core reset, and the counters, ERROR_ROW
+and SLOT_COUNT are also cleared when a START is taken. The counters wrap at 2^32.
+When a stripe has drained and STATUS.done is set, every counter holds that
+stripe's final value. A counter read during a stripe returns its value in one core
+cycle of the read.
+
+.. table:: CTRL, STATUS and COMMAND fields
+
+   ========  ===  ================  ========================================================
+   register  bit  field             meaning
+   ========  ===  ================  ========================================================
+   CTRL      0    repair_enable     1 repairs, 0 bypasses. Taken when a stripe leaves IDLE
+                                    and held to the end of its drain, so a write during a
+                                    stripe acts on the next one.
+   CTRL      1    irq_done_enable   ``irq`` follows STATUS.done, at once
+   CTRL      2    irq_error_enable  ``irq`` follows STATUS.error, at once
+   STATUS    0    busy              1 from a taken START until its stripe has drained,
+                                    including the wait for a running fault-map command
+   STATUS    1    fm_busy           1 from a taken fault-map command until its access has
+                                    completed, including the wait for a running stripe
+   STATUS    2    done              sticky, set when a stripe has drained
+   STATUS    3    error             sticky, set by a slot with an entry error
+   STATUS    4    command_error     sticky, set by a refused COMMAND write
+   STATUS    5    core_reset        1 while the core domain is in reset
+   COMMAND   0    start             start a stripe of SLOTS valid slots
+   COMMAND   1    fm_write          write FM_WDATA_HI:FM_WDATA_LO to the word, row and slice
+                                    in FM_ADDR
+   COMMAND   2    fm_read           read the word, row and slice in FM_ADDR into
+                                    FM_RDATA_HI:FM_RDATA_LO
+   COMMAND   3    clear_flags       clear STATUS.done, error and command_error
+   ========  ===  ================  ========================================================
+
+A COMMAND write with no bit set has no effect and gets OKAY. STATUS.busy,
+fm_busy and command_error, and the effect of a taken command, are visible to any
+read accepted after the command's write response has been accepted.
+
+Commands and their refusal
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A refused COMMAND write gets SLVERR, has no effect and sets STATUS.command_error,
+except during a core reset, when the flag itself is held in reset.
+
+.. table:: Refused commands
+
+   =================  ======================================================================
+   COMMAND write      refused when
+   =================  ======================================================================
+   any                more than one bit is set, or the core domain is in reset
+   start              STATUS.busy is 1 (a stripe runs or drains, or a start waits), or SLOTS
+                      is 0
+   fm_write, fm_read  STATUS.fm_busy is 1 (a command waits or runs)
+   clear_flags        only in the cases under any
+   =================  ======================================================================
+
+Meeting requests
+----------------
+
+.. list-table:: Outcome where requests meet on one address or resource
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - fault-map write or read taken while a stripe runs or drains
+     - waits until the stripe has drained, then runs. The running stripe uses
+       the old map, and fm_busy stays 1 until the access completes.
+   * - START taken while a fault-map command waits or runs
+     - waits until the command completes, then the stripe starts
+   * - START and a fault-map command written one after the other while idle
+     - carried out in the order of their writes
+   * - read and write of one register accepted in the same cycle
+     - the read returns the value before the write
+   * - read accepted after a write's handshake
+     - returns the written value (for a command, see the visibility rule above)
+   * - write to SLOTS while STATUS.busy is 1
+     - SLVERR, no effect, so the running stripe keeps its length
+   * - write to FM_ADDR, FM_WDATA_LO or FM_WDATA_HI while STATUS.fm_busy is 1
+     - SLVERR, no effect, so the waiting command keeps its address and data
+   * - write to CTRL during a stripe
+     - accepted. The enables act at once and repair_enable from the next stripe.
+   * - clear_flags in the core cycle in which a flag is set
+     - the flag is set
+   * - several slices report an entry error in the first error slot
+     - ERROR_ROW names the lowest slice
+   * - read of FM_RDATA while a fault-map read runs
+     - returns the previous read's data until the new read completes, then the
+       new data in both halves
+   * - counter read during a stripe
+     - the counter's value in one core cycle of the read
+
+Resets at the ports
+-------------------
+
+.. list-table:: Port behaviour around resets
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - access while ``s_axi_aresetn`` is low
+     - no ready is asserted and no response is given. The core domain keeps
+       running, and a stripe or command already taken completes.
+   * - access in the first ``s_axi_aclk`` cycle after ``s_axi_aresetn`` rises
+     - accepted by the rule above, once ready comes, and completed normally
+       with the registers at their reset values
+   * - response outstanding when the AXI reset asserts
+     - dropped, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall. A write whose
+       handshake was complete has taken effect.
+   * - fault-map read that completes while ``s_axi_aresetn`` is low
+     - its data is not kept, FM_RDATA_LO and FM_RDATA_HI read 0
+   * - ``irq`` during and after an AXI reset
+     - low, because the enables are reset to 0
+   * - read while the core domain is in reset
+     - OKAY. STATUS reads 0x00000020, and the counters, ERROR_ROW and SLOT_COUNT
+       read 0.
+   * - COMMAND write while the core domain is in reset
+     - SLVERR, no effect
+   * - COMMAND write accepted in the first three ``s_axi_aclk`` cycles after
+       ``rst_n`` rises
+     - either SLVERR with no effect, or OKAY with its effect. It is never
+       accepted with OKAY and then lost. From the fourth cycle on, and once
+       STATUS.core_reset has read 0, every command behaves normally.
+   * - stripe in progress when the core reset asserts
+     - abandoned. ``stripe_ready`` falls within 5 core cycles of ``rst_n``
+       falling, the beam ports read 0 by the end of the minimum reset length,
+       and STATUS.done is not set.
+   * - command waiting or running when the core reset asserts
+     - cancelled, busy and fm_busy read 0
+   * - ``s_axi_aclk`` during either reset
+     - keeps running. At the end of a core reset one low phase can last two core
+       cycles instead of one.
+
+Neither reset alone creates a command. Reset lengths are the specification's
+minimums, 16 core cycles for ``rst_n`` and 4 ``s_axi_aclk`` cycles for
+``s_axi_aresetn``.
+
+Slice ports
+-----------
+
+The slice's ``clk`` comes from its root clock gate in the spine. Every port but
+``out_`` is on the spine edge. In the slice's own frame that is the west edge, and
+``out_`` is on the east edge.
+
+.. table:: dce_slice ports
+
+   =====================  ===  =====  ===============  =====  ==============================
+   port                   dir  width  clock            edge   meaning
+   =====================  ===  =====  ===============  =====  ==============================
+   ``clk``                in   1                       spine  slice clock from the root gate
+   ``rst_n``              in   1      ``clk``          spine  synchronous reset, active low,
+                                                              staged by the station
+   ``test_mode``          in   1      static           spine  shift-mode test enable
+   ``scan_en``            in   1      ``clk`` (shift)  spine  scan shift enable
+   ``scan_in``            in   6      ``clk`` (shift)  spine  scan chain inputs
+   ``scan_out``           out  6      ``clk`` (shift)  spine  scan chain outputs, tied to 0
+                                                              in the RTL
+   ``in_valid``           in   1      ``clk``          spine  the slot carries pixels
+   ``in_start``           in   1      ``clk``          spine  first slot of a stripe, valid
+                                                              or not
+   ``in_row``             in   8      ``clk``          spine  beamlet row index R of the
+                                                              slot
+   ``in_pixels``          in   256    ``clk``          spine  64 dose codes, column c on
+                                                              bits 4c+3:4c, ignored when
+                                                              ``in_valid`` is 0
+   ``fm_write``           in   1      ``clk``          spine  one-cycle fault-map write
+                                                              strobe
+   ``fm_read``            in   1      ``clk``          spine  one-cycle fault-map read
+                                                              strobe
+   ``fm_word``            in   1      ``clk``          spine  0 mask SRAM, 1 field SRAM
+   ``fm_addr``            in   8      ``clk``          spine  fault-map row
+   ``fm_wdata``           in   64     ``clk``          spine  write data
+   ``fm_rdata``           out  64     ``clk``          spine  read data with ``fm_rvalid``,
+                                                              0 in every other cycle
+   ``fm_rvalid``          out  1      ``clk``          spine  one-cycle strobe, 3 cycles
+                                                              after ``fm_read`` at the port
+   ``ctl_repair_enable``  in   1      ``clk``          spine  0 bypasses, static during a
+                                                              stripe
+   ``stat_dead``          out  7      ``clk``          spine  dead pixels of the output
+                                                              slot, 0 to 64
+   ``stat_repaired``      out  7      ``clk``          spine  pixels granted into the output
+                                                              slot, 0 to 64
+   ``stat_error``         out  1      ``clk``          spine  the output slot's fault-map
+                                                              entry had an entry error
+   ``stat_row``           out  8      ``clk``          spine  row of the output slot, a copy
+                                                              of ``out_row``
+   ``out_valid``          out  1      ``clk``          outer  the output slot is valid
+   ``out_row``            out  8      ``clk``          outer  row of the output slot, 0 when
+                                                              ``out_valid`` is 0
+   ``out_pixels``         out  256    ``clk``          outer  output pixels, 0 when
+                                                              ``out_valid`` is 0
+   =====================  ===  =====  ===============  =====  ==============================
+
+A slot at the input ports in cycle u appears on ``out_`` in cycle u + 7. The
+``stat_`` outputs belong to the same slot as ``out_`` in the same cycle and are 0
+when ``out_valid`` is 0. A fault-map strobe is never given in a cycle in which a
+valid slot is at the input ports, and ``fm_write`` and ``fm_read`` are never high
+together. The top keeps to both rules, because the loader works only while the
+sequencer is idle.

@@ -1,0 +1,730 @@
+Organpipe-DCE specification
+===========================
+
+Organpipe-DCE is the beamlet defect compensation datapath of a multi-beam mask
+writer. It serves a 512-column band of the blanking aperture array in ASAP7 at
+1.125 GHz (889 ps at SS, 0.63 V, 100 C). Every core cycle it takes one row slot of
+512 four-bit dose codes and returns it at fixed latency, with the pixels of dead
+beamlets moved to spare-row beamlets that cross the same substrate spot later.
+
+The design has two levels. The hardened partition ``dce_slice`` handles 64 columns
+and is placed eight times (``u_slice_0`` to ``u_slice_7``). The top ``dce_top``
+holds the input stage, one spine station per slice, the stripe sequencer, the
+fault-map loader, the AXI4-Lite register port, the counters, and the clock and
+reset logic. Four mirrored slice pairs sit either side of a vertical spine. Pair p
+(0 at the south, 3 at the north) holds slice 2p on the west side and slice 2p+1 on
+the east side. Slice k serves columns 64k to 64k+63, and its pixels are bits
+256k+255:256k of ``stripe_pixels`` and ``beam_pixels``.
+
+Shared constants are in the package ``dce_pkg``. The reroute window half-width W
+is one of them. It is 16 and can be set from 8 to 24 after the first synthesis.
+W changes the size of the select logic and crossbar, never the throughput.
+
+Data flow
+---------
+
+A row slot enters at the south edge on ``stripe_pixels``, ``stripe_row`` and
+``stripe_valid`` and is registered in the input stage. The 2,048 pixel bits run
+up the spine, and the station beside each slice registers that slice's 256 bits
+together with the row, valid and start flags. The slice looks the row up in its
+fault map, extracts the row's own dead pixels into the time-shift buffer, reads
+the dead pixels that an earlier row left for it, grants them to usable columns,
+moves them through the reorder crossbar and merges them into the row. The result
+leaves on the slice's outer edge and reaches ``beam_valid``, ``beam_row`` and
+``beam_pixels`` through the port buffers at the west and east die edges.
+
+Each output slot carries per-slice status (dead, repaired and error) back through
+the station to the counters. The register port on ``axi_clk`` starts stripes,
+loads and reads the fault map through the loader, and reads the counters.
+
+Function
+--------
+
+Row slots and slot numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row slot is a beamlet row index R (0 to 255) and 64 pixels. Pixel c is bits
+4c+3:4c of the slot, and the dose code 0 means beam off. Every slice clock cycle
+is a slot. A cycle without ``in_valid`` is a slot of zero pixels with no row.
+
+Each slice keeps a 9-bit slot number u that advances by one every slice clock
+cycle and is cleared by reset. Time shifts count slots, that is cycles, including
+invalid ones. The slice also keeps an elapsed count E per slot, a 10-bit value
+that saturates at 512. E is 0 for a slot with ``in_start`` = 1 and for the first
+slot after reset, and otherwise E = min(E of the previous slot + 1, 512).
+
+Fault-map entry
+~~~~~~~~~~~~~~~
+
+Each slice holds one entry per beamlet row, addressed by R, in two 256 x 64 SRAMs.
+The mask word M is in SRAM 8 and the field word F in SRAM 9.
+
+.. table:: Fault-map entry
+
+   ====  =====  ============================================================================
+   word  bits   content
+   ====  =====  ============================================================================
+   M     63:0   dead mask, bit c set when column c of row R is dead
+   F     9:0    time shift T in slots
+   F     17:10  spare-row index S, the row that takes this row's carried pixels
+   F     62:18  reserved, must be 0
+   F     63     parity P
+   ====  =====  ============================================================================
+
+Parity is even over both words, so the XOR of all 128 bits of M and F is 0 and an
+all-zero entry is good. T = 0 means that the row takes no repairs. Otherwise T must
+be even and between 2 and 512. An entry has an entry error when its parity fails,
+T is odd, T is above 512, or F[62:18] is not 0.
+
+Repair rules
+~~~~~~~~~~~~
+
+Repair is done by the receiving row, because a buffer word can be written only
+whole and only once per lap. The rules below apply to a valid slot u with repair
+enabled and no entry error.
+
+1. Dead pixels. d[c] = pixel[c] when M[c] is set and pixel[c] is not 0, and 0
+   otherwise. The row's own output is o[c] = 0 when M[c] is set and pixel[c]
+   otherwise. The dead count of the slot is the number of nonzero d[c].
+2. Buffer write. The 64 values d[] are written to ring position u mod 512.
+3. Usable columns. Column c is usable when M[c] is clear and pixel[c] is 0. The
+   nearest usable column near[c] is the usable column j with the smallest
+   \|j - c\| over max(0, c - W) to min(63, c + W), the lower j on a tie. There is
+   none when no usable column lies in that window. The window is clipped to the
+   slice's 64 columns, and the fault map is computed for the clipped window.
+4. Sources. When T is not 0 and T <= E, pixel c of ring position (u - T) mod 512
+   is a source when it is nonzero. Otherwise the slot has no sources. The E rule
+   keeps every read to a position written since the stripe started or since reset.
+5. Carry acceptance. The carry register holds the losers of slot u - 1, each at
+   its source column with its pixel value. Slot u accepts them when slot u is
+   valid, ``in_start`` is 0, slot u has no entry error, repair is enabled, slot
+   u - 1 was valid, and R of slot u equals the S of slot u - 1. Otherwise the
+   carried pixels are dropped.
+6. Claims. An accepted carried pixel at column i claims near[i] of slot u, and a
+   source at column c claims near[c]. A claimant without a nearest usable column
+   gets no grant.
+7. Grants. Each claimed column is granted to exactly one claimant. Carried pixels
+   rank first, the lower source column first among them. New sources follow, the
+   lower source column first. A claimant makes one claim only.
+8. Carry update. Every new source that lost or had no usable column goes into the
+   carry register for slot u + 1, at its own column with its pixel. A carried pixel
+   that loses or has no usable column is dropped. The carry register holds only
+   the losers of the last slot.
+9. Output. Output pixel j is the granted pixel when column j was granted and o[j]
+   otherwise. The repaired count of the slot is the number of granted columns.
+
+A repaired pixel therefore appears T slots after its own slot, or T + 1 slots
+after it when it was carried. The shift of a carried pixel is T + 1 because the
+slot that accepts it arrives one cycle after the slot that read it.
+
+A slot reads one source slot only, plus the carried pixels of the slot before
+it. Several dead rows cannot be gathered into one spare
+row, so the fault-map computation must give each dead row its own receiving row at
+its own distance. The fault map must also never let two slots read the same ring
+position, because the design does not check it and such a pixel could be granted
+twice.
+
+Counting
+~~~~~~~~
+
+The slice reports for each output slot the dead count (``stat_dead``), the
+repaired count (``stat_repaired``) and the entry error (``stat_error``). The top
+adds them over every slice and slot of a stripe into DEAD_COUNT, REPAIRED_COUNT and
+ERROR_COUNT, and UNREPAIRED_COUNT reads DEAD_COUNT - REPAIRED_COUNT modulo 2^32.
+
+The difference is exact at the end of the stripe. Every dead pixel is counted once
+in DEAD_COUNT in its own slot and written once to the buffer. It can reach the beam
+only by a grant, which counts it once in REPAIRED_COUNT, either in the slot that
+read it or, after a carry, in the next one. A pixel that no row reads, that finds
+no usable column, whose carry is not accepted, or whose receiving slot lies beyond
+the end of the stripe is never granted and stays in the difference. This includes
+a second dead row mapped to a spare row that already serves another and a carry
+into an invalid slot. The counters
+wrap at 2^32, and the difference stays exact as long as fewer than 2^32 pixels of
+one stripe are lost.
+
+Dead pixels of a row with an entry error are neither masked nor counted as dead.
+Such slots are counted in ERROR_COUNT and reported in ERROR_ROW instead.
+
+Stripe start and end
+~~~~~~~~~~~~~~~~~~~~
+
+A stripe begins with ``in_start`` on the first slot of the run, valid or not.
+That slot resets E to 0 and accepts no carried pixels, so nothing from the
+previous stripe is used. A row that arrives fewer than T slots after the start
+takes no sources, because its source position was written before the start.
+
+The stripe ends after SLOTS valid slots have been accepted. The sequencer then
+drains the pipeline with invalid slots for 12 cycles, so every accepted slot and
+its status have left the slices and reached the counters before STATUS.done is
+set. A repair reaches the beam only in a valid output slot, so a stripe must
+carry its spare rows' slots up to its end.
+
+Valid gaps
+~~~~~~~~~~
+
+A cycle in which no slot is accepted is an invalid slot. It has zero pixels, a
+low ``beam_valid`` and zero ``beam_row`` and ``beam_pixels``. It writes zeros to
+its buffer position, reads no sources and accepts no carry, so the losers of the
+slot before it are dropped, and the slot after it finds an empty carry register.
+Rows on either side of a gap keep their repairs, because shifts count cycles. A
+source position that falls on a gap is empty, and a spare row whose own slot falls
+on a gap leaves its source pixels unrepaired and counted.
+
+Bypass
+~~~~~~
+
+With ``ctl_repair_enable`` = 0 (CTRL.repair_enable = 0) the slot leaves unchanged.
+Dead columns are not zeroed, zeros are written to the buffer, no sources are read,
+carried pixels are dropped, both counts are 0 and no entry error is reported. The
+enable is taken when the sequencer leaves IDLE for a stripe and holds until the
+stripe has drained.
+
+Entry error
+~~~~~~~~~~~
+
+When the slot's entry has an entry error, the mask is not trusted. The slot leaves
+with o[c] = pixel[c], writes zeros to the buffer, counts no dead pixels, reads no
+sources, accepts no carry and raises ``stat_error``. The top sets STATUS.error,
+counts the slot in ERROR_COUNT and records the first such slot of the stripe in
+ERROR_ROW.
+
+Slice pipeline
+--------------
+
+Latency is counted from the slice input port to the slice output port. A slot at
+the input port in cycle u appears on ``out_`` and ``stat_`` in cycle u + 7. The
+table gives the register edge of each stage relative to that cycle.
+
+.. table:: Slice pipeline
+
+   ====  =======================  ==========================================================
+   edge  stage                    work
+   ====  =======================  ==========================================================
+   u+1   input stage              valid, start, row, pixels (zeroed when invalid), slot
+                                  number and E. The fault-map strobes, address and data are
+                                  registered here too.
+   u+2   fault-map lookup         both fault-map SRAMs capture the row, or the loader's
+                                  address. Pixels and control move on.
+   u+3   lookup register          M and F with T, S, the entry error, d, o, the usable mask,
+                                  the buffer read address ((u - T) mod 512) >> 1 and the
+                                  source enable
+   u+4   buffer read and staging  the bank of parity u[0] captures the read address. The
+                                  staging register takes d, forced to 0 by an entry error.
+                                  near[] is registered as an offset and a valid bit per
+                                  column.
+   u+5   buffer write and select  the bank of slot u writes the staging register. The select
+                                  register takes the buffer read data as sources, near[] and
+                                  the carry acceptance.
+   u+6   scoreboard               grants and carry update in a one-cycle loop with the carry
+                                  register. The crossbar selects are registered.
+   u+7   output                   crossbar and merge into the ``out_`` and ``stat_``
+                                  registers
+   ====  =======================  ==========================================================
+
+Everything that does not depend on the last grant is computed before the
+scoreboard. This covers the usable mask, near[] for every column (which serves
+carried and new pixels alike) and the order among the new sources. The entry error
+is registered at u+3 beside the words it is formed from, so it cannot gate the
+dead-pixel extraction of the same stage. It acts on the staging register at u+4,
+on the sources and carry acceptance at u+5 and on the merge, which then takes the
+slot's own pixels.
+
+Time-shift buffer
+~~~~~~~~~~~~~~~~~
+
+Eight 256 x 64 SRAMs form 256 words of 512 bits. The even bank (SRAMs 0 to 3)
+holds the slots with u[0] = 0 and the odd bank (SRAMs 4 to 7) the others, so word k
+holds slot 2k in the even bank and slot 2k+1 in the odd bank and the ring covers
+512 slots. SRAM k of a bank holds pixels 16k to 16k+15 of its slot. The word address
+is the ring position shifted right by one, and each bank has its own address.
+
+The even bank is read in even cycles and written in odd cycles, and the odd bank
+the other way round. Every SRAM therefore alternates between one read and one
+write, and every slot gets its own read with its own T. Slot s is written alone at
+edge s + 5 from the staging register, and the read for slot u is at edge u + 4.
+
+.. table:: Buffer order for the bounds of T
+
+   ========  ============================  =================================================
+   T         source slot u - T written at  relation to the read at u + 4
+   ========  ============================  =================================================
+   2         edge u + 3                    one edge before the read
+   4 to 510  edge u - T + 5                earlier still
+   512       edge u - 507                  read one edge before slot u rewrites the position
+                                           at u + 5
+   ========  ============================  =================================================
+
+T even keeps a source in the bank of the reading slot. T = 0 needs no read, T odd
+would read the bank that is being written, and T above 512 would read a position
+that has already been rewritten, so those values are entry errors.
+
+The fault-map SRAMs are read in every cycle in which the input stage holds a valid
+slot, and for a loader access. A loader access and a valid slot are never
+presented in the same cycle, because the loader works only while no stripe runs.
+A read or write strobe at the port in cycle k is registered at edge k + 1, reaches
+the SRAM at edge k + 2 and returns on ``fm_rdata`` with ``fm_rvalid`` at edge
+k + 3. ``fm_rdata`` is 0 in every other cycle.
+
+The SRAMs are ``fakeram_256x64`` behind the wrapper ``dce_sram_256x64``. Read data
+appears after the capturing edge and holds until the next enabled edge, and a write
+edge returns the old word. The platform's behavioural model ORs a write into the
+old word, so the project's simulations use a model that overwrites.
+
+Latency
+~~~~~~~
+
+.. table:: Latency
+
+   ============================  ======  ===================================================
+   path                          cycles  repaired pixel
+   ============================  ======  ===================================================
+   slice input port to ``out_``  7       plus T, or T + 1 when carried
+   stripe pins to beam pins      9       plus T, or T + 1 when carried
+   ============================  ======  ===================================================
+
+The chip latency is the input stage (1), the spine station (1) and the slice (7).
+
+Top assembly
+------------
+
+.. table:: Top units
+
+   =================  ======================================================================
+   unit               function
+   =================  ======================================================================
+   input stage        registers ``stripe_valid`` and ``stripe_ready``, ``stripe_row``,
+                      ``stripe_pixels`` (zeroed when not accepted) and the sequencer's start
+                      flag
+   spine stations     ``u_station_0`` to ``u_station_7``, one register stage each for that
+                      slice's ``in_``, ``fm_``, staged reset and ``ctl_repair_enable``
+                      outward and its ``stat_`` inward. ``fm_rdata`` is ORed along the
+                      stations, since one slice answers at a time.
+   stripe sequencer   runs a stripe, counts accepted slots, drains the pipeline and enables
+                      the root clock gates
+   fault-map loader   performs one fault-map command (a read or write of one 64-bit word of
+                      one slice) while the sequencer is idle
+   register port      AXI4-Lite slave on ``axi_clk``, with control, status and counters
+   counters           DEAD, REPAIRED, ERRORS and SLOT, 32 bits each in the core domain,
+                      cleared at START, and ERROR_ROW
+   clocks and resets  the divider ``dce_clock_divider``, eight root gates
+                      ``dce_clock_gate``, the reset synchronizer ``dce_reset_sync``
+   port buffers       a buffer at every top port, in the south strip and in the west and
+                      east strips opposite the slices' outer pins
+   =================  ======================================================================
+
+The stations carry one register stage only. The input stage reaches the far
+pair's station, about 380 um away, in one cycle over repeaters placed by script in
+the spine.
+
+Stripe sequencer
+~~~~~~~~~~~~~~~~
+
+.. table:: Sequencer states
+
+   =====  ================  ==========  ====================================================
+   state  ``stripe_ready``  root gates  length and exit
+   =====  ================  ==========  ====================================================
+   IDLE   0                 closed      until a START is taken, which waits for a running
+                                        fault-map command to complete
+   OPEN   0                 open        2 cycles, so every slice clock runs before the first
+                                        slot arrives
+   RUN    1                 open        until SLOTS valid slots are accepted. The first RUN
+                                        cycle's slot carries ``in_start``.
+   DRAIN  0                 open        12 cycles (9 of pipeline, the inward status register
+                                        and the counter adder), then IDLE with STATUS.done
+                                        set
+   =====  ================  ==========  ====================================================
+
+``stripe_ready`` falls in the cycle after the last slot is accepted. Root gate k
+is enabled in OPEN, RUN and DRAIN, while the loader accesses slice k, and while
+the core reset is asserted. ``test_mode`` opens every gate through the test enable.
+
+Fault-map loader
+~~~~~~~~~~~~~~~~
+
+The loader takes the slice, word and row from FM_ADDR and the data from
+FM_WDATA_HI and FM_WDATA_LO. It opens the slice's root gate, sends one strobe
+through the station and keeps the gate open until a read has returned. Read data
+is copied into FM_RDATA_HI and FM_RDATA_LO. A command taken while a stripe runs
+waits until the stripe has drained, and a START taken while a command runs waits
+until it completes. The hardware computes no parity, so software writes P.
+
+Register port and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port holds CTRL, SLOTS and the FM registers in the AXI domain and
+reads status and counters from the core domain. The counters add the ``stat_``
+values of all eight slices for every output slot between START and the end of
+DRAIN. ERROR_COUNT counts slice slots, so one slot can add up to 8. The register
+map and every access rule are given in Organpipe-DCE interface.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ===============  =========================  ========  =========  ========================
+   clock            source                     period    mode       use
+   ===============  =========================  ========  =========  ========================
+   ``core_clk``     port ``clk``               889 ps    ``func``   every register and SRAM
+                                                                    except the register port
+   ``axi_clk``      ``core_clk`` divided by 2  1,778 ps  ``func``   register port
+   ``axi_clk_fwd``  port ``s_axi_aclk``        1,778 ps  ``func``   forwarded ``axi_clk``,
+                                                                    reference of the AXI
+                                                                    port delays
+   ``scan_clk``     port ``clk``               10 ns     ``shift``  every register during
+                                                                    scan shift
+   ===============  =========================  ========  =========  ========================
+
+The core clock enters at the south end of the spine. ``axi_clk`` is made in the
+top by a toggle flop in ``dce_clock_divider`` and is forwarded on ``s_axi_aclk``,
+so the AXI master runs on the same phase. The AXI input and output delays (710 ps)
+count from that pin, which leaves 1,778 - 710 - 25 = 1,043 ps for each path
+inside the die. The stripe inputs (445 ps) and beam outputs (400 ps) count from
+the mean clock arrival at their port registers.
+
+There are no asynchronous domains. Crossings between ``core_clk`` and ``axi_clk``
+are timed synchronous paths without synchronizers. A signal from the core domain
+to the AXI domain stays stable for at least two core cycles, and commands from the
+AXI domain are toggles that the core domain edge-detects.
+
+The divider runs from power-up and through every reset. It is forced to 0 for
+exactly one core cycle when the core reset ends, in the cycle in which the
+synchronizer output deasserts. This fixes the phase of ``axi_clk`` to the core
+domain. The clear can stretch one low phase of ``axi_clk`` to two core cycles and
+never shortens a phase. An AXI reset changes nothing in the divider. In shift mode
+the divider is bypassed and ``axi_clk`` is ``clk``.
+
+Resets
+------
+
+``rst_n`` resets the core domain. It is asynchronous and passes through the
+two-flop synchronizer ``dce_reset_sync`` in the top. ``s_axi_aresetn`` resets the
+AXI domain and is synchronous to ``s_axi_aclk``, timed as an AXI input. Both are
+active low. The ASAP7 scan flops have no reset pin, so every reset inside is
+synchronous and needs clock edges. Only control state has a reset (valid bits,
+state machines, counters, pointers and handshake flags), and wide datapath
+registers are cleared by flushing zero slots through them. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. table:: Effect of each reset
+
+   ================  =======================================================================
+   reset             effect
+   ================  =======================================================================
+   core reset alone  resets the sequencer, loader, counters, flags and, through the staged
+                     reset in the stations, the slices. ``stripe_ready`` is 0. A running
+                     stripe and a pending command are abandoned. The root gates are forced
+                     open. The AXI domain keeps running and answering, COMMAND writes get
+                     SLVERR and STATUS.core_reset reads 1. The divider runs on and is
+                     cleared for one cycle at the end.
+   AXI reset alone   holds ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+                     ``s_axi_bvalid`` and ``s_axi_rvalid`` low and returns CTRL, SLOTS and
+                     the FM registers to their reset values. The core domain keeps running,
+                     and a running stripe or a command already taken is completed. No
+                     command is created or lost in the core domain.
+   both together     both domains are reset. The divider keeps running, so the AXI reset
+                     sees ``s_axi_aclk`` edges throughout.
+   ================  =======================================================================
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The core reset must keep the root gates open until zero slots have flushed the
+slice pipeline, because the datapath registers have no reset and the gates close
+once the reset ends and the sequencer is idle. The edges below are counted from
+the first core edge at which the synchronizer samples ``rst_n`` low.
+
+.. table:: Core reset
+
+   =========  =====  ==========================================================================
+   last edge  edges  step
+   =========  =====  ==========================================================================
+   2          2      two-flop synchronizer
+   3          1      top reset register, which forces the root gates open
+   4          1      station valid bits cleared, first edge at the slice
+   5          1      slice input stage takes zero slots, slice reset staging
+   6          1      slice control registers cleared
+   11         6      zero slots reach the ``out_`` and ``stat_`` registers (edges u+2 to u+7)
+   =========  =====  ==========================================================================
+
+The top reset register holds the gates open from edge 3 for as many edges as the
+synchronizer sampled ``rst_n`` low. Edge 11 is covered when ``rst_n`` is sampled
+low at 9 edges, which a low time of 10 core cycles ensures even when the first
+sample is lost to metastability. The specification's minimum of 16 core cycles
+keeps 6 cycles of margin for the gate's enable latch and the release path.
+
+``rst_n`` must therefore be low for at least 16 core cycles.
+
+.. table:: AXI reset
+
+   =====  ======  ==========================================================================
+   total  cycles  step
+   =====  ======  ==========================================================================
+   1      1       ``s_axi_aresetn`` registered once, since it arrives 710 ps into the cycle
+   2      1       channel registers, handshake flags and AXI registers cleared
+   3      1       a command toggle already sent is taken by the core domain
+   4      1       margin
+   =====  ======  ==========================================================================
+
+``s_axi_aresetn`` must therefore be low for at least 4 ``s_axi_aclk`` cycles.
+When both resets are applied together each must meet its own minimum. The
+divider has no reset of its own, so after power-up its value is unknown until the
+first core reset ends. At power-up ``s_axi_aresetn`` must therefore stay low for at
+least 4 ``s_axi_aclk`` cycles after ``rst_n`` has risen.
+
+Test
+----
+
+Every register is an ASAP7 ``SDFH`` scan flop, whose output is inverted, and the
+design is full scan. Clock gates are ``ICGx4_ASAP7_75t_R`` behind
+``dce_clock_gate``, with the test enable on ``test_mode``. In shift mode
+``test_mode`` is 1, ``scan_clk`` clocks every register, the divider is bypassed,
+the root gates are open and the reset synchronizer outputs are held deasserted so
+that shifting does not reset. ``scan_en`` selects the shift path in the flops. In
+the RTL ``scan_en`` and ``scan_in`` are unread and ``scan_out`` is tied low. The
+flow inserts and stitches the chains.
+
+.. table:: Scan chains
+
+   ==========  ======  =====================================================================
+   level       chains  pins
+   ==========  ======  =====================================================================
+   each slice  6       slice chain m of slice k on ``scan_in[6k+m]`` and ``scan_out[6k+m]``
+   top         8       ``scan_in[55:48]`` and ``scan_out[55:48]``
+   chip        56      every chain on its own pins on the south edge
+   ==========  ======  =====================================================================
+
+A chain holds at most 1,000 flops, and the chains are stitched by location. The
+counts are fixed at the first synthesis, before the slice's ports are frozen.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+In its own frame (R0, as placed on the east side) the slice is about 200 um wide
+and 100 um tall. The west edge (x = 0, 100 um long) is the spine edge and carries
+every port but ``out_``. The east edge is the outer edge and carries ``out_``. West
+slices are placed mirrored about the y axis (MY), so the outline is 1:2 with its
+short edge on the spine in every placement.
+
+The ten SRAMs take 10 x 16.72 x 42.0 = 7,022 um2. The slice's standard cells are
+estimated at about 3,500 um2 after scan, clock tree and repair, from about 24,000
+cells and about 3,500 registers (an ``SDFHx1`` cell is 1.35 x 0.27 = 0.365 um2, so
+the registers alone are about 1,280 um2). At the 53% utilization target, counted
+as cell and SRAM area over the slice area, the outline must be about
+(7,022 + 3,500) / 0.53 = 19,850 um2, which 200 x 100 um gives at 52.6%. These
+figures are estimates and are recomputed from the first synthesis.
+
+.. table:: Slice floorplan
+
+   =========  ==============================================================================
+   item       arrangement
+   =========  ==============================================================================
+   SRAMs      upright, in five columns of two. Two SRAMs stacked take 84 of the 100 um, and
+              five columns take 83.6 of the 200 um, which leaves 116 um for logic columns
+              and channels. The fault-map pair is the column nearest the spine edge, and the
+              buffer's four columns are in the middle.
+   pin edges  every SRAM pin is on one long edge on M4. Each column faces the logic that
+              uses it, with a channel at each pin edge.
+   logic      input stage and lookup between the spine edge and the fault-map column, select
+              and scoreboard beside the buffer, crossbar and merge between the buffer and
+              the outer edge
+   pins       446 on the spine edge (352 in, 94 out) and 265 on the outer edge, on M4 (pitch
+              48 nm, 2,083 tracks over 100 um) and M6 (pitch 64 nm, 1,562 tracks), so the
+              spine edge uses about one M4 or M6 track in eight
+   layers     signals on M1 to M6. The grid has M1 and M2 rails and M5 and M6 straps, with
+              its pins on M6.
+   =========  ==============================================================================
+
+Die
+~~~
+
+The die is about 510 x 466 um. Its width is two slices, the spine and two side
+strips, 10 + 200 + 90 + 200 + 10 = 510 um. Its height is the south strip, four slice
+rows and three channels, 30 + 4 x 100 + 3 x 12 = 466 um.
+
+.. table:: Die floorplan
+
+   =================  ======================================================================
+   item               arrangement
+   =================  ======================================================================
+   south strip        30 um. Top ports, the input stage, register port, sequencer, loader,
+                      counters, divider and reset synchronizer. It also turns the stripe bus
+                      into the spine.
+   side strips        10 um along the west and east edges, holding the ``beam_`` port
+                      buffers opposite each slice's outer pins
+   spine              90 um between the slice columns, holding the stations beside their
+                      slices, the root gates at the slices' clock pins, the repeater banks
+                      of the stripe bus and the clock trunk
+   channels           plain channels of at most 12 um between the slice rows
+   slice orientation  east slices R0, west slices MY
+   pin sides          ``stripe_``, ``s_axi_``, ``scan_``, ``test_mode``, ``clk``, ``rst_n``
+                      and ``irq`` on the south edge, ``beam_`` on the west (even slices) and
+                      east (odd slices) edges
+   layers             top signals on M1 to M7, power on M8 and M9 above the slice grid
+   =================  ======================================================================
+
+The south edge carries 2,275 pins over 510 um on M5 and M7. The 2,058 ``stripe_``
+pins are placed across about 250 um centred on the spine, with the slices' scan
+pins beside them. About 660 stripe wires and 48 scan wires on each side then turn
+horizontally into the spine's foot. The 30 um strip offers 625 M4 and 468 M6
+tracks, about 820 after the global router's layer adjustment of 0.25, so the turn
+uses about 86% of them. Spread over the whole edge, the stripe wires alone would
+need about 850. Each side edge carries 1,060 ``beam_`` pins, 265 opposite each
+slice.
+
+Spine width
+~~~~~~~~~~~
+
+South of pair 0 the spine carries every wire between the south strip and the
+stations.
+
+.. table:: Spine wires south of pair 0
+
+   =====  ===============================================================
+   wires  group
+   =====  ===============================================================
+   2,048  pixels, 256 per slice
+   10     valid, start and row, shared by the stations
+   16     fault-map strobes, two per slice
+   73     fault-map word select, address and write data
+   65     fault-map read data and strobe, ORed along the stations
+   184    status, 23 per slice
+   10     root gate enables, staged reset and repair enable
+   98     scan chains of the slices, ``scan_en`` and ``test_mode``
+   2,504  total
+   =====  ===============================================================
+
+The technology LEF gives a vertical pitch of 48 nm on M5 and 64 nm on M7, that is
+20.8 and 15.6 tracks per um, or 36.5 together. The top grid is assumed to take
+one VDD and one VSS strap of 0.12 um on a 5.4 um pitch on each layer, as the slice
+grid does on M5. With their spacing that blocks 0.36 um in 5.4 um, about 7% of the tracks. The
+global router's layer adjustment of 0.25 (the platform's setting) then leaves
+36.5 x 0.93 x 0.75 = 25.5 usable tracks per um. All 2,504 wires would need about
+98 um.
+
+A 90 um spine gives about 2,300 usable tracks. The 512 pixel bits of pair 3 ride
+M7 over the inner halves of the slices below it instead, 256 on each side, and
+drop into the spine through the channel below pair 3. That leaves about 1,990
+wires in the spine, 87% of its tracks. Over a slice's inner half, 100 um of M7
+gives about 1,100 usable tracks for 256 wires. In the 12 um channel the turn onto
+M4 and M6 has 437 tracks, about 328 after the adjustment, for 256 wires (78%).
+Repeaters are placed only in the spine and the channels.
+
+Power
+~~~~~
+
+Static IR drop is shared as 1.0% for the slice and 1.5% for the top, because the
+drops of the two levels add, with 2.0 mW for each active SRAM. Cells are RVT, LVT
+and SLVT, with SLVT at most 25% of cells on each level and as placed. Each slice's
+root gate stops it while the sequencer and loader are idle, to keep idle cell
+power within 15% of full load.
+
+Clock tree
+----------
+
+A trunk runs up the spine from the ``clk`` pin and splits in a balanced tree to
+the eight root gates, one at each slice's clock pin, and to the top's own
+registers. The top's registers are balanced to the routed slice's measured
+insertion delay. The slice's timing views are written one corner to a session,
+from an SDC without a driving cell on the clock, and flat timing checks the
+balance in all eight placed contexts.
+
+.. table:: Clock budget
+
+   ======================================  =======================================  ======
+   segment                                 budget                                   limit
+   ======================================  =======================================  ======
+   ``clk`` pin to each root gate           at most 250 ps, equal within 20 ps
+   root gate (ICG at SS)                   about 50 ps
+   slice clock pin to registers and SRAMs  at most 220 ps, skew at most 40 ps
+   insertion delay, pin to any sink        at most 520 ps                           595 ps
+   skew through the hierarchy              at most 80 ps                            100 ps
+   ======================================  =======================================  ======
+
+The insertion budget is 250 + 50 + 220 = 520 ps, which leaves 75 ps to the
+limit. The skew budget is 20 ps between root gates, 40 ps inside a slice and 20 ps
+for balancing the top's registers to the slice, 80 ps in all, which leaves 20 ps.
+Insertion delay does not reduce the port budgets, because they count from the
+registers' own clock (see the section on slice port budgets).
+
+Pipeline stage budgets
+----------------------
+
+Each stage has 864 ps, the 889 ps period less 25 ps of setup uncertainty. The
+delays below are hand estimates at SS from the Liberty tables and the platform's
+RC values. No run has confirmed them.
+
+.. table:: Stage budgets
+
+   ============================  ========  ======  ==================================================
+   stage                         estimate  margin  path
+   ============================  ========  ======  ==================================================
+   lookup (u+2 to u+3)           540 ps    324 ps  SRAM data 218 ps (240 ps with the 10% derate of a
+                                                   typical-only view) and a parity tree of about
+                                                   300 ps
+   nearest column (u+3 to u+4)   400 ps    464 ps  search over 2W + 1 columns at W = 16
+   scoreboard loop (u+5 to u+6)  520 ps    344 ps  carried pixels, claims, grants and carry update
+   crossbar (u+6 to u+7)         610 ps    254 ps  reorder crossbar and merge
+   stripe bus                    540 ps    324 ps  input stage to the far pair's station, about
+                                                   380 um with strong buffers every 150 um
+   ============================  ========  ======  ==================================================
+
+In one stage, lookup and search would take about 814 ps with LVT cells and about
+990 ps with RVT, and at W = 24 the LVT margin would fall to about 25 ps, so the
+search has a stage of its own. The scoreboard and crossbar fit only because the
+order among new sources is formed a stage earlier.
+
+Slice port budgets
+------------------
+
+Port budgets count from the mean clock arrival at the slice's port registers, as
+the sign-off tool measures them. The constraints set them with ``at_mean_arrival``
+after the clock tree is built. The slice's registers on port paths must then lie
+close to that mean, and a budget is met relative to the registers' own clock,
+whatever the insertion delay of the context. The numbers are derived in the
+constraints. The values below are the initial budget, to be rebudgeted once from
+the first flat timing with extracted parasitics and then frozen.
+
+.. list-table:: Slice port budgets (initial budget, to be rebudgeted once from the first flat timing)
+   :header-rows: 1
+   :widths: 26 10 18 46
+
+   * - ports
+     - mode
+     - delay
+     - derivation
+   * - ``in_``, ``fm_write``, ``fm_read``, ``fm_word``, ``fm_addr``,
+       ``fm_wdata``, ``ctl_repair_enable``, ``rst_n``
+     - ``func``
+     - input 300 ps max, 0 min
+     - the station uses at most 300 ps for clock-to-output and the wire to the
+       spine edge, which leaves 889 - 300 - 25 = 564 ps inside the slice
+   * - ``out_``
+     - ``func``
+     - output 589 ps max, 0 min
+     - the slice uses at most 889 - 589 = 300 ps, less 25 ps of uncertainty.
+       Outside it 400 ps are the beam output delay and 189 ps the side-strip
+       buffer and wire.
+   * - ``stat_``, ``fm_rdata``, ``fm_rvalid``
+     - ``func``
+     - output 589 ps max, 0 min
+     - the slice uses at most 300 ps, and 589 ps are left for the wire to the
+       station and its setup
+   * - ``scan_in``, ``scan_en``
+     - ``shift``
+     - input 5.0 ns max, 0 min
+     - half of the 10 ns shift cycle outside, 3.0 ns at the top's pins and
+       2.0 ns for the route up the spine
+   * - ``scan_out``
+     - ``shift``
+     - output 5.0 ns max, 0 min
+     - half of the shift cycle inside and half outside
+   * - ``test_mode``, and ``scan_en`` in ``func``
+     - both
+     - none
+     - static, set by case analysis
