@@ -20,29 +20,29 @@ module dce_output_merge
 );
 
   logic [COUNT_BITS-1:0] repaired;
+  logic                  keep;
 
   dce_count_sum u_repaired_count (
     .groups (grant_repaired_groups),
     .count  (repaired)
   );
 
+  // a reset clears the whole slot so that row and pixels are 0 with out_valid
+  assign keep = grant_valid & reset_n;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= grant_valid;
-    end
+    out_valid <= keep;
   end
 
   // granted columns are usable, so the own pixel there is 0 and an or merges them.
   // stat_row is a register of its own because it leaves on the spine edge
   always_ff @(posedge clk) begin
-    out_row <= grant_row & {ROW_BITS{grant_valid}};
-    out_pixels <= (grant_own | moved_pixels) & {SLOT_BITS{grant_valid}};
-    stat_dead <= grant_dead_count & {COUNT_BITS{grant_valid}};
-    stat_repaired <= repaired & {COUNT_BITS{grant_valid}};
-    stat_error <= grant_error & grant_valid;
-    stat_row <= grant_row & {ROW_BITS{grant_valid}};
+    out_row <= grant_row & {ROW_BITS{keep}};
+    out_pixels <= (grant_own | moved_pixels) & {SLOT_BITS{keep}};
+    stat_dead <= grant_dead_count & {COUNT_BITS{keep}};
+    stat_repaired <= repaired & {COUNT_BITS{keep}};
+    stat_error <= grant_error & keep;
+    stat_row <= grant_row & {ROW_BITS{keep}};
   end
 
 endmodule

@@ -1,0 +1,49 @@
+include = "signoff/dce_slice.limits.toml"
+design = "designs/dce_slice.json"
+
+[files]
+synth = "build/slice/results/asap7/dce_slice/base/1_2_yosys.v"
+odb = "build/slice/results/asap7/dce_slice/base/6_final.odb"
+gds = "build/slice/results/asap7/dce_slice/base/6_final.gds"
+
+# slice port budgets, derived in the budget document; out_ leaves toward the
+# beam port buffers, every other port faces a spine station
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dce_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dce_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"

@@ -1,0 +1,48 @@
+module fakeram_256x64
+(
+   rd_out,
+   addr_in,
+   we_in,
+   wd_in,
+   clk,
+   ce_in
+);
+   parameter BITS = 64;
+   parameter WORD_DEPTH = 256;
+   parameter ADDR_WIDTH = 8;
+
+   output reg [BITS-1:0]    rd_out;
+   input  [ADDR_WIDTH-1:0]  addr_in;
+   input                    we_in;
+   input  [BITS-1:0]        wd_in;
+   input                    clk;
+   input                    ce_in;
+
+   reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
+
+   integer j;
+
+   // unwritten words start random, so that a read of one shows
+   initial begin
+      for (j = 0; j < WORD_DEPTH; j = j + 1)
+         mem[j] = {$urandom, $urandom};
+      rd_out = {$urandom, $urandom};
+   end
+
+   // a write replaces the word and returns the old one; the kit's model ORs instead
+   always @(posedge clk)
+   begin
+      if (ce_in)
+      begin
+         if (we_in)
+            mem[addr_in] <= wd_in;
+         rd_out <= mem[addr_in];
+      end
+      else
+      begin
+         // the kit's model drives X here, so no design may use it
+         rd_out <= {$urandom, $urandom};
+      end
+   end
+
+endmodule
