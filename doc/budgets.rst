@@ -104,18 +104,29 @@ at the utilization target of 53%, counted as cells and SRAMs over the core.
    =================================================  ==========
    item                                               area (um2)
    =================================================  ==========
-   synthesized cells, 25,322 cells                    3,166
-   scan swap, 4,434 flops at 0.0729 um2 each          323
+   synthesized cells, 26,290 cells                    3,306
+   scan swap, 4,491 flops at 0.0729 um2 each          327
    SRAMs, 10 x 16.72 x 42.0                           7,022
-   total                                              10,511
-   core at 53%                                        19,832
+   total                                              10,655
    =================================================  ==========
 
 The core is 199.584 x 99.36 um (3,696 sites of 0.054 um and 368 rows of
-0.27 um), 19,831 um2. A margin of 1.08 um on each side gives a die of
-201.744 x 101.52 um. The clock tree, timing repair and hold buffers add to the
-cell area after this point, so the placed and routed utilization will lie a few
-points above 53%.
+0.27 um), 19,831 um2, and a margin of 1.08 um on each side gives a die of
+201.744 x 101.52 um. At 53% the core holds 10,511 um2, the area of a slice of
+about 24,000 cells. At W = 16 the scan netlist fills 53.7% of it, and the placed
+slice 55.5% (run ``make slice-place``, taps included). The clock tree, timing
+repair and hold buffers add to the cell area after placement, so the routed
+utilization will lie a few points higher.
+
+.. table:: Cells against W (run ``make slice-wsweep``, synthesized netlist before scan)
+
+   ==  ======  =======  ================  =====  ===========
+   W   cells   buffers  without buffers   flops  area (um2)
+   ==  ======  =======  ================  =====  ===========
+   8   20,918  903      20,015            4,455  2,703
+   16  26,290  1,619    24,671            4,491  3,306
+   24  29,370  2,273    27,097            4,491  3,661
+   ==  ======  =======  ================  =====  ===========
 
 The SRAMs stand upright in five columns of two. Their lower edges lie on
 multiples of 2.16 um, where the row grid (from 1.08 um) meets the M4 track grid,
@@ -167,5 +178,7 @@ Every flop is swapped to the ``SDFH`` flop of the same drive and flavour after
 the floorplan, with SE on ``scan_en``. After global placement the flops are
 split by height into six bands of equal count, one a chain. A chain runs east
 through the upper half of its band and back west through the lower half, so that
-both of its ends are at the spine edge. ``SDFH`` has only a QN output, so every
-stage inverts the shifted data.
+both of its ends are at the spine edge. The flow has buffered the ports by then,
+so each chain's ``scan_in`` and ``scan_out`` get a port buffer of the same kind
+as they are stitched. ``SDFH`` has only a QN output, so every stage inverts the
+shifted data.

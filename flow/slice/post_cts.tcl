@@ -1,0 +1,8 @@
+# port budgets from the built tree
+# The SDC is read again now that the tree exists, so that the port delays count from the mean
+# clock arrival at the registers. Timing is then repaired against those budgets.
+set ::clock_tree_built 1
+source $::env(SLICE_FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
