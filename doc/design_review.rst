@@ -24,22 +24,22 @@ Architecture review
      - With every buffer SRAM written in odd cycles and read in even ones, odd slots had no read of their own. Slot 107 with T = 6 needs slot 101, but its read cycle was taken by the write of slot 106's word, and the even read used slot 106's shift.
      - serious
      - Even bank (SRAMs 0 to 3) and odd bank (4 to 7) have their own addresses and run in opposite phase. Each slot is written alone at s + 5 and read at u + 4 with its own T.
-     - ``test=shifts`` (spare rows in odd and even slots, neighbours with other T, T = 2, 4 and 512) and a testbench assertion that no read precedes its write
+     - ``test=shifts`` (T = 2, 4 and 512 reading odd and even slots, beside rows with other T), ``test=workload`` (T = 2, 4, 510 and 512 at full rate). An assertion that no read precedes its write: not covered yet.
    * - reset behind the root gates
      - The scan flops have no reset pin, so every reset is synchronous. A root gate whose enable powers up at 0 never opens, the slice never sees its reset, and ``beam_valid`` keeps its power-up value.
      - serious
-     - The root gates are forced open while the core reset is asserted. The slice reset is staged, and the minimum reset length covers synchronizer, gate, staging and pipeline flush.
-     - ``test=core_reset`` in mid-stripe, the sign-off netlist runs from random and all-ones starts, the four-state reset simulation
+     - The root gates are forced open from the start of a core reset until 6 cycles after the synchronizer releases. The slice reset is staged, and the minimum reset length covers synchronizer, staging and the flush of the registers without reset.
+     - ``test=resets`` (core reset alone in mid-stripe), ``test=transfer_resets`` (both resets at minimum length). Netlist runs from random and all-ones starts and the four-state reset simulation: not covered yet.
    * - divider reset
      - Reset by ``rst_n`` the divide-by-2 flop stops ``axi_clk`` during a core reset. Reset by the AXI reset it stops the clock that must release that reset. Left without a reset it stays unknown in simulation.
      - serious
      - The divider runs from power-up and through every reset and is cleared for one core cycle when the core reset ends. Either reset alone leaves ``axi_clk`` running.
-     - ``test=core_reset`` and ``test=axi_reset`` in mid-transfer with an access in the first cycle after each reset, the four-state reset simulation
+     - ``test=resets`` (each reset alone in mid-stripe and during a loader write, with an access in the first cycle after each reset), ``test=transfer_resets``. The four-state reset simulation: not covered yet.
    * - scan chain count
      - Sixteen chains of at most 1,000 flops hold 16,000 flops, while the pixel path alone holds 18,432 and the chip about 32,000.
      - serious
      - Six chains per slice and eight in the top, 56 in all, each at most 1,000 flops and on its own south-edge pins, fixed at the first synthesis.
-     - the project's scan shift simulation through every chain, the CI check of chain count and length
+     - the CI floorplan check of chain count and length. The scan shift simulation through every chain: not covered yet.
    * - AXI clock phase
      - ``axi_clk`` was divided inside with no pin carrying it. A master on ``clk`` cannot tell which edge is an AXI edge, and an input launched on the wrong edge has 154 ps instead of 1,043 ps.
      - serious
@@ -59,12 +59,12 @@ Architecture review
      - Top registers balanced to the slice's timing model pick up the clock port's driving cell (25 ps) and an early abstract's latency (40 ps), which misjudges hold on the station-to-slice bits.
      - minor
      - Balance to the routed slice's measured insertion delay, write the views one corner to a session without a driving cell, and check in flat timing.
-     - the project's flat timing of every placed instance
+     - flat timing of every placed instance: not covered yet
    * - root gate delay
      - The root gate was budgeted at 30 ps, but an ICG at SS takes 40 to 55 ps.
      - minor
      - The gate is budgeted at about 50 ps, and the insertion budget is 520 ps against the limit of 595.
-     - the project's insertion-delay and skew script across the hierarchy
+     - the insertion-delay and skew script across the hierarchy: not covered yet
    * - parity error timing
      - A parity error cannot gate the stage-3 search, because SRAM data (240 ps), parity tree (about 300 ps) and search (about 400 ps) exceed the cycle.
      - minor
@@ -74,7 +74,7 @@ Architecture review
      - Sources and carries were taken in invalid slots, so pixels were granted into slots with ``beam_valid`` low and never counted. A carry left at the end of a stripe ranked first in the next one.
      - minor
      - Sources are read and carries accepted only in valid slots. Every other pending pixel counts as unrepaired, and a start slot accepts no carry.
-     - ``test=gaps``, ``test=carries``
+     - ``test=gaps`` (valid gaps, start slots without a valid slot, back-to-back stripes), ``test=collisions`` (carried pixels)
    * - ports on the outer edge
      - Status, readback and scan ports on the outer edge would have had to detour through a channel to reach their stations.
      - minor
@@ -84,12 +84,12 @@ Architecture review
      - The reroute window reached into the neighbouring slice, which has no lateral port.
      - minor
      - The window is clipped to the slice's 64 columns, and the fault map is computed for the clipped window.
-     - ``test=edges`` (dead pixels at columns 0, 1, 62 and 63)
+     - ``test=shifts`` (dead and zero pixels at columns 0, 1, 62 and 63, drawn at random)
    * - carried pixel latency
      - A carried pixel leaves 8 + T cycles after it enters, against 7 plus the shift.
      - minor
      - The shift of a carried pixel is stated as T + 1.
-     - ``test=carries`` and the latency figure of ``test=workload`` over carried pixels
+     - ``test=workload`` (latency figure over carried pixels), ``test=collisions``
 
 Second review
 -------------
@@ -112,14 +112,14 @@ Second review
      - Clearing the divider while both resets were asserted stopped ``axi_clk``, so the AXI domain could not reset and a master counting ``s_axi_aclk`` cycles would hang.
      - serious
      - The divider runs through every reset and is cleared for one core cycle at the end of the core reset, which can only stretch one low phase.
-     - ``test=joint_reset`` (both resets at minimum length from a random start, counting ``s_axi_aclk`` edges), the four-state reset simulation
+     - ``test=transfer_resets`` (both resets at minimum length in each of 14 cycles after a START or fault-map write is accepted, timed by ``s_axi_aclk`` edges). A random start state and the four-state reset simulation: not covered yet.
    * - two dead rows on one spare row
      - Rows 10 and 20 mapped to spare row 30 at shifts 20 and 10. Row 30 has one T and reads only row 10's slot, and row 20's dead pixel was neither repaired nor counted.
      - minor
      - DEAD counts every dead pixel and REPAIRED every grant, so the pixel is counted as unrepaired. Gathering several source rows into one spare row is not built and stays open, and the fault map must give each dead row its own receiving row.
-     - ``test=carries`` (UNREPAIRED counts the second row's pixel)
+     - ``test=collisions`` (rows share spare indices at random, and UNREPAIRED_COUNT is checked against the reference model, which counts unread dead pixels). Rows 10 and 20 on spare row 30 as a directed case: not covered yet.
    * - stripe start
      - The slice had no port marking a stripe start, so it could neither clear its carry register nor ignore the previous stripe's buffer positions, and a start inferred from ``in_valid`` would misread a valid gap.
      - serious
      - Slice port ``in_start`` comes with the first slot of each stripe. An elapsed count, cleared at the start and saturating at 512, allows a source only when T <= E, and a start slot accepts no carry.
-     - ``test=gaps`` (back-to-back stripes, one-cycle gaps inside a stripe)
+     - ``test=gaps`` (back-to-back stripes with one map, valid gaps inside a stripe, start slots without a valid slot)

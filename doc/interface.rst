@@ -74,8 +74,8 @@ Stripe and beam ports
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``stripe_ready`` is 1 only while the sequencer is in RUN, and falls in the cycle
-after the stripe's last slot (the SLOTS-th accepted slot) is accepted. It is 0
-during a core reset. ``stripe_row`` and ``stripe_pixels`` are ignored in a cycle
+after the stripe's last slot (the SLOTS-th accepted slot) is accepted.
+``stripe_row`` and ``stripe_pixels`` are ignored in a cycle
 in which no slot is accepted, and that cycle becomes an invalid slot. A slot
 accepted in cycle k appears on the beam ports in cycle k + 9, and a repaired
 pixel in cycle k + 9 + T, or k + 10 + T when it was carried. The eight bits of
@@ -85,8 +85,7 @@ AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
 
 The slave takes one write at a time, with address and data together, and one
-read at a time. Reads and writes are independent, so one of each can be accepted
-in the same cycle.
+read at a time.
 
 .. table:: AXI handshakes
 
@@ -94,14 +93,16 @@ in the same cycle.
    transfer  behaviour
    ========  ===============================================================================
    write     ``s_axi_awready`` and ``s_axi_wready`` are asserted together for one cycle, in
-             the cycle after ``s_axi_awvalid`` and ``s_axi_wvalid`` are both seen high with
-             no write response outstanding. The write takes effect at the handshake edge.
-             ``s_axi_bvalid`` rises in the next cycle and holds, with ``s_axi_bresp``, until
-             ``s_axi_bready``.
-   read      ``s_axi_arready`` is asserted for one cycle, in the cycle after
-             ``s_axi_arvalid`` is seen high with no read response outstanding. The value is
-             taken at the handshake edge. ``s_axi_rvalid`` rises in the next cycle and
-             holds, with ``s_axi_rdata`` and ``s_axi_rresp``, until ``s_axi_rready``.
+             the second cycle after ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high,
+             when no write response is outstanding and no earlier command is still on its
+             way to the core. The write takes effect at the edge after the handshake.
+             ``s_axi_bvalid`` rises at that edge, or for a COMMAND write once the core has
+             taken the command, and holds with ``s_axi_bresp`` until ``s_axi_bready``.
+   read      ``s_axi_arready`` is asserted for one cycle, in the second cycle after
+             ``s_axi_arvalid`` is high, when no read response is outstanding and no write
+             lies between its ready cycle and its response. The value is taken at the
+             edge after the handshake, at which ``s_axi_rvalid`` rises. ``s_axi_rvalid``
+             holds with ``s_axi_rdata`` and ``s_axi_rresp`` until ``s_axi_rready``.
    ========  ===============================================================================
 
 A write with ``s_axi_wstrb`` other than 4'hF gets SLVERR and has no effect. An
@@ -142,25 +143,32 @@ as 0 and are ignored on a write.
    0x3C     ID                R       0x0DCE0001  constant
    =======  ================  ======  ==========  ==========================================
 
-CTRL, SLOTS and the FM registers are reset by the AXI reset. STATUS, the counters,
-ERROR_ROW and SLOT_COUNT are reset by the core reset, and the counters, ERROR_ROW
-and SLOT_COUNT are also cleared when a START is taken. The counters wrap at 2^32.
-When a stripe has drained and STATUS.done is set, every counter holds that
-stripe's final value. A counter read during a stripe returns its value in one core
-cycle of the read.
+CTRL, SLOTS, FM_ADDR, FM_WDATA_LO and FM_WDATA_HI are reset by the AXI reset.
+STATUS, FM_RDATA_LO, FM_RDATA_HI, the counters, ERROR_ROW and SLOT_COUNT are reset
+by the core reset. The counters, ERROR_ROW and SLOT_COUNT are also cleared when a
+stripe leaves IDLE. The counters wrap at 2^32 and count only while a stripe runs or
+drains. ERROR_COUNT adds one for every slice that reports an entry error in an
+output slot. ERROR_ROW holds the first entry error since the stripe left IDLE, and
+the lowest slice when several report one in the same cycle.
+
+Every counter holds the stripe's final value from the cycle in which STATUS.done
+is set. A counter read during a stripe returns a total of whole slots that lags
+the stripe: SLOT_COUNT by 3 core cycles behind the accepted slots, DEAD_COUNT and
+REPAIRED_COUNT final 16 core cycles after the last accepted slot, and
+UNREPAIRED_COUNT after 19.
 
 .. table:: CTRL, STATUS and COMMAND fields
 
    ========  ===  ================  ========================================================
    register  bit  field             meaning
    ========  ===  ================  ========================================================
-   CTRL      0    repair_enable     1 repairs, 0 bypasses. Taken when a stripe leaves IDLE
-                                    and held to the end of its drain, so a write during a
-                                    stripe acts on the next one.
-   CTRL      1    irq_done_enable   ``irq`` follows STATUS.done, at once
-   CTRL      2    irq_error_enable  ``irq`` follows STATUS.error, at once
+   CTRL      0    repair_enable     1 repairs, 0 bypasses. Taken when a START reaches the
+                                    core and held to the end of its drain, so a later write
+                                    acts on the next START.
+   CTRL      1    irq_done_enable   ``irq`` follows STATUS.done
+   CTRL      2    irq_error_enable  ``irq`` follows STATUS.error
    STATUS    0    busy              1 from a taken START until its stripe has drained,
-                                    including the wait for a running fault-map command
+                                    including the wait for a fault-map command
    STATUS    1    fm_busy           1 from a taken fault-map command until its access has
                                     completed, including the wait for a running stripe
    STATUS    2    done              sticky, set when a stripe has drained
@@ -175,27 +183,35 @@ cycle of the read.
    COMMAND   3    clear_flags       clear STATUS.done, error and command_error
    ========  ===  ================  ========================================================
 
-A COMMAND write with no bit set has no effect and gets OKAY. STATUS.busy,
-fm_busy and command_error, and the effect of a taken command, are visible to any
-read accepted after the command's write response has been accepted.
+``irq`` is a register on ``s_axi_aclk``, updated one edge after the STATUS and
+CTRL values that it is formed from. A flag that is set and cleared in the same
+core cycle is set. COMMAND bits 31:4 are ignored, and a COMMAND write with no bit
+set has no effect and gets OKAY. The response to a COMMAND write waits until the
+core has taken the command. STATUS.busy, fm_busy and command_error, and the effect
+of a taken command, are visible to any read accepted after the command's write
+response has been accepted.
 
 Commands and their refusal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A refused COMMAND write gets SLVERR, has no effect and sets STATUS.command_error,
-except during a core reset, when the flag itself is held in reset.
+A refused COMMAND write gets SLVERR, has no effect and sets STATUS.command_error.
 
 .. table:: Refused commands
 
    =================  ======================================================================
    COMMAND write      refused when
    =================  ======================================================================
-   any                more than one bit is set, or the core domain is in reset
+   any                more than one bit is set
    start              STATUS.busy is 1 (a stripe runs or drains, or a start waits), or SLOTS
                       is 0
    fm_write, fm_read  STATUS.fm_busy is 1 (a command waits or runs)
-   clear_flags        only in the cases under any
+   clear_flags        only in the case under any
    =================  ======================================================================
+
+A COMMAND write while STATUS.core_reset is 1 and a COMMAND write with a partial
+``s_axi_wstrb`` get SLVERR and have no effect, but do not set command_error. If the
+core domain enters reset while a COMMAND write waits for the core, the write gets
+SLVERR.
 
 Meeting requests
 ----------------
@@ -212,26 +228,31 @@ Meeting requests
    * - START taken while a fault-map command waits or runs
      - waits until the command completes, then the stripe starts
    * - START and a fault-map command written one after the other while idle
-     - carried out in the order of their writes
+     - carried out in the order of their writes. If both wait while the
+       sequencer is idle, the fault-map command goes first.
    * - read and write of one register accepted in the same cycle
      - the read returns the value before the write
-   * - read accepted after a write's handshake
-     - returns the written value (for a command, see the visibility rule above)
+   * - read arriving after a write's handshake
+     - held until the write's response, then returns the written value (for a
+       command, see the visibility rule above)
    * - write to SLOTS while STATUS.busy is 1
-     - SLVERR, no effect, so the running stripe keeps its length
+     - accepted. The running or waiting stripe keeps the length that its START
+       took, and the new value acts on the next START.
    * - write to FM_ADDR, FM_WDATA_LO or FM_WDATA_HI while STATUS.fm_busy is 1
-     - SLVERR, no effect, so the waiting command keeps its address and data
+     - accepted. The waiting or running command keeps the address and data that
+       it took, and the new values act on the next command.
    * - write to CTRL during a stripe
-     - accepted. The enables act at once and repair_enable from the next stripe.
+     - accepted. The interrupt enables act on ``irq`` one edge after the write
+       takes effect, and repair_enable acts from the next START.
    * - clear_flags in the core cycle in which a flag is set
      - the flag is set
    * - several slices report an entry error in the first error slot
-     - ERROR_ROW names the lowest slice
+     - ERROR_ROW names the lowest slice, and ERROR_COUNT adds one per slice
    * - read of FM_RDATA while a fault-map read runs
      - returns the previous read's data until the new read completes, then the
        new data in both halves
    * - counter read during a stripe
-     - the counter's value in one core cycle of the read
+     - a total of whole slots, lagging as stated under Registers
 
 Resets at the ports
 -------------------
@@ -243,39 +264,48 @@ Resets at the ports
    * - case
      - outcome
    * - access while ``s_axi_aresetn`` is low
-     - no ready is asserted and no response is given. The core domain keeps
-       running, and a stripe or command already taken completes.
+     - no ready is asserted and no response is given. The port is cleared at
+       the first ``s_axi_aclk`` edge that samples the pin low. The core domain
+       keeps running, and a stripe or command already taken completes.
    * - access in the first ``s_axi_aclk`` cycle after ``s_axi_aresetn`` rises
-     - accepted by the rule above, once ready comes, and completed normally
-       with the registers at their reset values
+     - accepted by the handshake rules, with ready from the second edge that
+       samples the pin high, and completed normally with the registers at their
+       reset values
    * - response outstanding when the AXI reset asserts
      - dropped, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall. A write whose
        handshake was complete has taken effect.
    * - fault-map read that completes while ``s_axi_aresetn`` is low
-     - its data is not kept, FM_RDATA_LO and FM_RDATA_HI read 0
+     - its data is kept in FM_RDATA_LO and FM_RDATA_HI, which only the core
+       reset clears
    * - ``irq`` during and after an AXI reset
      - low, because the enables are reset to 0
    * - read while the core domain is in reset
-     - OKAY. STATUS reads 0x00000020, and the counters, ERROR_ROW and SLOT_COUNT
-       read 0.
+     - OKAY. STATUS reads 0x00000020, and FM_RDATA, the counters, ERROR_ROW and
+       SLOT_COUNT read 0.
    * - COMMAND write while the core domain is in reset
-     - SLVERR, no effect
-   * - COMMAND write accepted in the first three ``s_axi_aclk`` cycles after
-       ``rst_n`` rises
-     - either SLVERR with no effect, or OKAY with its effect. It is never
-       accepted with OKAY and then lost. From the fourth cycle on, and once
-       STATUS.core_reset has read 0, every command behaves normally.
+     - SLVERR, no effect, command_error not set
+   * - COMMAND write after ``rst_n`` rises
+     - SLVERR with no effect until STATUS.core_reset reads 0, about 8 core
+       cycles after ``rst_n`` rises, then normal. It is never accepted with
+       OKAY and then lost.
    * - stripe in progress when the core reset asserts
-     - abandoned. ``stripe_ready`` falls within 5 core cycles of ``rst_n``
-       falling, the beam ports read 0 by the end of the minimum reset length,
-       and STATUS.done is not set.
+     - abandoned. ``stripe_ready`` falls within 6 core cycles of ``rst_n``
+       falling, the beam ports read 0 from the first edge of the slice reset
+       on, and STATUS.done is not set.
    * - command waiting or running when the core reset asserts
-     - cancelled, busy and fm_busy read 0
+     - cancelled, busy and fm_busy read 0. A fault-map write cut by the reset
+       leaves the old or the new word.
+   * - fault-map contents
+     - kept through both resets
    * - ``s_axi_aclk`` during either reset
      - keeps running. At the end of a core reset one low phase can last two core
        cycles instead of one.
+   * - ``s_axi_aclk`` in a four-state simulation before the first core reset ends
+     - unknown, because the divider has no reset. ``s_axi_aresetn`` must still be
+       low at the first ``s_axi_aclk`` rise after the first core reset ends.
 
-Neither reset alone creates a command. Reset lengths are the specification's
+The command toggle is reset by the core reset and never by the AXI reset, so
+neither reset alone creates a command. Reset lengths are the specification's
 minimums, 16 core cycles for ``rst_n`` and 4 ``s_axi_aclk`` cycles for
 ``s_axi_aresetn``.
 
@@ -326,8 +356,8 @@ The slice's ``clk`` comes from its root clock gate in the spine. Every port but
                                                               slot, 0 to 64
    ``stat_error``         out  1      ``clk``          spine  the output slot's fault-map
                                                               entry had an entry error
-   ``stat_row``           out  8      ``clk``          spine  row of the output slot, a copy
-                                                              of ``out_row``
+   ``stat_row``           out  8      ``clk``          spine  row of the output slot, equal
+                                                              to ``out_row``
    ``out_valid``          out  1      ``clk``          outer  the output slot is valid
    ``out_row``            out  8      ``clk``          outer  row of the output slot, 0 when
                                                               ``out_valid`` is 0
@@ -337,7 +367,8 @@ The slice's ``clk`` comes from its root clock gate in the spine. Every port but
 
 A slot at the input ports in cycle u appears on ``out_`` in cycle u + 7. The
 ``stat_`` outputs belong to the same slot as ``out_`` in the same cycle and are 0
-when ``out_valid`` is 0. A fault-map strobe is never given in a cycle in which a
+when ``out_valid`` is 0. The slice reset clears ``out_`` and ``stat_`` from its
+first edge on. A fault-map strobe is never given in a cycle in which a
 valid slot is at the input ports, and ``fm_write`` and ``fm_read`` are never high
 together. The top keeps to both rules, because the loader works only while the
 sequencer is idle.

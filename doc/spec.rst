@@ -17,8 +17,9 @@ the east side. Slice k serves columns 64k to 64k+63, and its pixels are bits
 256k+255:256k of ``stripe_pixels`` and ``beam_pixels``.
 
 Shared constants are in the package ``dce_pkg``. The reroute window half-width W
-is one of them. It is 16 and can be set from 8 to 24 after the first synthesis.
-W changes the size of the select logic and crossbar, never the throughput.
+is one of them. It is 13, the width whose slice came nearest 24,000 cells at the
+first synthesis (23,819 cells; 24,671 without buffers at W = 16). W can lie from 8
+to 24. It changes the size of the select logic and crossbar, never the throughput.
 
 Data flow
 ---------
@@ -76,6 +77,10 @@ all-zero entry is good. T = 0 means that the row takes no repairs. Otherwise T m
 be even and between 2 and 512. An entry has an entry error when its parity fails,
 T is odd, T is above 512, or F[62:18] is not 0.
 
+The SRAMs power up with unknown contents, so every row that a stripe uses must
+have been written through the loader before. The contents are kept through both
+resets.
+
 Repair rules
 ~~~~~~~~~~~~
 
@@ -99,7 +104,8 @@ enabled and no entry error.
    its source column with its pixel value. Slot u accepts them when slot u is
    valid, ``in_start`` is 0, slot u has no entry error, repair is enabled, slot
    u - 1 was valid, and R of slot u equals the S of slot u - 1. Otherwise the
-   carried pixels are dropped.
+   carried pixels are dropped. A row with T = 0 reads no sources but accepts
+   carried pixels under the same rule.
 6. Claims. An accepted carried pixel at column i claims near[i] of slot u, and a
    source at column c claims near[c]. A claimant without a nearest usable column
    gets no grant.
@@ -155,10 +161,10 @@ previous stripe is used. A row that arrives fewer than T slots after the start
 takes no sources, because its source position was written before the start.
 
 The stripe ends after SLOTS valid slots have been accepted. The sequencer then
-drains the pipeline with invalid slots for 12 cycles, so every accepted slot and
-its status have left the slices and reached the counters before STATUS.done is
-set. A repair reaches the beam only in a valid output slot, so a stripe must
-carry its spare rows' slots up to its end.
+drains the pipeline with invalid slots for 19 cycles, so every accepted slot and
+its status have left the slices and passed the counter pipeline before
+STATUS.done is set. A repair reaches the beam only in a valid output slot, so a
+stripe must carry its spare rows' slots up to its end.
 
 Valid gaps
 ~~~~~~~~~~
@@ -177,7 +183,7 @@ Bypass
 With ``ctl_repair_enable`` = 0 (CTRL.repair_enable = 0) the slot leaves unchanged.
 Dead columns are not zeroed, zeros are written to the buffer, no sources are read,
 carried pixels are dropped, both counts are 0 and no entry error is reported. The
-enable is taken when the sequencer leaves IDLE for a stripe and holds until the
+enable is taken when the START command reaches the core and holds until the
 stripe has drained.
 
 Entry error
@@ -186,8 +192,9 @@ Entry error
 When the slot's entry has an entry error, the mask is not trusted. The slot leaves
 with o[c] = pixel[c], writes zeros to the buffer, counts no dead pixels, reads no
 sources, accepts no carry and raises ``stat_error``. The top sets STATUS.error,
-counts the slot in ERROR_COUNT and records the first such slot of the stripe in
-ERROR_ROW.
+counts the slot in ERROR_COUNT once per slice and records the slice and row of the
+first such slot of the stripe in ERROR_ROW, the lowest slice when several report
+one in the same cycle.
 
 Slice pipeline
 --------------
@@ -204,31 +211,42 @@ table gives the register edge of each stage relative to that cycle.
    u+1   input stage              valid, start, row, pixels (zeroed when invalid), slot
                                   number and E. The fault-map strobes, address and data are
                                   registered here too.
-   u+2   fault-map lookup         both fault-map SRAMs capture the row, or the loader's
+   u+2   fault-map lookup         the fault-map SRAMs capture the row, or the loader's
                                   address. Pixels and control move on.
-   u+3   lookup register          M and F with T, S, the entry error, d, o, the usable mask,
-                                  the buffer read address ((u - T) mod 512) >> 1 and the
-                                  source enable
-   u+4   buffer read and staging  the bank of parity u[0] captures the read address. The
-                                  staging register takes d, forced to 0 by an entry error.
-                                  near[] is registered as an offset and a valid bit per
-                                  column.
-   u+5   buffer write and select  the bank of slot u writes the staging register. The select
-                                  register takes the buffer read data as sources, near[] and
-                                  the carry acceptance.
+   u+3   lookup register          the raw mask word M, the pixels, T, S, the entry error, the
+                                  buffer read address ((u - T) mod 512) >> 1 and the source
+                                  enable
+   u+4   buffer read and staging  the bank of parity u[0] captures the read address. d, o and
+                                  the usable mask are formed from the lookup register. The
+                                  staging register takes the pixels and the dead mask,
+                                  cleared by an entry error. near[] is registered as the
+                                  absolute column of the nearest usable column and a found
+                                  bit. The dead count is registered in groups.
+   u+5   buffer write and select  the bank of slot u writes d, formed from the staging
+                                  register. The select register takes the buffer read data
+                                  as sources, near[] and the carry acceptance. The dead
+                                  count is summed.
    u+6   scoreboard               grants and carry update in a one-cycle loop with the carry
-                                  register. The crossbar selects are registered.
+                                  register. The crossbar selects and the repaired count in
+                                  groups are registered.
    u+7   output                   crossbar and merge into the ``out_`` and ``stat_``
-                                  registers
+                                  registers, with the repaired count summed
    ====  =======================  ==========================================================
 
 Everything that does not depend on the last grant is computed before the
 scoreboard. This covers the usable mask, near[] for every column (which serves
 carried and new pixels alike) and the order among the new sources. The entry error
-is registered at u+3 beside the words it is formed from, so it cannot gate the
-dead-pixel extraction of the same stage. It acts on the staging register at u+4,
-on the sources and carry acceptance at u+5 and on the merge, which then takes the
-slot's own pixels.
+is registered at u+3 beside the words it is formed from. It clears the dead mask
+of the staging register at u+4 and acts on the sources and carry acceptance at u+5
+and on the merge, which then takes the slot's own pixels.
+
+The carry register keeps only losers that the next slot will accept and that have
+a usable column in it, which gives the same result at the ports as rules 5 to 8.
+The merge is an OR of the own and the moved pixels, because a granted column is
+usable and its own pixel is therefore 0. ``stat_row`` is a register of its own
+with the value of ``out_row``, placed for the spine edge. A slice reset clears the
+whole output slot, so ``out_valid``, ``out_row``, ``out_pixels`` and ``stat_`` are
+0 from the first edge of the slice reset on.
 
 Time-shift buffer
 ~~~~~~~~~~~~~~~~~
@@ -243,6 +261,9 @@ The even bank is read in even cycles and written in odd cycles, and the odd bank
 the other way round. Every SRAM therefore alternates between one read and one
 write, and every slot gets its own read with its own T. Slot s is written alone at
 edge s + 5 from the staging register, and the read for slot u is at edge u + 4.
+Every write phase writes, so an invalid slot, a bypass slot and a slot with an
+entry error write zeros. A bank is read only for a slot that takes sources, and
+its read data are forced to 0 unless the bank was read for that slot.
 
 .. table:: Buffer order for the bounds of T
 
@@ -259,9 +280,10 @@ T even keeps a source in the bank of the reading slot. T = 0 needs no read, T od
 would read the bank that is being written, and T above 512 would read a position
 that has already been rewritten, so those values are entry errors.
 
-The fault-map SRAMs are read in every cycle in which the input stage holds a valid
-slot, and for a loader access. A loader access and a valid slot are never
-presented in the same cycle, because the loader works only while no stripe runs.
+Both fault-map SRAMs are read in every cycle in which the input stage holds a
+valid slot. A loader access enables only the addressed SRAM. A loader access and a
+valid slot are never presented in the same cycle, because the loader works only
+while no stripe runs. If they were, the loader would get the address.
 A read or write strobe at the port in cycle k is registered at edge k + 1, reaches
 the SRAM at edge k + 2 and returns on ``fm_rdata`` with ``fm_rvalid`` at edge
 k + 3. ``fm_rdata`` is 0 in every other cycle.
@@ -293,22 +315,27 @@ Top assembly
    =================  ======================================================================
    unit               function
    =================  ======================================================================
-   input stage        registers ``stripe_valid`` and ``stripe_ready``, ``stripe_row``,
-                      ``stripe_pixels`` (zeroed when not accepted) and the sequencer's start
-                      flag
+   input stage        valid and start flags, loaded every cycle on the input-stage clock.
+                      Row and pixel registers on the capture clock, whose gate is enabled by
+                      ``stripe_valid`` and ``stripe_ready``, so they hold the last accepted
+                      slot in other cycles. The slices ignore row and pixels while
+                      ``in_valid`` is 0.
    spine stations     ``u_station_0`` to ``u_station_7``, one register stage each for that
                       slice's ``in_``, ``fm_``, staged reset and ``ctl_repair_enable``
-                      outward and its ``stat_`` inward. ``fm_rdata`` is ORed along the
-                      stations, since one slice answers at a time.
+                      outward and its ``stat_`` inward. Each station registers its slice's
+                      ``fm_rdata`` and ``fm_rvalid`` ORed with the registered chain from the
+                      station above, so read data move one station per cycle toward the
+                      spine foot.
    stripe sequencer   runs a stripe, counts accepted slots, drains the pipeline and enables
                       the root clock gates
    fault-map loader   performs one fault-map command (a read or write of one 64-bit word of
                       one slice) while the sequencer is idle
    register port      AXI4-Lite slave on ``axi_clk``, with control, status and counters
-   counters           DEAD, REPAIRED, ERRORS and SLOT, 32 bits each in the core domain,
-                      cleared at START, and ERROR_ROW
-   clocks and resets  the divider ``dce_clock_divider``, eight root gates
-                      ``dce_clock_gate``, the reset synchronizer ``dce_reset_sync``
+   counters           DEAD, REPAIRED and ERRORS in split 32-bit accumulators behind a
+                      pipeline of pair, quad and slot sums, UNREPAIRED, and ERROR_ROW
+   clocks and resets  the divider ``dce_clock_divider``, ten clock gates
+                      ``dce_clock_gate`` (eight root gates, the input-stage gate and the
+                      capture gate) and the reset synchronizer ``dce_reset_sync``
    port buffers       a buffer at every top port, in the south strip and in the west and
                       east strips opposite the slices' outer pins
    =================  ======================================================================
@@ -325,39 +352,59 @@ Stripe sequencer
    =====  ================  ==========  ====================================================
    state  ``stripe_ready``  root gates  length and exit
    =====  ================  ==========  ====================================================
-   IDLE   0                 closed      until a START is taken, which waits for a running
-                                        fault-map command to complete
+   IDLE   0                 closed      until a START is pending and no fault-map command
+                                        is pending or running. When both are pending, the
+                                        command goes first.
    OPEN   0                 open        2 cycles, so every slice clock runs before the first
                                         slot arrives
    RUN    1                 open        until SLOTS valid slots are accepted. The first RUN
                                         cycle's slot carries ``in_start``.
-   DRAIN  0                 open        12 cycles (9 of pipeline, the inward status register
-                                        and the counter adder), then IDLE with STATUS.done
-                                        set
+   DRAIN  0                 open        19 cycles (8 of station and slice, 1 of the inward
+                                        station register and 10 of the counter pipeline),
+                                        then IDLE with STATUS.done set
    =====  ================  ==========  ====================================================
 
-``stripe_ready`` falls in the cycle after the last slot is accepted. Root gate k
-is enabled in OPEN, RUN and DRAIN, while the loader accesses slice k, and while
-the core reset is asserted. ``test_mode`` opens every gate through the test enable.
+Accepted slots are counted one cycle late, and a down-counter of the remaining
+slots detects the last one. ``stripe_ready`` falls in the cycle after the last slot
+is accepted.
+
+The gate enables are registered, so a gate opens two cycles after the state change
+that enables it. Root gate k is enabled in OPEN, RUN and DRAIN, while the loader
+accesses slice k or reads from a slice above it, and from the start of a core
+reset until 6 cycles after the synchronizer releases. The input-stage gate follows
+the same rule without the loader term. ``test_mode`` opens every gate through the
+test enable.
 
 Fault-map loader
 ~~~~~~~~~~~~~~~~
 
 The loader takes the slice, word and row from FM_ADDR and the data from
-FM_WDATA_HI and FM_WDATA_LO. It opens the slice's root gate, sends one strobe
-through the station and keeps the gate open until a read has returned. Read data
-is copied into FM_RDATA_HI and FM_RDATA_LO. A command taken while a stripe runs
-waits until the stripe has drained, and a START taken while a command runs waits
-until it completes. The hardware computes no parity, so software writes P.
+FM_WDATA_HI and FM_WDATA_LO when the command reaches the core. A write to slice k
+opens root gate k only. A read opens the root gates of slices 0 to k, because
+every station between slice k and the spine foot must be clocked to pass the data
+down. The strobe goes out through the station, and read data reach the loader
+6 + k cycles after the loader's strobe, to be copied into FM_RDATA_HI and
+FM_RDATA_LO. Every command takes 15 core cycles, set by a read of slice 7, and
+STATUS.fm_busy is high for about 16 cycles for a command that does not wait. A
+command taken while a stripe runs waits until the stripe has drained, and a START
+taken while a command is pending or running waits until it completes. The
+hardware computes no parity, so software writes P.
 
 Register port and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register port holds CTRL, SLOTS and the FM registers in the AXI domain and
-reads status and counters from the core domain. The counters add the ``stat_``
-values of all eight slices for every output slot between START and the end of
-DRAIN. ERROR_COUNT counts slice slots, so one slot can add up to 8. The register
-map and every access rule are given in Organpipe-DCE interface.
+reads status and counters from the core domain. A START takes SLOTS and
+CTRL.repair_enable when it reaches the core. The counters are cleared when a
+stripe enters OPEN and add the ``stat_`` values of all eight slices in RUN and
+DRAIN only. The accumulators are split into parts that take the carry one cycle
+later, so a read always returns a total of whole slots. DEAD and REPAIRED are
+final 16 cycles after the last accepted slot, UNREPAIRED, which follows them
+through a three-part subtraction, at 19, and SLOT_COUNT lags the accepted slots
+by 3 cycles. Every counter is therefore exact from the cycle in which STATUS.done
+is set. ERROR_COUNT counts slice slots with ``stat_error``, so one slot can add up
+to 8. The register map and every access rule are given in Organpipe-DCE
+interface.
 
 Clocks
 ------
@@ -394,7 +441,8 @@ exactly one core cycle when the core reset ends, in the cycle in which the
 synchronizer output deasserts. This fixes the phase of ``axi_clk`` to the core
 domain. The clear can stretch one low phase of ``axi_clk`` to two core cycles and
 never shortens a phase. An AXI reset changes nothing in the divider. In shift mode
-the divider is bypassed and ``axi_clk`` is ``clk``.
+the divider is bypassed and ``axi_clk`` is ``clk``. ``irq`` is a register on
+``axi_clk`` and is timed with the AXI output delay.
 
 Resets
 ------
@@ -418,12 +466,14 @@ transfer while the logic behind it is in reset.
                      stripe and a pending command are abandoned. The root gates are forced
                      open. The AXI domain keeps running and answering, COMMAND writes get
                      SLVERR and STATUS.core_reset reads 1. The divider runs on and is
-                     cleared for one cycle at the end.
+                     cleared for one cycle at the end. The command toggle of the register
+                     port is reset with the core domain. The fault map is kept.
    AXI reset alone   holds ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-                     ``s_axi_bvalid`` and ``s_axi_rvalid`` low and returns CTRL, SLOTS and
-                     the FM registers to their reset values. The core domain keeps running,
-                     and a running stripe or a command already taken is completed. No
-                     command is created or lost in the core domain.
+                     ``s_axi_bvalid`` and ``s_axi_rvalid`` low and returns CTRL, SLOTS,
+                     FM_ADDR and the FM_WDATA registers to their reset values. The core
+                     domain keeps running, FM_RDATA included,
+                     and a running stripe or a command already taken is completed. The
+                     command toggle has no AXI reset, so no command is created or lost.
    both together     both domains are reset. The divider keeps running, so the AXI reset
                      sees ``s_axi_aclk`` edges throughout.
    ================  =======================================================================
@@ -431,48 +481,69 @@ transfer while the logic behind it is in reset.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-The core reset must keep the root gates open until zero slots have flushed the
-slice pipeline, because the datapath registers have no reset and the gates close
-once the reset ends and the sequencer is idle. The edges below are counted from
-the first core edge at which the synchronizer samples ``rst_n`` low.
+The top's own reset logic needs ``rst_n`` low for only 2 core cycles. The longer
+minimum comes from the registers without a reset behind the root gates, which
+must be flushed with zeros while the gates are forced open.
 
 .. table:: Core reset
 
-   =========  =====  ==========================================================================
-   last edge  edges  step
-   =========  =====  ==========================================================================
-   2          2      two-flop synchronizer
-   3          1      top reset register, which forces the root gates open
-   4          1      station valid bits cleared, first edge at the slice
-   5          1      slice input stage takes zero slots, slice reset staging
-   6          1      slice control registers cleared
-   11         6      zero slots reach the ``out_`` and ``stat_`` registers (edges u+2 to u+7)
-   =========  =====  ==========================================================================
+   ======  ============================================================================
+   cycles  step
+   ======  ============================================================================
+   2       two-flop synchronizer and the top's control reset, which forces the gates
+           open
+   1       slice reset staging behind the station
+   13      flush of the station and slice pipeline, the read data chain and the counter
+           pipeline, which have no reset
+   16      total
+   ======  ============================================================================
 
-The top reset register holds the gates open from edge 3 for as many edges as the
-synchronizer sampled ``rst_n`` low. Edge 11 is covered when ``rst_n`` is sampled
-low at 9 edges, which a low time of 10 core cycles ensures even when the first
-sample is lost to metastability. The specification's minimum of 16 core cycles
-keeps 6 cycles of margin for the gate's enable latch and the release path.
+``rst_n`` must therefore be low for at least 16 core cycles. The 6 cycles for
+which the gates stay open after the synchronizer releases are margin.
 
-``rst_n`` must therefore be low for at least 16 core cycles.
+``stripe_ready`` is 0 within 6 core cycles of ``rst_n`` falling. After ``rst_n``
+rises, the synchronizer releases at a core edge s, 2 to 3 cycles later, and the
+steps below follow.
+
+.. table:: Core reset release
+
+   =====  =========================================================================
+   edge   step
+   =====  =========================================================================
+   s      the divider is cleared for one cycle
+   s + 2  first ``s_axi_aclk`` rise after the clear
+   s + 4  control logic of the top out of reset
+   s + 5  slice ``rst_n`` pins released
+   s + 6  STATUS.core_reset reads 0
+   s + 7  root gates closed unless enabled
+   =====  =========================================================================
+
+COMMAND writes are accepted from about 8 core cycles after ``rst_n`` rises.
+
+The AXI reset clears the register port at the first ``s_axi_aclk`` edge that
+samples ``s_axi_aresetn`` low. A registered copy of the pin keeps the port in
+reset for one more edge after the release, so the first access is accepted from
+the second edge that samples the pin high.
 
 .. table:: AXI reset
 
-   =====  ======  ==========================================================================
-   total  cycles  step
-   =====  ======  ==========================================================================
-   1      1       ``s_axi_aresetn`` registered once, since it arrives 710 ps into the cycle
-   2      1       channel registers, handshake flags and AXI registers cleared
-   3      1       a command toggle already sent is taken by the core domain
-   4      1       margin
-   =====  ======  ==========================================================================
+   ======  ============================================================================
+   cycles  step
+   ======  ============================================================================
+   1       port cleared at the first edge that samples ``s_axi_aresetn`` low
+   1       registered copy of the pin
+   2       margin for the master's own reset
+   4       total
+   ======  ============================================================================
 
-``s_axi_aresetn`` must therefore be low for at least 4 ``s_axi_aclk`` cycles.
-When both resets are applied together each must meet its own minimum. The
-divider has no reset of its own, so after power-up its value is unknown until the
-first core reset ends. At power-up ``s_axi_aresetn`` must therefore stay low for at
-least 4 ``s_axi_aclk`` cycles after ``rst_n`` has risen.
+``s_axi_aresetn`` must therefore be low for at least 4 ``s_axi_aclk`` cycles,
+although the logic needs 1. When both resets are applied together each must meet
+its own minimum.
+
+The divider has no reset. In silicon it runs from power-up, but in a four-state
+simulation ``s_axi_aclk`` is unknown until the first core reset ends. At power-up
+``s_axi_aresetn`` must therefore still be low at the first ``s_axi_aclk`` rise
+after the first core reset ends.
 
 Test
 ----
@@ -592,7 +663,7 @@ stations.
    10     valid, start and row, shared by the stations
    16     fault-map strobes, two per slice
    73     fault-map word select, address and write data
-   65     fault-map read data and strobe, ORed along the stations
+   65     fault-map read data and strobe, registered chain along the stations
    184    status, 23 per slice
    10     root gate enables, staged reset and repair enable
    98     scan chains of the slices, ``scan_en`` and ``test_mode``
@@ -667,7 +738,7 @@ RC values. No run has confirmed them.
    lookup (u+2 to u+3)           540 ps    324 ps  SRAM data 218 ps (240 ps with the 10% derate of a
                                                    typical-only view) and a parity tree of about
                                                    300 ps
-   nearest column (u+3 to u+4)   400 ps    464 ps  search over 2W + 1 columns at W = 16
+   nearest column (u+3 to u+4)   400 ps    464 ps  search over 2W + 1 columns at W = 13
    scoreboard loop (u+5 to u+6)  520 ps    344 ps  carried pixels, claims, grants and carry update
    crossbar (u+6 to u+7)         610 ps    254 ps  reorder crossbar and merge
    stripe bus                    540 ps    324 ps  input stage to the far pair's station, about
@@ -686,45 +757,8 @@ Port budgets count from the mean clock arrival at the slice's port registers, as
 the sign-off tool measures them. The constraints set them with ``at_mean_arrival``
 after the clock tree is built. The slice's registers on port paths must then lie
 close to that mean, and a budget is met relative to the registers' own clock,
-whatever the insertion delay of the context. The numbers are derived in the
-constraints. The values below are the initial budget, to be rebudgeted once from
-the first flat timing with extracted parasitics and then frozen.
+whatever the insertion delay of the context. The values and their derivation are
+given in Slice budgets and floorplan, section Port budgets. They
+are the initial budget, to be rebudgeted once from the first flat timing with
+extracted parasitics and then frozen.
 
-.. list-table:: Slice port budgets (initial budget, to be rebudgeted once from the first flat timing)
-   :header-rows: 1
-   :widths: 26 10 18 46
-
-   * - ports
-     - mode
-     - delay
-     - derivation
-   * - ``in_``, ``fm_write``, ``fm_read``, ``fm_word``, ``fm_addr``,
-       ``fm_wdata``, ``ctl_repair_enable``, ``rst_n``
-     - ``func``
-     - input 300 ps max, 0 min
-     - the station uses at most 300 ps for clock-to-output and the wire to the
-       spine edge, which leaves 889 - 300 - 25 = 564 ps inside the slice
-   * - ``out_``
-     - ``func``
-     - output 589 ps max, 0 min
-     - the slice uses at most 889 - 589 = 300 ps, less 25 ps of uncertainty.
-       Outside it 400 ps are the beam output delay and 189 ps the side-strip
-       buffer and wire.
-   * - ``stat_``, ``fm_rdata``, ``fm_rvalid``
-     - ``func``
-     - output 589 ps max, 0 min
-     - the slice uses at most 300 ps, and 589 ps are left for the wire to the
-       station and its setup
-   * - ``scan_in``, ``scan_en``
-     - ``shift``
-     - input 5.0 ns max, 0 min
-     - half of the 10 ns shift cycle outside, 3.0 ns at the top's pins and
-       2.0 ns for the route up the spine
-   * - ``scan_out``
-     - ``shift``
-     - output 5.0 ns max, 0 min
-     - half of the shift cycle inside and half outside
-   * - ``test_mode``, and ``scan_en`` in ``func``
-     - both
-     - none
-     - static, set by case analysis
