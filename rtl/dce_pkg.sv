@@ -15,7 +15,7 @@ package dce_pkg;
   localparam int GROUP_COUNT_BITS = $clog2(GROUP_COLUMNS + 1);
 
   // reroute window half-width
-  localparam int W = 16;
+  localparam int W = 13;
 
   // time-shift ring
   localparam int RING_SLOTS = 512;
