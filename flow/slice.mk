@@ -16,7 +16,7 @@ SLICE_SYNTH_INPUTS = $(SLICE_RTL) constraints/dce_slice.sdc flow/slice/flow.sdc 
   flow/slice.mk
 SLICE_FLOORPLAN_INPUTS = $(SLICE_CONFIG) flow/slice/macros.tcl flow/slice/pdn.tcl flow/slice/pins.tcl \
   flow/common/scan_swap.tcl
-SLICE_PLACE_INPUTS = $(SLICE_CONFIG) flow/common/scan_stitch.tcl
+SLICE_PLACE_INPUTS = $(SLICE_CONFIG) flow/common/scan_stitch.tcl flow/common/supply_connect.tcl
 
 # content stamps
 # A stamp is rewritten only when the hashes of its inputs change, so a stage reruns on a change of
@@ -27,7 +27,7 @@ define slice_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-wsweep slice-force
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-flow-check slice-wsweep slice-force
 slice-force:
 
 # synthesis
@@ -90,3 +90,11 @@ $(SLICE_SWEEP)/cells.txt: $(foreach width,$(SLICE_WIDTHS),$(SLICE_SWEEP)/W$(widt
 	@cat $@
 
 slice-wsweep: $(SLICE_SWEEP)/cells.txt
+
+# constraints, macros and supplies of the placed slice
+SLICE_CHECK_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+slice-flow-check: $(SLICE_STAMPS)/place.done
+	CHECK_ODB=$(SLICE_PLACED_ODB) CHECK_SDC=constraints/dce_slice.sdc CHECK_LIBS='$(SLICE_CHECK_LIBS)' \
+	  openroad -no_init -no_splash -exit scripts/check_flow.tcl </dev/null

@@ -6,6 +6,32 @@ synth = "build/top/results/asap7/dce_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/dce_top/base/6_final.odb"
 gds = "build/top/results/asap7/dce_top/base/6_final.gds"
 
+# Budgets that the specification's limits leave out. stripe_ready goes back to
+# the receive-link logic across the die and gets the stripe input's 445 ps; irq
+# is registered on the AXI side and gets the AXI output budget; in shift mode
+# every functional port is static and gets the scan ports' budget.
+[[timing.port]]
+name = "stripe_ready"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.710]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x64"
 

@@ -50,6 +50,7 @@ export SCAN_CHAIN_LIMIT = 1000
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/supply_connect.tcl
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -8,6 +8,7 @@ module dce_clock_divider (
   logic reset_last_q;
   logic divide_q;
   logic clear;
+  logic selected;
 
   always_ff @(posedge clk) begin
     reset_last_q <= core_rst_n;
@@ -22,6 +23,12 @@ module dce_clock_divider (
   end
 
   // scan bypass
-  assign axi_clk = test_mode ? clk : divide_q;
+  assign selected = test_mode ? clk : divide_q;
+
+  // named output cell, on which the constraints define axi_clk
+  BUFx4_ASAP7_75t_R u_clock_out (
+    .A(selected),
+    .Y(axi_clk)
+  );
 
 endmodule

@@ -32,6 +32,9 @@ module dce_counters
   logic [PAIRS-1:0][PAIR_BITS-1:0] dead_pair_q;
   logic [PAIRS-1:0][PAIR_BITS-1:0] repaired_pair_q;
   logic [PAIRS-1:0][1:0] error_pair_q;
+  logic [PAIRS-1:0] error_pair_any_q;
+  logic [PAIRS-1:0] error_pair_odd_q;
+  logic [PAIRS-1:0][ROW_BITS-1:0] error_pair_row_q;
   logic [2:0] error_slice;
   logic [ROW_BITS-1:0] error_slice_row;
   logic error_any_q;
@@ -77,20 +80,31 @@ module dce_counters
     end
   end
 
-  // first error of the slot, lowest slice first
+  // first error of each pair, lower slice first
+  // The select is split by pair because the stations' registers sit up the
+  // spine, so a single eight-way chain spent half the cycle on wires.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PAIRS; k++) begin
+      error_pair_any_q[k] <= error_q[2*k] | error_q[2*k+1];
+      error_pair_odd_q[k] <= !error_q[2*k];
+      error_pair_row_q[k] <= error_q[2*k] ? row_q[2*k] : row_q[2*k+1];
+    end
+  end
+
+  // first pair with an error
   always_comb begin
     error_slice = '0;
     error_slice_row = '0;
-    for (int k = SLICES - 1; k >= 0; k--) begin
-      if (error_q[k]) begin
-        error_slice = 3'(k);
-        error_slice_row = row_q[k];
+    for (int k = PAIRS - 1; k >= 0; k--) begin
+      if (error_pair_any_q[k]) begin
+        error_slice = {2'(k), error_pair_odd_q[k]};
+        error_slice_row = error_pair_row_q[k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    error_any_q <= |error_q;
+    error_any_q <= |error_pair_any_q;
     error_slice_q <= error_slice;
     error_slice_row_q <= error_slice_row;
   end

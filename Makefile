@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+JOBS ?= 8
+
+include flow/slice.mk
+include flow/top.mk
+
+.PHONY: help ci bench mutants early check-floorplan clean
+
+help:
+	@echo "make ci               checks that run at every landing"
+	@echo "make bench            sign-off bench runs at both levels"
+	@echo "make mutants          bench, then mutants, at the top level"
+	@echo "make slice-place      slice flow through detailed placement"
+	@echo "make top-place        top flow through detailed placement"
+	@echo "make early            constraint checks before routing, both levels"
+	@echo "make check-floorplan  floorplan and scan targets of the placed levels"
+
+ci:
+	bash scripts/ci.sh
+
+bench:
+	$(SIGNOFF) run signoff/dce_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/dce_top.bench
+	$(SIGNOFF) run signoff/dce_slice.toml -j $(JOBS) --only lock,design,bench --out build/signoff/dce_slice.bench
+
+mutants:
+	$(SIGNOFF) run signoff/dce_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/dce_top.mutants
+
+early: slice-place top-synth
+	$(SIGNOFF) run signoff/dce_slice.toml -j $(JOBS) --early $(SLICE_PLACED_ODB) --out build/signoff/dce_slice.early
+	$(SIGNOFF) run signoff/dce_top.toml -j $(JOBS) --early $(TOP_SYNTH_NETLIST) --out build/signoff/dce_top.early
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,54 @@
+# slices by query
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slices [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  if {![regexp {^u_slice_([0-7])$} [$inst getName] -> index]} {
+    error "macro [$inst getName] is not one of the slices"
+  }
+  dict set slices $index $inst
+}
+if {[dict size $slices] != 8} {
+  error "found [dict size $slices] slices, expected 8"
+}
+
+# geometry
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set master [[dict get $slices 0] getMaster]
+set slice_width [expr {[$master getWidth] / double($dbu)}]
+set slice_height [expr {[$master getHeight] / double($dbu)}]
+set south $::env(TOP_SOUTH_STRIP)
+set side $::env(TOP_SIDE_STRIP)
+set channel $::env(TOP_CHANNEL)
+set spine [expr {$die_width - 2 * $side - 2 * $slice_width}]
+set north [expr {$die_height - $south - 4 * $slice_height - 3 * $channel}]
+puts "slice $slice_width x $slice_height um, spine $spine um, channels $channel um, north margin $north um"
+if {$north < 0 || $spine < 80} {
+  error "the slices do not fit the die"
+}
+
+# placement grid
+# x snaps to the placement site and y to the row, so that the channels keep whole rows.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# pairs from the south, even slice west and mirrored
+dict for {index inst} $slices {
+  set pair [expr {$index / 2}]
+  set y [expr {round(($south + $pair * ($slice_height + $channel)) / $row_height) * $row_height}]
+  if {$index % 2 == 0} {
+    set x [expr {round($side / $site_width) * $site_width}]
+    set orientation MY
+  } else {
+    set x [expr {round(($die_width - $side - $slice_width) / $site_width) * $site_width}]
+    set orientation R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
