@@ -94,6 +94,7 @@ module dce_register_port (
   } read_state_t;
 
   logic reset_n_q;
+  logic axi_reset_n;
   logic awvalid_q;
   logic [7:0] awaddr_q;
   logic wvalid_q;
@@ -142,9 +143,8 @@ module dce_register_port (
   logic write_holds_read;
 
   // the pin clears the port at the first edge that samples it low, and the
-  // registered copy holds the port one edge longer after release. Each process
-  // reads the pin itself: through a continuous assign, Verilator gave the
-  // divided-clock processes a stale value of it.
+  // registered copy holds the port one edge longer after release
+  assign axi_reset_n = s_axi_aresetn & reset_n_q;
 
   // port inputs
   always_ff @(posedge clk) begin
@@ -188,7 +188,7 @@ module dce_register_port (
 
   // write channel
   always_ff @(posedge clk) begin
-    if (!s_axi_aresetn || !reset_n_q) begin
+    if (!axi_reset_n) begin
       write_state_q <= W_IDLE;
       awready_q <= 1'b0;
       wready_q <= 1'b0;
@@ -247,7 +247,7 @@ module dce_register_port (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       toggle_q <= 1'b0;
-    end else if (s_axi_aresetn && reset_n_q && command_send) begin
+    end else if (axi_reset_n && command_send) begin
       toggle_q <= ~toggle_q;
     end
   end
@@ -260,7 +260,7 @@ module dce_register_port (
 
   // registers
   always_ff @(posedge clk) begin
-    if (!s_axi_aresetn || !reset_n_q) begin
+    if (!axi_reset_n) begin
       ctrl_q <= 3'b001;
       slots_q <= '0;
       fm_address_q <= '0;
@@ -308,7 +308,7 @@ module dce_register_port (
 
   // read channel
   always_ff @(posedge clk) begin
-    if (!s_axi_aresetn || !reset_n_q) begin
+    if (!axi_reset_n) begin
       read_state_q <= R_IDLE;
       arready_q <= 1'b0;
       rvalid_q <= 1'b0;
@@ -349,7 +349,7 @@ module dce_register_port (
 
   // interrupt
   always_ff @(posedge clk) begin
-    if (!s_axi_aresetn || !reset_n_q) begin
+    if (!axi_reset_n) begin
       irq_q <= 1'b0;
     end else begin
       irq_q <= (status_q[DONE] && ctrl_q[1]) || (status_q[ERROR] && ctrl_q[2]);
