@@ -27,7 +27,7 @@ define slice_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-flow-check slice-wsweep slice-force
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-flow-check slice-report slice-wsweep slice-force
 slice-force:
 
 # synthesis
@@ -98,3 +98,11 @@ SLICE_CHECK_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_
 slice-flow-check: $(SLICE_STAMPS)/place.done
 	CHECK_ODB=$(SLICE_PLACED_ODB) CHECK_SDC=constraints/dce_slice.sdc CHECK_LIBS='$(SLICE_CHECK_LIBS)' \
 	  openroad -no_init -no_splash -exit scripts/check_flow.tcl </dev/null
+
+# slack at SS, worst paths and the layout picture of the placed slice
+slice-report: $(SLICE_STAMPS)/place.done
+	REPORT_ODB=$(SLICE_PLACED_ODB) REPORT_SDC=constraints/dce_slice.sdc \
+	  REPORT_LIBS='$(SLICE_CHECK_LIBS)' REPORT_OUT=$(SLICE_WORK)/report_place \
+	  REPORT_IMAGE=$(SLICE_WORK)/report_place/dce_slice_placed.png \
+	  openroad -no_init -no_splash -exit scripts/report_placed.tcl </dev/null
+	python3 scripts/draw_placement.py $(SLICE_WORK)/report_place/boxes.txt $(SLICE_WORK)/report_place/dce_slice_placed.png

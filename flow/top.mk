@@ -29,7 +29,7 @@ define top_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-check slice-views top-force
+.PHONY: top-synth top-floorplan top-place top-check top-report slice-views top-force
 top-force:
 
 # synthesis
@@ -94,3 +94,14 @@ top-place: $(TOP_STAMPS)/place.done
 top-check: $(TOP_STAMPS)/place.done
 	TOP_ODB=$(TOP_PLACED_ODB) TOP_CONFIG=$(TOP_CONFIG) \
 	  openroad -no_init -exit scripts/check_top_floorplan.tcl </dev/null
+
+# slack at SS, worst paths and the layout picture of the placed top
+TOP_REPORT_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*) \
+  $(SLICE_VIEWS)/dce_slice_slow.lib
+
+top-report: $(TOP_STAMPS)/place.done
+	REPORT_ODB=$(TOP_PLACED_ODB) REPORT_SDC=constraints/dce_top.sdc \
+	  REPORT_LIBS='$(TOP_REPORT_LIBS)' REPORT_OUT=$(TOP_BUILD)/report_place \
+	  REPORT_IMAGE=$(TOP_BUILD)/report_place/dce_top_placed.png \
+	  openroad -no_init -no_splash -exit scripts/report_placed.tcl </dev/null
+	python3 scripts/draw_placement.py $(TOP_BUILD)/report_place/boxes.txt $(TOP_BUILD)/report_place/dce_top_placed.png

@@ -244,7 +244,7 @@ if {[catch {
   }
 
   # scan chains of the top
-  set chain_first [setting SCAN_CHAIN_FIRST]
+  set chain_first [setting SCAN_FIRST_CHAIN]
   set chain_count [setting SCAN_CHAINS]
   set chain_limit [setting SCAN_CHAIN_LIMIT]
   check {$chain_first == 48 && $chain_count == 8} "the top has chains $chain_first to [expr {$chain_first + $chain_count - 1}], expected 48 to 55"

@@ -52,7 +52,7 @@ step slice_early signoff run signoff/dce_slice.toml -j 8 --early build/slice/res
 
 # top constraints on its synthesized netlist
 step top_synth make top-synth
-step top_early signoff run signoff/dce_top.toml -j 8 --early build/top/results/asap7/dce_top/base/1_2_yosys.v --out build/ci/dce_top.early
+step top_early signoff run signoff/dce_top.toml -j 8 --early build/top/orfs/results/asap7/dce_top/base/1_2_yosys.v --out build/ci/dce_top.early
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -2,9 +2,9 @@ include = "signoff/dce_top.limits.toml"
 design = "designs/dce_top.json"
 
 [files]
-synth = "build/top/results/asap7/dce_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/dce_top/base/6_final.odb"
-gds = "build/top/results/asap7/dce_top/base/6_final.gds"
+synth = "build/top/orfs/results/asap7/dce_top/base/1_2_yosys.v"
+odb = "build/top/orfs/results/asap7/dce_top/base/6_final.odb"
+gds = "build/top/orfs/results/asap7/dce_top/base/6_final.gds"
 
 # Budgets that the specification's limits leave out. stripe_ready goes back to
 # the receive-link logic across the die and gets the stripe input's 445 ps; irq

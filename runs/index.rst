@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS (0.63 V, 100 C) with
+5% OCV, 25 ps setup and 8 ps hold uncertainty, placement parasitics and ideal
+clocks unless the row says otherwise. SRAM timing rests on the typical-only
+fakeram view with a 10% derate, so every slack is an estimate.
+
+.. table::
+
+   ====  =========  ================  ========  =======  ========  ========  =====  ===============================  ==========================
+   run   level      stage reached     WNS ps    TNS ps   hold ps   overflow  DRC    area                             record
+   ====  =========  ================  ========  =======  ========  ========  =====  ===============================  ==========================
+   r01   dce_slice  synthesis         n/a       n/a      n/a       n/a       n/a    23,819 cells at W = 13           r01_slice_window_width
+   r02   dce_slice  detailed place    +29.7     0        +8.6      not run   n/a    3,553 um2 cells, 54.0% util.     r02_slice_placement
+   r03   dce_top    detailed place    +1.7      0        +18.8     not run   n/a    510 x 466 um die, 25,652 cells   r03_top_placement
+   ====  =========  ================  ========  =======  ========  ========  =====  ===============================  ==========================
+
+Global routing was not run on the placements of r02 and r03. Earlier placements
+of the same floorplans (before W was set to 13 and before the counter change)
+were routed globally: the slice with one M4 overflow in the channel between the
+two SRAM rows, the top with none. Those runs were not kept as records.
