@@ -71,7 +71,8 @@
   "spec": "doc/spec.rst",
   "model": "model/dce_model.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "dce_slice"
   ],
   "platform": "asap7",
   "goal": {

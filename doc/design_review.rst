@@ -24,7 +24,7 @@ Architecture review
      - With every buffer SRAM written in odd cycles and read in even ones, odd slots had no read of their own. Slot 107 with T = 6 needs slot 101, but its read cycle was taken by the write of slot 106's word, and the even read used slot 106's shift.
      - serious
      - Even bank (SRAMs 0 to 3) and odd bank (4 to 7) have their own addresses and run in opposite phase. Each slot is written alone at s + 5 and read at u + 4 with its own T.
-     - ``test=shifts`` (T = 2, 4 and 512 reading odd and even slots, beside rows with other T), ``test=workload`` (T = 2, 4, 510 and 512 at full rate). An assertion that no read precedes its write: not covered yet.
+     - ``test=shifts`` (T = 2, 4 and 512 reading odd and even slots, beside rows with other T), ``test=workload`` (T = 2, 4, 510 and 512 at full rate). The reference model fails the run when a ring read does not find the slot written T slots earlier.
    * - reset behind the root gates
      - The scan flops have no reset pin, so every reset is synchronous. A root gate whose enable powers up at 0 never opens, the slice never sees its reset, and ``beam_valid`` keeps its power-up value.
      - serious
@@ -84,7 +84,7 @@ Architecture review
      - The reroute window reached into the neighbouring slice, which has no lateral port.
      - minor
      - The window is clipped to the slice's 64 columns, and the fault map is computed for the clipped window.
-     - ``test=shifts`` (dead and zero pixels at columns 0, 1, 62 and 63, drawn at random)
+     - ``test=shifts`` (dead columns 0, 1, 62 and 63 with usable columns at the clipped window bounds and across the slice edge)
    * - carried pixel latency
      - A carried pixel leaves 8 + T cycles after it enters, against 7 plus the shift.
      - minor
@@ -112,14 +112,14 @@ Second review
      - Clearing the divider while both resets were asserted stopped ``axi_clk``, so the AXI domain could not reset and a master counting ``s_axi_aclk`` cycles would hang.
      - serious
      - The divider runs through every reset and is cleared for one core cycle at the end of the core reset, which can only stretch one low phase.
-     - ``test=transfer_resets`` (both resets at minimum length in each of 14 cycles after a START or fault-map write is accepted, timed by ``s_axi_aclk`` edges). A random start state and the four-state reset simulation: not covered yet.
+     - ``test=transfer_resets`` (both resets fall in one core cycle at their minimum lengths, at every offset of a START, fault-map write or fault-map read transfer, from random settings; ``s_axi_aclk`` edges are counted while both are low, and an access follows in the first cycle after each reset). Random register contents at the start and the four-state reset simulation: not covered yet.
    * - two dead rows on one spare row
      - Rows 10 and 20 mapped to spare row 30 at shifts 20 and 10. Row 30 has one T and reads only row 10's slot, and row 20's dead pixel was neither repaired nor counted.
      - minor
      - DEAD counts every dead pixel and REPAIRED every grant, so the pixel is counted as unrepaired. Gathering several source rows into one spare row is not built and stays open, and the fault map must give each dead row its own receiving row.
-     - ``test=collisions`` (rows share spare indices at random, and UNREPAIRED_COUNT is checked against the reference model, which counts unread dead pixels). Rows 10 and 20 on spare row 30 as a directed case: not covered yet.
+     - ``test=collisions`` (rows 10 and 20 with dead columns 5 and 40 on spare row 30: DEAD 2, REPAIRED 1 and UNREPAIRED 1; random sharing of spare rows against the reference model).
    * - stripe start
      - The slice had no port marking a stripe start, so it could neither clear its carry register nor ignore the previous stripe's buffer positions, and a start inferred from ``in_valid`` would misread a valid gap.
      - serious
      - Slice port ``in_start`` comes with the first slot of each stripe. An elapsed count, cleared at the start and saturating at 512, allows a source only when T <= E, and a start slot accepts no carry.
-     - ``test=gaps`` (back-to-back stripes with one map, valid gaps inside a stripe, start slots without a valid slot)
+     - ``test=gaps`` (back-to-back stripes whose early rows would read the first stripe's positions, a start slot that refuses a carry, a one-cycle valid gap that keeps a T = 4 repair)

@@ -35,6 +35,9 @@ load_ff = 4.0
 [[macro]]
 name = "fakeram_256x64"
 
+[[macro]]
+name = "dce_slice"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dce_top.sdc"]

@@ -44,7 +44,7 @@ module dce_top_tb;
   // minimum reset lengths and bounds taken from the specification
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 4;
-  localparam int DRAIN_CYCLES = 12;
+  localparam int DRAIN_CYCLES = 19;
   localparam int READY_RESET_BOUND = 6;
   localparam int AXI_TIMEOUT = 400;
   localparam int REPORT_LIMIT = 100;
@@ -84,30 +84,46 @@ module dce_top_tb;
   wire [SLICES*ROW_BITS-1:0] beam_row;
   wire [SLICES*SLOT_BITS-1:0] beam_pixels;
 
+  // copies that dut sees
+  logic pin_rst_n = 0;
+  logic pin_stripe_valid = 0;
+  logic [ROW_BITS-1:0] pin_stripe_row = '0;
+  logic [SLICES*SLOT_BITS-1:0] pin_stripe_pixels = '0;
+  logic pin_aresetn = 0;
+  logic pin_awvalid = 0;
+  logic [7:0] pin_awaddr = '0;
+  logic pin_wvalid = 0;
+  logic [31:0] pin_wdata = '0;
+  logic [3:0] pin_wstrb = '0;
+  logic pin_bready = 0;
+  logic pin_arvalid = 0;
+  logic [7:0] pin_araddr = '0;
+  logic pin_rready = 0;
+
   dce_top dut (
     .clk(clk),
-    .rst_n(rst_n),
-    .stripe_valid(stripe_valid),
+    .rst_n(pin_rst_n),
+    .stripe_valid(pin_stripe_valid),
     .stripe_ready(stripe_ready),
-    .stripe_row(stripe_row),
-    .stripe_pixels(stripe_pixels),
+    .stripe_row(pin_stripe_row),
+    .stripe_pixels(pin_stripe_pixels),
     .s_axi_aclk(s_axi_aclk),
-    .s_axi_aresetn(s_axi_aresetn),
-    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_aresetn(pin_aresetn),
+    .s_axi_awvalid(pin_awvalid),
     .s_axi_awready(s_axi_awready),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_awaddr(pin_awaddr),
+    .s_axi_wvalid(pin_wvalid),
     .s_axi_wready(s_axi_wready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wdata(pin_wdata),
+    .s_axi_wstrb(pin_wstrb),
     .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
+    .s_axi_bready(pin_bready),
     .s_axi_bresp(s_axi_bresp),
-    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arvalid(pin_arvalid),
     .s_axi_arready(s_axi_arready),
-    .s_axi_araddr(s_axi_araddr),
+    .s_axi_araddr(pin_araddr),
     .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
+    .s_axi_rready(pin_rready),
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
     .irq(irq),
@@ -174,6 +190,7 @@ module dce_top_tb;
   bit snap_arvalid;
   bit snap_rready;
   bit snap_aresetn;
+  bit snap_aclk;
 
   // core reset control, owned by the core-cycle process
   int core_reset_hold = 24;
@@ -188,6 +205,7 @@ module dce_top_tb;
   typedef struct {
     bit [ROW_BITS-1:0] row;
     bit [SLICES*SLOT_BITS-1:0] pixels;
+    bit gap_before;
   } planned_slot_t;
 
   planned_slot_t plan [$];
@@ -209,7 +227,11 @@ module dce_top_tb;
   int accepted_cycles [$];
   int out_index [SLICES];
   int start_tokens [$];
+  int token_slots [int];
+  bit token_repair [int];
   int consumed_tokens [$];
+  int ready_fall_cycle = -1;
+  bit drain_irq_armed = 0;
   int next_token = 1;
 
   // loader writes wait in the model until no stripe is active
@@ -247,7 +269,69 @@ module dce_top_tb;
     take_snapshot();
     core_reset_control();
     stripe_cycle();
+    check_axi_clock();
+    drive_pins();
   end
+
+  // Every input of dut is copied here from the variables that the sequences write. A write from a
+  // task or class method did not always wake the design's combinational logic in Verilator before
+  // the next edge of the divided clock.
+  function automatic void drive_pins();
+
+    pin_rst_n <= rst_n;
+    pin_stripe_valid <= stripe_valid;
+    pin_stripe_row <= stripe_row;
+    pin_stripe_pixels <= stripe_pixels;
+    pin_aresetn <= s_axi_aresetn;
+    pin_awvalid <= s_axi_awvalid;
+    pin_awaddr <= s_axi_awaddr;
+    pin_wvalid <= s_axi_wvalid;
+    pin_wdata <= s_axi_wdata;
+    pin_wstrb <= s_axi_wstrb;
+    pin_bready <= s_axi_bready;
+    pin_arvalid <= s_axi_arvalid;
+    pin_araddr <= s_axi_araddr;
+    pin_rready <= s_axi_rready;
+  endfunction
+
+  // s_axi_aclk: high for one core cycle, low for one, or for two once as a core reset ends
+  int aclk_run = 0;
+  bit aclk_previous = 0;
+  int aclk_stretches = 0;
+
+  function automatic void check_axi_clock();
+
+    if (!checking) begin
+      aclk_run = 0;
+      return;
+    end
+    if (aclk_run > 0 && snap_aclk == aclk_previous) begin
+      aclk_run++;
+      if (snap_aclk && aclk_run > 1)
+        fail($sformatf("s_axi_aclk high for %0d core cycles", aclk_run));
+      if (!snap_aclk && aclk_run > 2)
+        fail($sformatf("s_axi_aclk low for %0d core cycles", aclk_run));
+      if (!snap_aclk && aclk_run == 2) begin
+        aclk_stretches++;
+        if (!rst_n || cycle - core_release_cycle > 8)
+          fail($sformatf("s_axi_aclk low for two core cycles %0d cycles after rst_n rose", cycle - core_release_cycle));
+      end
+    end else
+      aclk_run = 1;
+    aclk_previous = snap_aclk;
+  endfunction
+
+  // s_axi_aclk edges while both resets are low
+  int joint_core_edges = 0;
+  int joint_axi_edges = 0;
+
+  always @(posedge clk)
+    if (checking && !pin_rst_n && !pin_aresetn)
+      joint_core_edges++;
+
+  always @(posedge s_axi_aclk)
+    if (checking && !pin_rst_n && !pin_aresetn)
+      joint_axi_edges++;
 
   function automatic void take_snapshot();
 
@@ -266,6 +350,7 @@ module dce_top_tb;
     snap_arvalid = s_axi_arvalid;
     snap_rready = s_axi_rready;
     snap_aresetn = s_axi_aresetn;
+    snap_aclk = s_axi_aclk;
   endfunction
 
   function automatic void core_reset_control();
@@ -307,6 +392,7 @@ module dce_top_tb;
     planned_slot_t result;
     result.row = rows_in_use.size() > 0 ? rows_in_use[$urandom_range(rows_in_use.size() - 1)] : 8'd0;
     result.pixels = random_pixels(50);
+    result.gap_before = 0;
     return result;
   endfunction
 
@@ -334,10 +420,11 @@ module dce_top_tb;
         else begin
           token = start_tokens.pop_front();
           consumed_tokens.push_back(token);
+          stripe_target = token_slots[token];
+          model.repair_enable = token_repair[token];
         end
         stripe_running = 1;
         stripes_started++;
-        stripe_target = slots_register;
         accepted = 0;
         accepted_cycles.delete();
         for (int k = 0; k < SLICES; k++)
@@ -352,11 +439,19 @@ module dce_top_tb;
           fail($sformatf("stripe_ready fell after %0d of %0d slots", accepted, stripe_target));
         stripe_running = 0;
         drain_left = DRAIN_CYCLES;
+        ready_fall_cycle = cycle;
+        drain_irq_armed = ctrl_register[1] && !snap_irq && !reset_window;
       end
+      check_drain_irq();
     end
 
     // drive the next slot
-    if (ready && stripe_running && !(start && first_slot_gap) && $urandom_range(99) >= gap_percent) begin
+    if (ready && stripe_running && plan.size() > 0 && plan[0].gap_before) begin
+      plan[0].gap_before = 0;
+      valid = 0;
+      row = $urandom_range(255);
+      pixels = {SLICES*SLOT_BITS/32{$urandom}};
+    end else if (ready && stripe_running && !(start && first_slot_gap) && $urandom_range(99) >= gap_percent) begin
       valid = 1;
       if (plan.size() == 0) begin
         plan.push_back(random_slot());
@@ -395,6 +490,30 @@ module dce_top_tb;
         model.write_map(map_writes[0].slice, map_writes[0].word, map_writes[0].row, map_writes[0].data);
         void'(map_writes.pop_front());
       end
+    end
+  endfunction
+
+  // Done is set DRAIN_CYCLES after stripe_ready falls and irq follows one AXI edge after STATUS.
+  // An AXI edge that coincides with the core edge setting done may see the old or the new value,
+  // so irq may rise 2 to 4 core cycles after done, always on an AXI edge.
+  function automatic void check_drain_irq();
+
+    int offset;
+    if (!drain_irq_armed)
+      return;
+    offset = cycle - ready_fall_cycle;
+    if (reset_window || !ctrl_register[1]) begin
+      drain_irq_armed = 0;
+      return;
+    end
+    if (snap_irq) begin
+      if (offset < DRAIN_CYCLES + 2 || offset > DRAIN_CYCLES + 4 || !snap_aclk)
+        fail($sformatf("irq (done enabled) rose %0d cycles after stripe_ready fell, expected %0d to %0d on an AXI edge",
+                       offset, DRAIN_CYCLES + 2, DRAIN_CYCLES + 4));
+      drain_irq_armed = 0;
+    end else if (offset > DRAIN_CYCLES + 4) begin
+      fail($sformatf("irq (done enabled) still low %0d cycles after stripe_ready fell", offset));
+      drain_irq_armed = 0;
     end
   endfunction
 
@@ -582,6 +701,9 @@ module dce_top_tb;
 
   // AXI master: write and read, each at most once at a time
   int write_accept_cycle = 0;
+  int write_presents = 0;
+  int write_present_cycle = 0;
+  int write_response_cycle = 0;
   int read_accept_cycle = 0;
   bit axi_abort = 0;
 
@@ -599,6 +721,7 @@ module dce_top_tb;
 
     bit aw_done = 0;
     bit w_done = 0;
+    bit presented = 0;
     int aw_wait;
     int w_wait;
     int b_wait;
@@ -629,6 +752,11 @@ module dce_top_tb;
         end else
           w_wait--;
       end
+      if (!presented && s_axi_awvalid && s_axi_wvalid) begin
+        presented = 1;
+        write_presents++;
+        write_present_cycle = cycle;
+      end
       axi_edge();
       if (!s_axi_aresetn || axi_abort) begin
         axi_drop();
@@ -655,9 +783,11 @@ module dce_top_tb;
     end
     write_accept_cycle = cycle;
     write_accepts++;
-    if (address == REG_COMMAND && data == COMMAND_START && strobe == 4'hF) begin
+    if (address == REG_COMMAND && data[3:0] == COMMAND_START[3:0] && strobe == 4'hF) begin
       token = next_token++;
       start_tokens.push_back(token);
+      token_slots[token] = slots_register;
+      token_repair[token] = ctrl_register[0];
     end
 
     guard = 0;
@@ -674,6 +804,7 @@ module dce_top_tb;
       if (s_axi_bready && snap_bvalid) begin
         response = snap_bresp;
         s_axi_bready = 0;
+        write_response_cycle = cycle;
         break;
       end
       if (++guard > AXI_TIMEOUT) begin
@@ -1126,12 +1257,22 @@ module dce_top_tb;
   endtask
 
   static task start_stripe(int slots);
+    int started;
 
     if (slots_register != slots)
       write_expect(REG_SLOTS, slots);
     clear_flags();
-    model.repair_enable = ctrl_register[0];
+    started = stripes_started;
+    fixed_timing = 1;
     write_expect(REG_COMMAND, COMMAND_START);
+    fixed_timing = 0;
+
+    // the core took START before its response, and OPEN lasts 2 cycles
+    if (stripes_started == started) begin
+      wait_cycles(4);
+      if (stripes_started == started)
+        fail("stripe_ready not high 4 core cycles after the START response");
+    end
   endtask
 
   static task wait_stripe_done(output bit [31:0] status);
@@ -1147,7 +1288,7 @@ module dce_top_tb;
         return;
       end
     end
-    if (stripe_running || cycle - last_accept_cycle < CHIP_STAGES)
+    if (stripe_running || cycle - last_accept_cycle <= DRAIN_CYCLES)
       fail("STATUS.done before the stripe drained");
   endtask
 
@@ -1158,20 +1299,27 @@ module dce_top_tb;
     read_expect(REG_REPAIRED_COUNT, 32'(model.repaired_count));
     read_expect(REG_UNREPAIRED_COUNT, 32'(model.dead_count - model.repaired_count));
     read_expect(REG_SLOT_COUNT, 32'(model.slot_count));
-    read_register(REG_ERROR_COUNT, value);
-    if (value != 32'(model.error_slice_slots) && value != 32'(model.error_row_slots))
-      fail($sformatf("ERROR_COUNT %0d, expected %0d slice slots or %0d row slots", value, model.error_slice_slots, model.error_row_slots));
-    read_register(REG_ERROR_ROW, value);
-    if (value[31] != model.error_row_valid)
-      fail($sformatf("ERROR_ROW %08h, expected valid %0b", value, model.error_row_valid));
-    else if (model.error_row_valid && (value[7:0] != model.error_row || !model.error_row_slices[value[10:8]]))
-      fail($sformatf("ERROR_ROW %08h, expected row %0d and a slice of %08b", value, model.error_row, model.error_row_slices));
+    read_expect(REG_ERROR_COUNT, 32'(model.error_slice_slots));
+    read_expect(REG_ERROR_ROW, expected_error_row());
     if (status[STATUS_ERROR] != (model.error_slice_slots > 0))
       fail($sformatf("STATUS.error %0b with %0d entry errors", status[STATUS_ERROR], model.error_slice_slots));
     if (status[STATUS_COMMAND_ERROR])
       fail("STATUS.command_error set after a clean stripe");
     check_irq(status);
   endtask
+
+  // lowest slice of the first error slot
+  static function bit [31:0] expected_error_row();
+    bit [31:0] value = '0;
+    if (!model.error_row_valid)
+      return value;
+    value[31] = 1;
+    value[7:0] = model.error_row;
+    for (int k = SLICES - 1; k >= 0; k--)
+      if (model.error_row_slices[k])
+        value[10:8] = 3'(k);
+    return value;
+  endfunction
 
   static task check_irq(bit [31:0] status);
 
@@ -1217,7 +1365,7 @@ module dce_top_tb;
     axi_drop();
     s_axi_aresetn = 0;
     note($sformatf("s_axi_aresetn low after cycle %0d for %0d edges", cycle, edges));
-    repeat (edges - 1)
+    repeat (edges)
       axi_edge();
     s_axi_aresetn = 1;
     fm_cache_valid = 0;
@@ -1290,6 +1438,173 @@ module dce_top_tb;
     write_expect(REG_CTRL, {29'b0, value});
   endtask
 
+
+  // directed entries and slots
+  static task set_entry(int row, bit [SLICES-1:0] slices, bit [63:0] mask, int shift, int spare);
+    for (int k = 0; k < SLICES; k++) begin
+      scenario_mask[k][row] = slices[k] ? mask : '0;
+      scenario_field[k][row] = seal(scenario_mask[k][row], field_word(shift, spare));
+    end
+    row_shift[row] = shift;
+    row_spare[row] = spare;
+    load_row(row);
+  endtask
+
+  static function planned_slot_t slot_of(int row, bit [SLICES*SLOT_BITS-1:0] pixels, bit gap = 0);
+
+    planned_slot_t entry;
+    entry.row = ROW_BITS'(row);
+    entry.pixels = pixels;
+    entry.gap_before = gap;
+    return entry;
+  endfunction
+
+  // nonzero pixels except at the given columns of every slice
+  static function bit [SLICES*SLOT_BITS-1:0] usable_pixels(int columns [$]);
+    bit [SLICES*SLOT_BITS-1:0] result;
+    result = random_pixels(0);
+    for (int k = 0; k < SLICES; k++)
+      foreach (columns[i])
+        result[SLOT_BITS*k + PIXEL_BITS*columns[i] +: PIXEL_BITS] = 4'd0;
+    return result;
+  endfunction
+
+  static function bit [63:0] column_mask(int columns [$]);
+
+    bit [63:0] mask = '0;
+    foreach (columns[i])
+      mask[columns[i]] = 1;
+    return mask;
+  endfunction
+
+  static task expect_counts(longint dead, longint repaired);
+
+    read_expect(REG_DEAD_COUNT, 32'(dead));
+    read_expect(REG_REPAIRED_COUNT, 32'(repaired));
+    read_expect(REG_UNREPAIRED_COUNT, 32'(dead - repaired));
+  endtask
+
+  // rows 10 and 20 both name spare row 30, which reads only row 10 (T = 20)
+  static task spare_row_pair();
+    note($sformatf("two dead rows on spare row 30 at cycle %0d", cycle));
+    set_entry(0, '0, '0, 0, 0);
+    set_entry(10, 8'b0000_0100, column_mask('{5}), 0, 30);
+    set_entry(20, 8'b0000_0100, column_mask('{40}), 0, 30);
+    set_entry(30, '0, '0, 20, 0);
+    plan.delete();
+    for (int i = 0; i < 40; i++)
+      plan.push_back(slot_of(0, random_pixels(30)));
+    plan[5] = slot_of(10, random_pixels(0));
+    plan[15] = slot_of(20, random_pixels(0));
+    plan[25] = slot_of(30, usable_pixels('{5, 40}));
+    run_plan(0);
+    expect_counts(2, 1);
+  endtask
+
+  // the next stripe's early rows would read the last one's dead pixels, and a gap keeps repairs
+  static task back_to_back();
+    bit [31:0] status;
+    bit [63:0] half;
+    note($sformatf("back-to-back stripes at cycle %0d", cycle));
+    half = 64'h5555_5555_5555_5555;
+    set_entry(40, '1, half, 0, 45);
+    set_entry(41, '0, '0, 2, 42);
+    set_entry(42, '1, ~half, 0, 43);
+    set_entry(43, '0, '0, 2, 44);
+    set_entry(44, '0, '0, 256, 45);
+    set_entry(45, '0, '0, 0, 45);
+    set_entry(46, '0, '0, 4, 45);
+    clear_flags();
+
+    // dead pixels in every column of row 40, then a row whose losers name row 42
+    plan.delete();
+    for (int i = 0; i < 299; i++)
+      plan.push_back(slot_of(40, random_pixels(0)));
+    plan.push_back(slot_of(41, usable_pixels('{10, 50})));
+    gap_percent = 0;
+    first_slot_gap = 0;
+    write_expect(REG_SLOTS, plan.size());
+    write_expect(REG_COMMAND, COMMAND_START);
+
+    // the next stripe's length is written while this one runs
+    write_expect(REG_SLOTS, 120);
+    wait_stripe_done(status);
+
+    // start slot of row 42 (refuses the carry), T = 2 at E = 1 and 2, T = 256 below E
+    plan.delete();
+    plan.push_back(slot_of(42, random_pixels(40)));
+    plan.push_back(slot_of(43, random_pixels(50)));
+    plan.push_back(slot_of(43, random_pixels(50)));
+    for (int i = 3; i < 120; i++)
+      plan.push_back(slot_of(44, random_pixels(50)));
+
+    // row 40, a one-cycle gap, then T = 2 reads the gap and T = 4 reads row 40
+    plan[60] = slot_of(40, random_pixels(0));
+    plan[61] = slot_of(45, random_pixels(50), 1);
+    plan[62] = slot_of(43, random_pixels(50));
+    plan[63] = slot_of(46, random_pixels(50));
+    write_expect(REG_COMMAND, COMMAND_START);
+    wait_stripe_done(status);
+    check_counters(status);
+  endtask
+
+  // usable columns at the window bounds of the edge columns (W = 13), and across the slice edge
+  static function void edge_pattern_fill(int kind, ref int columns [$]);
+    columns.delete();
+    case (kind)
+      0: columns = '{W, 63 - W};
+      1: columns = '{63};
+      2: columns = '{W + 1, 62 - W};
+      default: columns = '{0, 1, 62, 63};
+    endcase
+  endfunction
+
+  static function bit [SLICES*SLOT_BITS-1:0] edge_usable(int kind);
+
+    int columns [$];
+    edge_pattern_fill(kind, columns);
+    return usable_pixels(columns);
+  endfunction
+
+  // dead columns 0, 1, 62 and 63 at T = 2, 4 and 512, odd and even slots, next to other shifts
+  static task edge_columns_stripe();
+    int dead_columns [$] = '{0, 1, 62, 63};
+    int b;
+    int p;
+    note($sformatf("edge columns and shift bounds at cycle %0d", cycle));
+    set_entry(50, '1, column_mask(dead_columns), 0, 50);
+    set_entry(51, '1, column_mask(dead_columns) | 64'h0000_0F00_00F0_0000, 0, 50);
+    set_entry(52, '0, '0, 2, 53);
+    set_entry(53, '0, '0, 4, 52);
+    set_entry(54, '0, '0, 512, 55);
+    set_entry(55, '0, '0, 8, 53);
+    set_entry(56, '0, '0, 0, 56);
+    plan.delete();
+    for (int i = 0; i < 670; i++)
+      plan.push_back(slot_of(56, random_pixels(30)));
+
+    // T = 2 reads b, T = 4 reads b - 1, for an even and an odd b
+    for (int n = 0; n < 2; n++) begin
+      b = n == 0 ? 20 : 41;
+      plan[b - 1] = slot_of(51, random_pixels(0));
+      plan[b] = slot_of(50, random_pixels(0));
+      plan[b + 2] = slot_of(52, edge_usable((2 * n)));
+      plan[b + 3] = slot_of(53, edge_usable((2 * n + 1)));
+    end
+
+    // T = 512 reads p, beside T = 4 reading p + 507 and T = 8 reading p + 505
+    for (int n = 0; n < 2; n++) begin
+      p = n == 0 ? 100 : 141;
+      plan[p] = slot_of(50, random_pixels(0));
+      plan[p + 505] = slot_of(51, random_pixels(0));
+      plan[p + 507] = slot_of(50, random_pixels(0));
+      plan[p + 511] = slot_of(53, edge_usable((n == 0 ? 1 : 3)));
+      plan[p + 512] = slot_of(54, edge_usable((n == 0 ? 0 : 2)));
+      plan[p + 513] = slot_of(55, edge_usable((n == 0 ? 2 : 1)));
+    end
+    run_plan(0);
+  endtask
+
   // sustained full-rate stripe
   static task test_workload();
     int sources [$];
@@ -1334,6 +1649,7 @@ module dce_top_tb;
     run_stripe(200, 25, 70, 15, 5);
     if (pixels_carried == 0)
       fail("no carried pixel was granted");
+    spare_row_pair();
   endtask
 
   // shifts 2, 4 and 512 in odd and even slots, window clipping at the slice edges
@@ -1375,6 +1691,7 @@ module dce_top_tb;
       place(p + 514, rows_in_use[7]);
     end
     run_plan(0);
+    edge_columns_stripe();
   endtask
 
   // entry errors of every kind, and bypass
@@ -1407,7 +1724,18 @@ module dce_top_tb;
     plan[0].row = rows_in_use[8];
     plan[1].row = rows_in_use[0];
     run_plan(0);
+
+    // more than 2^14 slice slots with an entry error reach the upper parts of ERROR_COUNT
+    for (int k = 0; k < SLICES; k++)
+      scenario_field[k][rows_in_use[9]] = corrupt(scenario_mask[k][rows_in_use[9]], scenario_field[k][rows_in_use[9]], k % 4);
+    load_row(rows_in_use[9]);
     set_ctrl(3'b001);
+    build_plan(2100, 35, 0);
+    foreach (plan[i])
+      plan[i].row = rows_in_use[9];
+    run_plan(0);
+    if (model.error_slice_slots < 16384)
+      fail("long error stripe below 2^14 slice slots");
   endtask
 
   // loader writes and readback, and loader commands against stripes
@@ -1417,6 +1745,8 @@ module dce_top_tb;
     bit [63:0] sparse;
     bit [31:0] status;
     int row;
+    int free_a;
+    int free_b;
 
     for (int i = 0; i < 40; i++) begin
       entry.slice = i < 16 ? i % SLICES : $urandom_range(SLICES - 1);
@@ -1479,10 +1809,55 @@ module dce_top_tb;
     write_expect(REG_COMMAND, COMMAND_FM_WRITE);
     queue_map_write(4, 1, row, scenario_field[4][row]);
     write_expect(REG_COMMAND, COMMAND_START);
+    write_expect(REG_COMMAND, COMMAND_START, SLVERR);
     fixed_timing = 0;
+    status_read(status);
+    if (!status[STATUS_COMMAND_ERROR] || !status[STATUS_BUSY])
+      fail($sformatf("second START behind a loader command: STATUS %08h", status));
+    wait_stripe_done(status);
+    read_expect(REG_STATUS, 32'h14, 32'h1F);
+    clear_flags();
+    status[STATUS_COMMAND_ERROR] = 0;
+    check_counters(status);
+    wait_fm_idle();
+
+    // address and data written behind a waiting loader command act on the next one
+    note($sformatf("loader registers written while a command waits, cycle %0d", cycle));
+    free_a = 201;
+    while (free_a inside {rows_in_use})
+      free_a++;
+    free_b = free_a + 1;
+    while (free_b inside {rows_in_use})
+      free_b++;
+    fm_write(1, 1, 8'(free_b), 64'h0123_4567_89AB_CDEF);
+    build_plan(120, 40, 40);
+    start_stripe(120);
+    write_expect(REG_FM_ADDR, {20'b0, 3'd6, 1'b0, 8'(free_a)});
+    write_expect(REG_FM_WDATA_LO, 32'h1357_9BDF);
+    write_expect(REG_FM_WDATA_HI, 32'h2468_ACE0);
+    write_expect(REG_COMMAND, COMMAND_FM_WRITE);
+    queue_map_write(6, 0, 8'(free_a), 64'h2468_ACE0_1357_9BDF);
+    write_expect(REG_FM_ADDR, {20'b0, 3'd1, 1'b1, 8'(free_b)});
+    write_expect(REG_FM_WDATA_LO, 32'hFFFF_0000);
+    write_expect(REG_FM_WDATA_HI, 32'h0000_FFFF);
+    status_read(status);
+    if (!status[STATUS_FM_BUSY] || !status[STATUS_BUSY])
+      fail($sformatf("loader command did not wait for the stripe: STATUS %08h", status));
+    read_expect(REG_FM_ADDR, {20'b0, 3'd1, 1'b1, 8'(free_b)});
     wait_stripe_done(status);
     check_counters(status);
     wait_fm_idle();
+    fm_cache_valid = 0;
+    fm_check(6, 0, 8'(free_a), 64'h2468_ACE0_1357_9BDF);
+    fm_check(1, 1, 8'(free_b), model.read_map(1, 1, 8'(free_b)));
+    fm_cache_valid = 0;
+    write_expect(REG_FM_ADDR, {20'b0, 3'd1, 1'b1, 8'(free_b)});
+    write_expect(REG_FM_WDATA_LO, 32'hFFFF_0000);
+    write_expect(REG_FM_WDATA_HI, 32'h0000_FFFF);
+    write_expect(REG_COMMAND, COMMAND_FM_WRITE);
+    queue_map_write(1, 1, 8'(free_b), 64'h0000_FFFF_FFFF_0000);
+    wait_fm_idle();
+    fm_check(1, 1, 8'(free_b), 64'h0000_FFFF_FFFF_0000);
   endtask
 
   // each reset alone in mid-traffic, and the first cycle after each
@@ -1535,6 +1910,7 @@ module dce_top_tb;
     end
     if (write_response != OKAY)
       fail("START refused long after the core reset");
+    read_expect(REG_STATUS, 32'h1, 32'h31);
     wait_stripe_done(status);
     check_counters(status);
 
@@ -1562,6 +1938,33 @@ module dce_top_tb;
     read_expect(REG_FM_RDATA_HI, 32'h0);
     wait_stripe_done(status);
     check_counters(status);
+
+    // fault-map read data are kept through an AXI reset, also when the read ends inside it
+    note($sformatf("%0s at cycle %0d", "FM_RDATA through AXI resets", cycle));
+    old_word = model.read_map(2, 1, rows_in_use[2]);
+    fm_check(2, 1, rows_in_use[2], old_word);
+    axi_reset(AXI_RESET_CYCLES);
+    read_expect(REG_FM_RDATA_LO, old_word[31:0]);
+    read_expect(REG_FM_RDATA_HI, old_word[63:32]);
+    new_word = model.read_map(5, 1, rows_in_use[3]);
+    write_expect(REG_FM_ADDR, {20'b0, 3'd5, 1'b1, 8'(rows_in_use[3])});
+    fm_cache_valid = 0;
+    write_expect(REG_COMMAND, COMMAND_FM_READ);
+    axi_reset(12);
+    read_expect(REG_STATUS, 32'h0, 32'h3);
+    read_expect(REG_FM_RDATA_LO, new_word[31:0]);
+    read_expect(REG_FM_RDATA_HI, new_word[63:32]);
+    read_expect(REG_FM_ADDR, 32'h0);
+
+    // and cleared by the core reset
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(4);
+    read_expect(REG_FM_RDATA_LO, 32'h0);
+    read_expect(REG_FM_RDATA_HI, 32'h0);
+    wait_core_released();
+    wait_cycles(10);
+    read_expect(REG_FM_RDATA_LO, 32'h0);
+    read_expect(REG_FM_RDATA_HI, 32'h0);
 
     // each reset alone during a loader write
     note($sformatf("%0s at cycle %0d", "each reset alone during a loader write", cycle));
@@ -1602,11 +2005,64 @@ module dce_top_tb;
   endtask
 
   // both resets at their minimum length in each cycle of a transfer into the core
+  static task prepare_command(int kind, int row, output bit [31:0] command, output bit [63:0] new_word);
+    new_word = '0;
+    case (kind)
+      0: begin
+        write_expect(REG_SLOTS, 6);
+        build_plan(6, 40, 40);
+        command = COMMAND_START;
+      end
+      1: begin
+        new_word = {$urandom, $urandom};
+        write_expect(REG_FM_ADDR, {20'b0, 3'd0, 1'b0, 8'(row)});
+        write_expect(REG_FM_WDATA_LO, new_word[31:0]);
+        write_expect(REG_FM_WDATA_HI, new_word[63:32]);
+        command = COMMAND_FM_WRITE;
+      end
+      default: begin
+        write_expect(REG_FM_ADDR, {20'b0, 3'd7, 1'b1, 8'(row)});
+        command = COMMAND_FM_READ;
+      end
+    endcase
+    fm_cache_valid = 0;
+  endtask
+
+  // both pins fall after one core edge; the AXI pin is held for its minimum of sampling edges
+  static task joint_reset();
+    int core_before;
+    int axi_before;
+    core_edge();
+    core_releases_before = core_resets_done;
+    core_before = joint_core_edges;
+    axi_before = joint_axi_edges;
+    axi_drop();
+    s_axi_aresetn = 0;
+    core_reset_hold = CORE_RESET_CYCLES;
+    wait (!pin_aresetn);
+    repeat (AXI_RESET_CYCLES)
+      @(posedge s_axi_aclk);
+    #(skew_ps * 1ps);
+    s_axi_aresetn = 1;
+    fm_cache_valid = 0;
+    slots_register = 0;
+    ctrl_register = 3'b001;
+    if (joint_axi_edges - axi_before < AXI_RESET_CYCLES
+        || 2 * (joint_axi_edges - axi_before) < joint_core_edges - core_before - 1
+        || 2 * (joint_axi_edges - axi_before) > joint_core_edges - core_before + 1)
+      fail($sformatf("%0d s_axi_aclk edges in %0d core edges with both resets low",
+                     joint_axi_edges - axi_before, joint_core_edges - core_before));
+  endtask
+
   static task test_transfer_resets();
     bit [31:0] data;
+    bit [31:0] command;
     int response;
-    int accepts;
+    int read_response;
+    int presents;
     int row;
+    int kind;
+    int duration [3];
     bit [63:0] old_word;
     bit [63:0] new_word;
     bit [63:0] seen;
@@ -1615,51 +2071,93 @@ module dce_top_tb;
     make_scenario(8, 1);
     load_scenario();
     row = 0;
-    for (int offset = 0; offset < 14; offset++) begin
-      for (int kind = 0; kind < 2; kind++) begin
-        wait_cycles($urandom_range(7));
-        if (kind == 0) begin
-          write_expect(REG_SLOTS, 6);
-          build_plan(6, 40, 40);
-          model.repair_enable = ctrl_register[0];
-        end else begin
-          old_word = model.read_map(0, 0, row);
-          new_word = {$urandom, $urandom};
-          write_expect(REG_FM_ADDR, {20'b0, 3'd0, 1'b0, 8'(row)});
-          write_expect(REG_FM_WDATA_LO, new_word[31:0]);
-          write_expect(REG_FM_WDATA_HI, new_word[63:32]);
-          fm_cache_valid = 0;
-        end
-        accepts = write_accepts;
+
+    // undisturbed transfers give the span to sweep, from AW and W valid to the response
+    fixed_timing = 1;
+    for (kind = 0; kind < 3; kind++) begin
+      prepare_command(kind, row, command, new_word);
+      if (kind == 1)
+        queue_map_write(0, 0, row, new_word);
+      write_expect(REG_COMMAND, command);
+      duration[kind] = write_response_cycle - write_present_cycle;
+      note($sformatf("command %0d transfer takes %0d core cycles", kind, duration[kind]));
+      if (kind == 0) begin
+        bit [31:0] status;
+        wait_stripe_done(status);
+      end else
+        wait_fm_idle();
+    end
+    scenario_mask[0][row] = model.read_map(0, 0, row);
+    scenario_field[0][row] = seal(scenario_mask[0][row], scenario_field[0][row]);
+    fm_write(0, 1, row, scenario_field[0][row]);
+
+    for (int offset = 0; offset <= duration[0] + 2 || offset <= duration[1] + 2 || offset <= duration[2] + 2; offset++) begin
+      for (kind = 0; kind < 3; kind++) begin
+        if (offset > duration[kind] + 2)
+          continue;
+
+        // random state: enables, waiting time, a read in flight
+        fixed_timing = 0;
+        set_ctrl({1'($urandom_range(1)), 1'($urandom_range(1)), 1'($urandom_range(99) < 80)});
+        old_word = model.read_map(0, 0, row);
+        prepare_command(kind, row, command, new_word);
+        wait_cycles($urandom_range(5));
+        fixed_timing = 1;
+        presents = write_presents;
         fork
-          axi_write(REG_COMMAND, kind == 0 ? COMMAND_START : COMMAND_FM_WRITE, 4'hF, response);
+          axi_write(REG_COMMAND, command, 4'hF, response);
+          if ($urandom_range(1))
+            axi_read(REG_STATUS, data, read_response);
           begin
-            wait (write_accepts != accepts);
+            wait (write_presents != presents);
             wait_cycles(offset);
-            fork
-              core_reset(CORE_RESET_CYCLES);
-              axi_reset(AXI_RESET_CYCLES);
-            join
+            joint_reset();
+
+            // first cycle after the AXI reset: the AXI domain answers with its reset values
+            axi_read(REG_CTRL, data, read_response, 0);
+            if (read_response != OKAY || data != 32'h1)
+              fail($sformatf("CTRL read in the first cycle after the AXI reset: response %0d, %08h", read_response, data));
           end
         join
-        read_register(REG_STATUS, data);
-        wait_core_released();
+
+        // first cycle after the core reset: a loader read is refused or carried out, never lost
+        wait (rst_n == 1);
+        axi_write(REG_COMMAND, COMMAND_FM_READ, 4'hF, response, 0);
+        for (int attempt = 0; attempt < 30 && response != OKAY; attempt++) begin
+          if (response != SLVERR)
+            fail($sformatf("loader read after the core reset answered %0d", response));
+          axi_write(REG_COMMAND, COMMAND_FM_READ, 4'hF, response);
+        end
+        if (response != OKAY)
+          fail("loader read refused long after the core reset");
+        fixed_timing = 0;
+        wait_fm_idle();
+        read_expect(REG_STATUS, 32'h0, 32'h3F);
+        read_expect(REG_SLOTS, 32'h0);
+        read_expect(REG_FM_ADDR, 32'h0);
+        read_expect(REG_FM_WDATA_LO, 32'h0);
         read_expect(REG_SLOT_COUNT, 32'h0);
+        read_expect(REG_DEAD_COUNT, 32'h0);
+        read_register(REG_FM_RDATA_LO, data);
+        seen[31:0] = data;
+        read_register(REG_FM_RDATA_HI, data);
+        seen[63:32] = data;
+        if (kind == 1 && seen != old_word && seen != new_word)
+          fail($sformatf("loader write cut by resets at offset %0d left %016h, neither %016h nor %016h",
+                         offset, seen, old_word, new_word));
+        if (kind != 1 && seen != old_word)
+          fail($sformatf("slice 0 mask row %0d reads %016h after resets at offset %0d, expected %016h", row, seen, offset, old_word));
         if (kind == 1) begin
-          fm_access(0, 0, 0, row, 0, seen);
-          if (seen != old_word && seen != new_word)
-            fail($sformatf("loader write cut by resets at offset %0d left %016h, neither %016h nor %016h",
-                           offset, seen, old_word, new_word));
           model.write_map(0, 0, row, seen);
           scenario_mask[0][row] = seen;
           scenario_field[0][row] = seal(seen, scenario_field[0][row]);
           fm_write(0, 1, row, scenario_field[0][row]);
         end
-        wait_cycles(40);
-        if (offset % 4 == 3)
+        if (offset % 5 == 4)
           run_stripe(10, 40, 40);
       end
     end
+    fixed_timing = 0;
     run_stripe(60, 40, 40);
   endtask
 
@@ -1678,6 +2176,7 @@ module dce_top_tb;
     first_slot_gap = 1;
     run_stripe(100, 30, 70, 50);
     first_slot_gap = 0;
+    back_to_back();
   endtask
 
   // register map outcomes
@@ -1751,13 +2250,34 @@ module dce_top_tb;
     read_expect(REG_STATUS, 32'h10, 32'h17);
     clear_flags();
 
-    // START while busy and START while a start is pending
+    // command_error only for a refused command
+    clear_flags();
+    write_expect(REG_COMMAND, COMMAND_START, SLVERR, 4'h7);
+    write_expect(REG_COMMAND, COMMAND_CLEAR, SLVERR, 4'hE);
+    write_expect(REG_COMMAND, 32'h0);
+    write_expect(REG_COMMAND, 32'hFFFF_FFF0);
+    read_expect(REG_STATUS, 32'h0, 32'h3F);
+    write_expect(REG_COMMAND, COMMAND_FM_READ | COMMAND_CLEAR, SLVERR);
+    read_expect(REG_STATUS, 32'h10, 32'h3F);
+    write_expect(REG_COMMAND, 32'hABCD_EF08);
+    read_expect(REG_STATUS, 32'h0, 32'h3F);
+    if (stripes_started != 0)
+      fail("a command without a start bit started a stripe");
+
+    // START while busy and START while a start is pending; SLOTS and CTRL written during the stripe
     shift_choices = '{2, 4, 8, 16};
     make_scenario(8, 0);
     load_scenario();
     build_plan(200, 40, 40);
-    start_stripe(200);
+    write_expect(REG_SLOTS, 200);
+    clear_flags();
+    write_expect(REG_COMMAND, 32'h1234_5671);
+    write_expect(REG_SLOTS, 37);
+    set_ctrl(3'b000);
     write_expect(REG_COMMAND, COMMAND_START, SLVERR);
+    read_expect(REG_SLOTS, 32'd37);
+    write_expect(REG_COMMAND, COMMAND_CLEAR);
+    read_expect(REG_STATUS, 32'h1, 32'h1D);
     wait_cycles(30);
     write_expect(REG_COMMAND, COMMAND_START, SLVERR);
     // a loader command waits for the stripe, so a second one meets it pending
@@ -1773,6 +2293,18 @@ module dce_top_tb;
     read_expect(REG_DEAD_COUNT, 32'(model.dead_count));
     read_expect(REG_REPAIRED_COUNT, 32'(model.repaired_count));
     read_expect(REG_STATUS, 32'h14, 32'h1F);
+    if (model.repaired_count == 0)
+      fail("stripe with repair taken at START repaired nothing");
+    clear_flags();
+
+    // the new length and bypass act on the next START
+    build_plan(37, 40, 40);
+    write_expect(REG_COMMAND, COMMAND_START);
+    wait_stripe_done(status);
+    check_counters(status);
+    read_expect(REG_SLOT_COUNT, 32'd37);
+    read_expect(REG_DEAD_COUNT, 32'h0);
+    set_ctrl(3'b001);
     clear_flags();
 
     // a read and a write in the same cycle
