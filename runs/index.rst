@@ -16,6 +16,8 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r03   dce_top    detailed place    +1.7      0        +18.8     not run   n/a    510 x 466 um die, 25,652 cells   r03_top_placement
    ====  =========  ================  ========  =======  ========  ========  =====  ===============================  ==========================
 
+Record r04 shows each of the project's own checks failing once on a bad input.
+
 Global routing was not run on the placements of r02 and r03. Earlier placements
 of the same floorplans (before W was set to 13 and before the counter change)
 were routed globally: the slice with one M4 overflow in the channel between the

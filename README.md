@@ -22,8 +22,8 @@ Both levels are synthesized at full size and placed on their designed
 floorplans. The testbench passes on the RTL at both levels. Clock trees,
 routing, GDS and the full sign-off have not been run, so the design is **not
 signed off**. Figures below come from runs r01 to r03 in `runs/`, made on the RTL
-and flow of commit 6d79221; the bench figures from `signoff run --only
-lock,design,bench` on the same commit. Slacks rest on the typical-only SRAM view
+and flow of commit 6d79221; the bench and mutant figures from `signoff run
+--only lock,design,bench,mutants` on commit f7c51f9, whose RTL is the same. Slacks rest on the typical-only SRAM view
 and are estimates.
 
 | target | specification | measured | run |
