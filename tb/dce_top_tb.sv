@@ -1411,7 +1411,7 @@ module dce_top_tb;
   endtask
 
 
-  // scenario helpers
+  // scenario tasks
   static function void force_shift(int row, int shift);
     row_shift[row] = shift;
     for (int k = 0; k < SLICES; k++)
