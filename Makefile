@@ -5,7 +5,9 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 
 include flow/slice.mk
+include flow/slice_backend.mk
 include flow/top.mk
+include flow/top_backend.mk
 
 .PHONY: help ci bench mutants early check-floorplan clean
 

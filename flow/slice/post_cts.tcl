@@ -1,3 +1,7 @@
+# sram clock pins on the register tree
+source $::env(COMMON_FLOW_DIR)/sram_clocks.tcl
+attach_sram_clocks
+
 # port budgets from the built tree
 # The SDC is read again now that the tree exists, so that the port delays count from the mean
 # clock arrival at the registers. Timing is then repaired against those budgets.

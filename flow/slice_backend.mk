@@ -1,0 +1,42 @@
+# clock tree, routing and finishing
+# These stages read backend.mk, which includes config.mk and adds their own settings.
+SLICE_BACKEND = $(CURDIR)/flow/slice/backend.mk
+SLICE_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_BACKEND) \
+  DONT_USE_CELLS='$(SLICE_DONT_USE)' WORK_HOME=$(SLICE_WORK)
+SLICE_CTS_INPUTS = $(SLICE_CONFIG) $(SLICE_BACKEND) flow/slice/pre_cts.tcl flow/slice/post_cts.tcl \
+  flow/common/sram_clocks.tcl flow/common/set_rc.tcl flow/slice/flow.sdc constraints/dce_slice.sdc
+SLICE_FINAL_ODB = $(SLICE_RESULTS)/6_final.odb
+
+.PHONY: slice-cts slice-route slice-final slice-gds slice-backend
+
+$(SLICE_STAMPS)/cts.hash: $(SLICE_STAMPS)/place.done slice-force
+	$(call slice_hash,$(SLICE_PLACED_ODB) $(SLICE_CTS_INPUTS))
+
+$(SLICE_STAMPS)/cts.done: $(SLICE_STAMPS)/cts.hash
+	$(SLICE_ORFS_BACKEND) clean_cts
+	$(SLICE_ORFS_BACKEND) do-cts
+	touch $@
+
+slice-cts: $(SLICE_STAMPS)/cts.done
+
+$(SLICE_STAMPS)/route.hash: $(SLICE_STAMPS)/cts.done slice-force
+	$(call slice_hash,$(SLICE_RESULTS)/4_cts.odb $(SLICE_CONFIG) $(SLICE_BACKEND))
+
+$(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/route.hash
+	$(SLICE_ORFS_BACKEND) clean_route
+	$(SLICE_ORFS_BACKEND) do-route
+	touch $@
+
+slice-route: $(SLICE_STAMPS)/route.done
+
+$(SLICE_STAMPS)/final.hash: $(SLICE_STAMPS)/route.done slice-force
+	$(call slice_hash,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SLICE_BACKEND))
+
+$(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/final.hash
+	rm -f $(SLICE_RESULTS)/6_*
+	$(SLICE_ORFS_BACKEND) do-finish
+	$(SLICE_ORFS_BACKEND) do-gds
+	touch $@
+
+slice-final: $(SLICE_STAMPS)/final.done
+slice-backend: slice-final

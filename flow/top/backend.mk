@@ -1,0 +1,15 @@
+# clock tree, routing and finishing of the top
+# The stages up to placement read config.mk alone, so a change here reruns only the stages from
+# the clock tree on.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SET_RC_TCL = $(PROJECT_DIR)/flow/common/set_rc.tcl
+export NUM_CORES = 8
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -1,0 +1,43 @@
+# clock tree, routing and finishing of the top
+# These stages read backend.mk, which includes config.mk and adds their own settings.
+TOP_BACKEND = $(CURDIR)/flow/top/backend.mk
+TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND) \
+  WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS) TOP_RTL='$(TOP_RTL)' TOP_SCAN_STITCH=$(TOP_SCAN_STITCH) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_BACKEND) flow/top/post_cts.tcl flow/common/set_rc.tcl \
+  flow/top/flow.sdc constraints/dce_top.sdc
+TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
+
+.PHONY: top-cts top-route top-final top-backend
+
+$(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
+	$(call top_hash,$(TOP_PLACED_ODB) $(TOP_CTS_INPUTS))
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
+	$(TOP_ORFS_BACKEND) clean_cts
+	$(TOP_ORFS_BACKEND) do-cts
+	touch $@
+
+top-cts: $(TOP_STAMPS)/cts.done
+
+$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.done top-force
+	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_BACKEND))
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
+	$(TOP_ORFS_BACKEND) clean_route
+	$(TOP_ORFS_BACKEND) do-route
+	touch $@
+
+top-route: $(TOP_STAMPS)/route.done
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.done top-force
+	$(call top_hash,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TOP_BACKEND) flow/top/layer_rc.tcl)
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_ORFS_BACKEND) do-finish
+	$(TOP_ORFS_BACKEND) do-gds
+	touch $@
+
+top-final: $(TOP_STAMPS)/final.done
+top-backend: top-final
