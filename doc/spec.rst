@@ -364,8 +364,10 @@ Stripe sequencer
                                         then IDLE with STATUS.done set
    =====  ================  ==========  ====================================================
 
-Accepted slots are counted one cycle late, and a down-counter of the remaining
-slots detects the last one. ``stripe_ready`` falls in the cycle after the last slot
+With no fault-map command pending or running, ``stripe_ready`` rises at most 3
+core cycles after ``s_axi_bvalid`` of the START write rises. Accepted slots are
+counted one cycle late, and a down-counter of the remaining slots detects the
+last one. ``stripe_ready`` falls in the cycle after the last slot
 is accepted.
 
 The gate enables are registered, so a gate opens two cycles after the state change

@@ -46,6 +46,7 @@ module dce_top_tb;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int DRAIN_CYCLES = 19;
   localparam int READY_RESET_BOUND = 6;
+  localparam int START_READY_BOUND = 3;
   localparam int AXI_TIMEOUT = 400;
   localparam int REPORT_LIMIT = 100;
 
@@ -86,6 +87,7 @@ module dce_top_tb;
 
   // copies that dut sees
   logic pin_rst_n = 0;
+  logic pin_test_mode = 0;
   logic pin_stripe_valid = 0;
   logic [ROW_BITS-1:0] pin_stripe_row = '0;
   logic [SLICES*SLOT_BITS-1:0] pin_stripe_pixels = '0;
@@ -127,7 +129,7 @@ module dce_top_tb;
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
     .irq(irq),
-    .test_mode(test_mode),
+    .test_mode(pin_test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out),
@@ -267,6 +269,7 @@ module dce_top_tb;
   always @(negedge clk) begin
     cycle++;
     take_snapshot();
+    track_rises();
     core_reset_control();
     stripe_cycle();
     check_axi_clock();
@@ -279,6 +282,7 @@ module dce_top_tb;
   function automatic void drive_pins();
 
     pin_rst_n <= rst_n;
+    pin_test_mode <= test_mode;
     pin_stripe_valid <= stripe_valid;
     pin_stripe_row <= stripe_row;
     pin_stripe_pixels <= stripe_pixels;
@@ -332,6 +336,20 @@ module dce_top_tb;
   always @(posedge s_axi_aclk)
     if (checking && !pin_rst_n && !pin_aresetn)
       joint_axi_edges++;
+
+  // core cycles in which bvalid and stripe_ready were last seen rising
+  bit bvalid_rise_previous = 0;
+  int bvalid_rise_cycle = 0;
+  int ready_rise_cycle = 0;
+
+  function automatic void track_rises();
+
+    if (snap_bvalid && !bvalid_rise_previous)
+      bvalid_rise_cycle = cycle;
+    bvalid_rise_previous = snap_bvalid;
+    if (stripe_ready && !ready_previous)
+      ready_rise_cycle = cycle;
+  endfunction
 
   function automatic void take_snapshot();
 
@@ -937,6 +955,7 @@ module dce_top_tb;
   end
 
   bit [2:0] ctrl_register = 3'b001;
+  bit [31:0] last_status = 0;
   bit fm_cache_valid = 0;
   bit fm_data_valid = 0;
   bit [31:0] fm_address_cache = 0;
@@ -1035,6 +1054,7 @@ module dce_top_tb;
   static task status_read(output bit [31:0] status);
 
     read_register(REG_STATUS, status);
+    last_status = status;
   endtask
 
   static task wait_fm_idle();
@@ -1258,10 +1278,12 @@ module dce_top_tb;
 
   static task start_stripe(int slots);
     int started;
+    bit loader_idle;
 
     if (slots_register != slots)
       write_expect(REG_SLOTS, slots);
     clear_flags();
+    loader_idle = !last_status[STATUS_FM_BUSY];
     started = stripes_started;
     fixed_timing = 1;
     write_expect(REG_COMMAND, COMMAND_START);
@@ -1273,6 +1295,11 @@ module dce_top_tb;
       if (stripes_started == started)
         fail("stripe_ready not high 4 core cycles after the START response");
     end
+
+    // bvalid rises no earlier than the core takes START, IDLE ends one cycle later and OPEN lasts two
+    if (loader_idle && stripes_started != started && ready_rise_cycle - bvalid_rise_cycle > START_READY_BOUND)
+      fail($sformatf("stripe_ready rose %0d core cycles after bvalid of the START, expected at most %0d",
+                     ready_rise_cycle - bvalid_rise_cycle, START_READY_BOUND));
   endtask
 
   static task wait_stripe_done(output bit [31:0] status);
@@ -2000,8 +2027,53 @@ module dce_top_tb;
       fm_check(3, 0, row, scenario_mask[3][row]);
       fm_check(3, 1, row, scenario_field[3][row]);
     end
+    command_meets_core_reset();
     set_ctrl(3'b001);
     run_stripe(80, 40, 40);
+  endtask
+
+  // rst_n falls at each offset of a loader read's COMMAND write; the write ends OKAY or SLVERR and
+  // the core comes out of reset with nothing running and no flag set
+  static task command_meets_core_reset();
+    bit [31:0] status;
+    int response;
+    int presents;
+    int answers [2];
+
+    note($sformatf("core reset against a waiting COMMAND write at cycle %0d", cycle));
+    answers = '{0, 0};
+    for (int offset = 0; offset < 14; offset++) begin
+      write_expect(REG_FM_ADDR, {20'b0, 3'd2, 1'b1, 8'(rows_in_use[0])});
+      fm_cache_valid = 0;
+      fixed_timing = 1;
+      presents = write_presents;
+      fork
+        axi_write(REG_COMMAND, COMMAND_FM_READ, 4'hF, response);
+        begin
+          wait (write_presents != presents);
+          wait_cycles(offset);
+          core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      fixed_timing = 0;
+      if (response == OKAY)
+        answers[0]++;
+      else if (response == SLVERR)
+        answers[1]++;
+      else
+        fail($sformatf("loader read cut by a core reset at offset %0d answered %0d", offset, response));
+      wait_core_released();
+      for (int poll = 0; poll < 40; poll++) begin
+        status_read(status);
+        if (!status[STATUS_CORE_RESET])
+          break;
+      end
+      if (status[5:0] != 6'h00)
+        fail($sformatf("STATUS %08h after a core reset that met a loader read at offset %0d", status, offset));
+      read_expect(REG_FM_RDATA_LO, 32'h0);
+      read_expect(REG_FM_RDATA_HI, 32'h0);
+    end
+    note($sformatf("loader reads cut by a core reset: %0d answered OKAY, %0d SLVERR", answers[0], answers[1]));
   endtask
 
   // both resets at their minimum length in each cycle of a transfer into the core
@@ -2333,6 +2405,25 @@ module dce_top_tb;
     clear_flags();
     check_irq(32'h0);
     set_ctrl(3'b001);
+    shift_mode_clock();
+  endtask
+
+  // Shift mode bypasses the divider, so s_axi_aclk is clk. The functional checks stop first,
+  // because the AXI clock changes and the run ends in shift mode.
+  static task shift_mode_clock();
+    wait_cycles(4);
+    checking = 0;
+    test_mode = 1;
+    wait_cycles(3);
+    for (int i = 0; i < 8; i++) begin
+      core_edge();
+      if (s_axi_aclk !== 1'b1)
+        fail("s_axi_aclk low in the high phase of clk in shift mode");
+      @(negedge clk);
+      #(skew_ps * 1ps);
+      if (s_axi_aclk !== 1'b0)
+        fail("s_axi_aclk high in the low phase of clk in shift mode");
+    end
   endtask
 
   // random mixture
