@@ -41,8 +41,8 @@ fi
 
 # function
 step lock signoff lock
-step top_bench signoff run signoff/dce_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/dce_top.function
-step slice_bench signoff run signoff/dce_slice.toml -j 8 --only lock,design,bench --out build/ci/dce_slice.function
+step top_bench signoff run signoff/dce_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/dce_top.function
+step slice_bench signoff run signoff/dce_slice.toml -j 8 --only lock,design,bench,coverage --out build/ci/dce_slice.function
 
 # slice flow through placement, with its own checks
 step slice_place make slice-place
