@@ -7,7 +7,7 @@ SLICE_CTS_INPUTS = $(SLICE_CONFIG) $(SLICE_BACKEND) flow/slice/pre_cts.tcl flow/
   flow/common/sram_clocks.tcl flow/common/set_rc.tcl flow/slice/flow.sdc constraints/dce_slice.sdc
 SLICE_FINAL_ODB = $(SLICE_RESULTS)/6_final.odb
 
-.PHONY: slice-cts slice-route slice-final slice-gds slice-backend
+.PHONY: slice-cts slice-route slice-final slice-backend slice-stage-report
 
 $(SLICE_STAMPS)/cts.hash: $(SLICE_STAMPS)/place.done slice-force
 	$(call slice_hash,$(SLICE_PLACED_ODB) $(SLICE_CTS_INPUTS))
@@ -40,3 +40,14 @@ $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/final.hash
 
 slice-final: $(SLICE_STAMPS)/final.done
 slice-backend: slice-final
+
+# slack, clock arrivals and worst paths of a stage, one corner a session
+SLICE_STAGE ?= 4_cts
+slice-stage-report:
+	for corner in slow fast; do \
+	  REPORT_ODB=$(SLICE_RESULTS)/$(SLICE_STAGE).odb REPORT_SDC=constraints/dce_slice.sdc REPORT_CORNER=$$corner \
+	    REPORT_OUT=$(SLICE_WORK)/report_$(SLICE_STAGE) \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/report_stage.tcl </dev/null \
+	    > $(SLICE_WORK)/report_$(SLICE_STAGE)_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(SLICE_WORK)/report_$(SLICE_STAGE)/summary_*.txt

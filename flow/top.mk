@@ -11,7 +11,7 @@ SLICE_VIEWS ?= $(TOP_BUILD)/views
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
 # scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-TOP_SCAN_STITCH ?= $(CURDIR)/flow/common/scan_stitch.tcl
+TOP_SCAN_STITCH ?= $(CURDIR)/flow/top/scan_stitch.tcl
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS) TOP_RTL='$(TOP_RTL)' TOP_SCAN_STITCH=$(TOP_SCAN_STITCH) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
@@ -53,7 +53,8 @@ SLICE_ODB ?= $(wildcard build/slice/results/asap7/dce_slice/base/3_place.odb)
 SLICE_SDC ?= constraints/dce_slice.sdc
 
 $(TOP_STAMPS)/views.hash: top-force
-	$(call top_hash,$(SLICE_ODB) $(SLICE_SDC) flow/top/slice_views.tcl)
+	$(call top_hash,$(SLICE_ODB) $(wildcard $(basename $(SLICE_ODB)).spef) $(SLICE_SDC) flow/top/slice_views.tcl \
+	  flow/common/set_rc.tcl)
 
 $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash
 	@test -n "$(SLICE_ODB)" || (echo "no placed slice database under build/slice"; exit 1)

@@ -4,11 +4,11 @@ TOP_BACKEND = $(CURDIR)/flow/top/backend.mk
 TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND) \
   WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS) TOP_RTL='$(TOP_RTL)' TOP_SCAN_STITCH=$(TOP_SCAN_STITCH) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
-TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_BACKEND) flow/top/post_cts.tcl flow/common/set_rc.tcl \
+TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_BACKEND) flow/top/post_cts.tcl flow/top/clock_balance.tcl flow/common/set_rc.tcl \
   flow/top/flow.sdc constraints/dce_top.sdc
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 
-.PHONY: top-cts top-route top-final top-backend
+.PHONY: top-cts top-route top-final top-backend top-stage-report
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
 	$(call top_hash,$(TOP_PLACED_ODB) $(TOP_CTS_INPUTS))
@@ -41,3 +41,14 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 
 top-final: $(TOP_STAMPS)/final.done
 top-backend: top-final
+
+# slack, clock arrivals and worst paths of a stage, one corner a session
+TOP_STAGE ?= 4_cts
+top-stage-report:
+	for corner in slow fast; do \
+	  REPORT_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb REPORT_SDC=constraints/dce_top.sdc REPORT_CORNER=$$corner \
+	    REPORT_EXTRA_LIBS=$(SLICE_VIEWS)/dce_slice_CORNER.lib REPORT_OUT=$(TOP_BUILD)/report_$(TOP_STAGE) \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/report_stage.tcl </dev/null \
+	    > $(TOP_BUILD)/report_$(TOP_STAGE)_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(TOP_BUILD)/report_$(TOP_STAGE)/summary_*.txt

@@ -37,6 +37,10 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "dce_slice"
+lef = "build/top/views/dce_slice.lef"
+gds = "build/slice/results/asap7/dce_slice/base/6_final.gds"
+lib = { slow = "build/top/views/dce_slice_slow.lib", typical = "build/top/views/dce_slice_typical.lib", fast = "build/top/views/dce_slice_fast.lib" }
+report = "build/signoff/dce_slice/report.json"
 
 [[mode]]
 name = "func"

@@ -7,7 +7,8 @@ export SET_RC_TCL = $(PROJECT_DIR)/flow/common/set_rc.tcl
 export NUM_CORES = 8
 
 # clock tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# LVT buffers: the top has no SLVT library loaded.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 
 # routing

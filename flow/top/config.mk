@@ -48,7 +48,8 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # scan
 # The top's own chains are 48 to 55. The lower numbers pass straight through to the slices.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
-TOP_SCAN_STITCH ?= $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+TOP_SCAN_STITCH ?= $(PROJECT_DIR)/flow/top/scan_stitch.tcl
+export SCAN_DOMAIN_PATTERN = ^u_register_port[.]
 export SCAN_CHAINS = 8
 export SCAN_FIRST_CHAIN = 48
 export SCAN_CHAIN_LIMIT = 1000

@@ -36,15 +36,17 @@ read_sdc $::env(SLICE_SDC)
 
 # parasitics and clock by stage
 # A database from the tree onwards has a built clock, and a routed one its own SPEF beside it.
+# The clock is propagated before the estimate, which leaves the nets of an ideal clock out.
 set stem [file rootname $::env(SLICE_ODB)]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[regexp {^[4-6]_} [file tail $stem]]} {
+  set_propagated_clock [all_clocks]
+}
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+source flow/common/set_rc.tcl
 if {[file exists $stem.spef]} {
   read_spef $stem.spef
 } else {
   estimate_parasitics -placement
-}
-if {[regexp {^[4-6]_} [file tail $stem]]} {
-  set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 
