@@ -8,8 +8,10 @@ include flow/slice.mk
 include flow/slice_backend.mk
 include flow/top.mk
 include flow/top_backend.mk
+include flow/checks_sim.mk
+include flow/checks_power.mk
 
-.PHONY: help ci bench mutants early check-floorplan clean
+.PHONY: help ci bench mutants early check-floorplan clean signoff
 
 help:
 	@echo "make ci               checks that run at every landing"
@@ -19,9 +21,13 @@ help:
 	@echo "make top-place        top flow through detailed placement"
 	@echo "make early            constraint checks before routing, both levels"
 	@echo "make check-floorplan  floorplan and scan targets of the placed levels"
+	@echo "make signoff          both levels to GDS, sign-off of each, then the own checks"
 
 ci:
 	bash scripts/ci.sh
+
+signoff:
+	bash scripts/signoff.sh
 
 bench:
 	$(SIGNOFF) run signoff/dce_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/dce_top.bench
