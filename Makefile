@@ -10,6 +10,7 @@ include flow/top.mk
 include flow/top_backend.mk
 include flow/checks_sim.mk
 include flow/checks_power.mk
+include flow/flat.mk
 
 .PHONY: help ci bench mutants early check-floorplan clean signoff
 

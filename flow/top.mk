@@ -48,16 +48,17 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 top-synth: $(TOP_STAMPS)/synth.done
 
 # slice views
-# The placed slice serves until the routed one exists (SLICE_ODB=.../6_final.odb).
-SLICE_ODB ?= $(wildcard build/slice/results/asap7/dce_slice/base/3_place.odb)
+# They come from the routed slice with its extracted parasitics. An earlier stage can stand in
+# while the slice is routed (SLICE_ODB=.../4_cts.odb).
+SLICE_ODB ?= build/slice/results/asap7/dce_slice/base/6_final.odb
 SLICE_SDC ?= constraints/dce_slice.sdc
 
-$(TOP_STAMPS)/views.hash: top-force
+$(TOP_STAMPS)/views.hash: $(if $(findstring 6_final,$(SLICE_ODB)),$(SLICE_STAMPS)/final.done) top-force
 	$(call top_hash,$(SLICE_ODB) $(wildcard $(basename $(SLICE_ODB)).spef) $(SLICE_SDC) flow/top/slice_views.tcl \
 	  flow/common/set_rc.tcl)
 
 $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash
-	@test -n "$(SLICE_ODB)" || (echo "no placed slice database under build/slice"; exit 1)
+	@test -f "$(SLICE_ODB)" || (echo "no slice database $(SLICE_ODB)"; exit 1)
 	@mkdir -p $(SLICE_VIEWS)
 	for corner in slow fast typical; do \
 	  SLICE_ODB=$(abspath $(SLICE_ODB)) SLICE_SDC=$(abspath $(SLICE_SDC)) SLICE_CORNER=$$corner \

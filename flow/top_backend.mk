@@ -1,9 +1,13 @@
 # clock tree, routing and finishing of the top
 # These stages read backend.mk, which includes config.mk and adds their own settings.
 TOP_BACKEND = $(CURDIR)/flow/top/backend.mk
+# The hold buffers HB1 to HB4 are freed from the clock tree on: hold repair of the scan paths
+# across the gated trees ran out of buffers (RSZ-0060 at 8,147) with plain buffers only.
+TOP_BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND) \
   WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS) TOP_RTL='$(TOP_RTL)' TOP_SCAN_STITCH=$(TOP_SCAN_STITCH) \
-  DONT_USE_CELLS='$(TOP_DONT_USE)'
+  DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)'
 TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_BACKEND) flow/top/post_cts.tcl flow/top/clock_balance.tcl flow/common/set_rc.tcl \
   flow/top/flow.sdc constraints/dce_top.sdc
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
@@ -11,7 +15,7 @@ TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 .PHONY: top-cts top-route top-final top-backend top-stage-report
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
-	$(call top_hash,$(TOP_PLACED_ODB) $(TOP_CTS_INPUTS))
+	$(call top_hash,$(TOP_PLACED_ODB) $(TOP_CTS_INPUTS) flow/top_backend.mk)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 	$(TOP_ORFS_BACKEND) clean_cts

@@ -9,7 +9,7 @@ export NUM_CORES = 8
 # clock tree
 # LVT buffers: the top has no SLVT library loaded.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4

@@ -50,6 +50,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 TOP_SCAN_STITCH ?= $(PROJECT_DIR)/flow/top/scan_stitch.tcl
 export SCAN_DOMAIN_PATTERN = ^u_register_port[.]
+export SCAN_LAST_PATTERN = ^u_clock_divider[.]
 export SCAN_CHAINS = 8
 export SCAN_FIRST_CHAIN = 48
 export SCAN_CHAIN_LIMIT = 1000

@@ -10,3 +10,16 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # the slow scan clock, whose setup is timed in shift mode. It is left free here for hold repair
 # alone, so its setup to the 6,700 scan enables across the spine is not timed in this file.
 set_false_path -setup -from [get_ports scan_en]
+
+# axi ports against the AXI registers
+# With two corners in one session, the forwarded clock's latency mixes them, and hold repair
+# chased misses of up to 380 ps that timing one corner at a time does not show. In the flow the
+# AXI ports count from the mean clock arrival at the AXI registers instead, which the forwarded
+# clock follows within about 50 ps.
+set axi_outside [at_mean_arrival axi_clk]
+unset_input_delay -clock axi_clk_fwd $axi_inputs
+unset_output_delay -clock axi_clk_fwd [concat $axi_outputs [get_ports irq]]
+set_input_delay {*}$axi_outside -max 710 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 710 [concat $axi_outputs [get_ports irq]]
+set_output_delay {*}$axi_outside -min 0 [concat $axi_outputs [get_ports irq]]

@@ -6,24 +6,30 @@ set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST
 # scan flops with their placed centres
 # Flops of the AXI clock domain get a chain of their own, the last one, so that no shift path
 # crosses between clocks in functional timing.
+# The divider's register is clocked well ahead of the other core registers, so it goes last in
+# that chain, where only the scan_out port follows it.
 set domain_pattern $::env(SCAN_DOMAIN_PATTERN)
+set last_pattern $::env(SCAN_LAST_PATTERN)
 set flops {}
 set domain_flops {}
+set last_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {[regexp $domain_pattern [$inst getName]]} {
+    if {[regexp $last_pattern [$inst getName]]} {
+      lappend last_flops $entry
+    } elseif {[regexp $domain_pattern [$inst getName]]} {
       lappend domain_flops $entry
     } else {
       lappend flops $entry
     }
   }
 }
-set total [expr {[llength $flops] + [llength $domain_flops]}]
+set total [expr {[llength $flops] + [llength $domain_flops] + [llength $last_flops]}]
 set chain_length [expr {([llength $flops] + $chain_count - 2) / ($chain_count - 1)}]
 if {[llength $flops] == 0 || [llength $domain_flops] == 0 || $chain_length > $chain_limit
-    || [llength $domain_flops] > $chain_limit} {
+    || [llength $domain_flops] + [llength $last_flops] > $chain_limit || [llength $last_flops] == 0} {
   error "scan_stitch: [llength $flops] and [llength $domain_flops] flops do not fit $chain_count chains of at most $chain_limit"
 }
 
@@ -83,6 +89,9 @@ foreach chain_entry $chains {
   set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set upper [lsort -integer -index 1 [lrange $band $half end]]
   set order [concat $upper $lower]
+  if {[llength $lengths] == $chain_count - 1} {
+    set order [concat $order $last_flops]
+  }
 
   set input_net [$input getNet]
   if {$input_net eq "NULL"} {
