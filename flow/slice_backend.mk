@@ -29,12 +29,23 @@ $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/route.hash
 
 slice-route: $(SLICE_STAMPS)/route.done
 
+# The last slew misses are repaired by a Vt swap on the routed database, before the GDS. OpenROAD
+# once ended with status 1 after the script had written every file, so completion is judged by
+# the script's last line.
 $(SLICE_STAMPS)/final.hash: $(SLICE_STAMPS)/route.done slice-force
-	$(call slice_hash,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SLICE_BACKEND))
+	$(call slice_hash,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SLICE_BACKEND) flow/common/eco_slew.tcl \
+	  constraints/dce_slice.sdc)
 
 $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/final.hash
 	rm -f $(SLICE_RESULTS)/6_*
 	$(SLICE_ORFS_BACKEND) do-finish
+	ECO_RESULTS=$(SLICE_RESULTS) ECO_SDC=constraints/dce_slice.sdc \
+	  ECO_EXTRA_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+	  openroad -no_init -no_splash -threads 4 -exit flow/common/eco_slew.tcl \
+	  -log $(SLICE_WORK)/logs/asap7/dce_slice/base/6_eco.log </dev/null > /dev/null \
+	  || echo "openroad ended with status $$? after the ECO script"
+	grep '^eco: ' $(SLICE_WORK)/logs/asap7/dce_slice/base/6_eco.log
+	grep -q '^eco: written' $(SLICE_WORK)/logs/asap7/dce_slice/base/6_eco.log
 	$(SLICE_ORFS_BACKEND) do-gds
 	touch $@
 

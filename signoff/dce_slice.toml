@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no clock gate, divider or reset synchronizer of its own, so nothing in it depends on the test mode; the pin keeps the spine-edge port list that the interface specifies"

@@ -33,10 +33,12 @@ if {$north < 0 || $spine < 80} {
 }
 
 # placement grid
-# x snaps to the placement site and y to the row, so that the channels keep whole rows.
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
+# A slice's pins lie on its own M4 tracks, so its origin must sit on the top's tracks as well as
+# on the rows and sites. y snaps to 2.16 um (8 rows, 45 tracks of 48 nm) and x to 0.432 um
+# (8 sites, 9 tracks). Snapped to the rows alone, the clock pins of all eight slices had no
+# access point (DRT-0073).
+set site_width 0.432
+set row_height 2.16
 
 # pairs from the south, even slice west and mirrored
 dict for {index inst} $slices {

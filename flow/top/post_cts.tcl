@@ -11,3 +11,16 @@ balance_divided_clock
 
 repair_timing_helper
 detailed_placement
+
+# clock nets into the slices
+# The router finds no access point on a slice's clock pin under the tree's double-spacing rule
+# (DRT-0073), so the nets that reach those pins keep the default rule.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "dce_slice"} {
+    set net [[$inst findITerm clk] getNet]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      puts "post_cts: [$net getName] into [$inst getName] keeps the default rule"
+    }
+  }
+}
