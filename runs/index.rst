@@ -14,9 +14,13 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r01   dce_slice  synthesis         n/a       n/a      n/a       n/a       n/a    23,819 cells at W = 13           r01_slice_window_width
    r02   dce_slice  detailed place    +29.7     0        +8.6      not run   n/a    3,553 um2 cells, 54.0% util.     r02_slice_placement
    r03   dce_top    detailed place    +1.7      0        +18.8     not run   n/a    510 x 466 um die, 25,652 cells   r03_top_placement
+   r05   dce_slice  clock tree        +9.6      0        +11.2 FF  n/a       n/a    32,173 instances                 r05_slice_clock_tree
+   r06   dce_slice  GDS, sign-off     +6.4      0        +7.2 FF   0         0      55.6% util., 3,885 um2 cells     r06_slice_route_signoff
    ====  =========  ================  ========  =======  ========  ========  =====  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.
+From r05 on the clocks are propagated; r05 uses placement parasitics, r06 the
+sign-off's own extraction at every corner.
 
 Global routing was not run on the placements of r02 and r03. Earlier placements
 of the same floorplans (before W was set to 13 and before the counter change)
