@@ -281,6 +281,49 @@ if {$mode eq "func"} {
   }
 }
 
+# port budgets used in place
+# For each slice port, the part of the cycle that the top takes, counted from the mean late clock
+# arrival at that instance's own registers, as the slice's budgets are: arrival at an input pin
+# less the mean, and for an output the mean plus the period less the required time at the pin.
+if {$mode eq "func"} {
+  set period [get_property [get_clocks core_clk] period]
+  set budget_file [open $out/budgets.tsv w]
+  foreach instance $slices {
+    set times [dict values [dict filter $late script {pin time} { expr {[scope_of $pin] eq $instance} }]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach pin [get_pins $instance/*] {
+      set port [get_property $pin lib_pin_name]
+      if {$port in {clk test_mode scan_en} || [string match scan_* $port]} continue
+      set direction [get_property $pin direction]
+      # The port is a hierarchical pin without timing, so the leaf pins on its net inside the
+      # instance stand in: the loads of an input, the driver of an output.
+      set net [get_nets -quiet $instance/$port]
+      if {$net eq ""} continue
+      set arrival ""
+      set slack ""
+      foreach leaf [get_pins -quiet -of_objects $net] {
+        set leaf_direction [get_property $leaf direction]
+        if {($direction eq "input") != ($leaf_direction eq "input")} continue
+        foreach edge {rise fall} {
+          set time [get_property $leaf arrival_max_$edge]
+          if {$time ne "" && ($arrival eq "" || $time > $arrival)} { set arrival $time }
+        }
+        set leaf_slack [get_property $leaf slack_max]
+        if {$leaf_slack ne "" && ($slack eq "" || $leaf_slack < $slack)} { set slack $leaf_slack }
+      }
+      if {$arrival eq "" || $slack eq "" || $slack > 1e6} continue
+      if {$direction eq "input"} {
+        set used [expr {$arrival - $mean}]
+      } else {
+        set used [expr {$mean + $period - ($arrival + $slack)}]
+      }
+      puts $budget_file [format "%s\t%s\t%s\t%.1f" $instance $direction $port $used]
+    }
+  }
+  close $budget_file
+  say "port budgets used in place: budgets.tsv"
+}
+
 # clock slew limit
 set sdc_text [read [set channel [open $env(FLAT_SDC)]]]
 close $channel

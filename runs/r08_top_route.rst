@@ -1,0 +1,49 @@
+Top routing
+===========
+
+``make top-final`` on the top placed with the routed slice's views (slices on
+the track grid of r07), with the top's tree of r07.
+
+The tree stage fixed hold with 52 buffers and left setup at -73.8 ps on the
+enable of the input capture gate. Global routing on M2 to M7 ended without
+overflow::
+
+   Total  11084501  1756807  15.85%  0 / 0 / 0
+   [INFO GRT-0018] Total wirelength: 1079720 um
+
+Repair at global routing left, in the flow's two-corner session::
+
+   final | ... |  -42.370 | -42.4 | -95.2 | 5 | u_capture_gate.u_cell/ENA
+   final | ... | -297.857 | -7770.583 | u_register_port.status_q[5]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Timed one corner at a time (``scripts/report_stage.tcl`` on 5_1_grt.odb with
+placement parasitics and the sign-off constraints), the misses are few:
+
+.. table:: Top at global routing, one corner a session
+
+   ======================  ===============================  ===============================
+   figure                  SS                               FF
+   ======================  ===============================  ===============================
+   setup WNS / TNS         -46.6 / -130.2 ps                +146.0 / 0 ps
+   hold WNS / TNS          -96.2 / -134.3 ps                -24.8 / -97.8 ps
+   worst hold path         ``u_reset_stage.core_rst_n`` to  same, then AXI inputs at -15 ps
+                           ``u_register_port.status_q[5]``
+   register clock arrival  633-772 ps (5%-95%)              390-452 ps
+   slice clock pins        435-549 ps                       274-318 ps
+   instances               46,327
+   ======================  ===============================  ===============================
+
+The setup miss is the clock-gating check of ``u_capture_gate``: its enable
+comes from ``stripe_valid`` with the port's 445 ps budget, counted from the
+registers' mean arrival, while the gate itself is clocked about 450 ps
+earlier so that its 2,056 registers meet the others. The hold misses cross
+from core registers into the AXI port, whose clock the divider balance of r07
+sets only to within 35 ps, and at the AXI inputs against the forwarded clock.
+Each needs a few hold buffers or a later clock for the gate; neither was done
+in this pass.
+
+Detailed routing ran on 8 threads and 22 GB. The first pass ended with 19,179
+violations, against 2,532 at the same point in the slice, and the second pass
+took 35 minutes. The run had not ended when this record was written, so the
+top has no GDS and no sign-off run in this pass.

@@ -10,65 +10,80 @@ columns, ten 256x64 SRAMs) sit either side of a spine in the top assembly
 sequencer, the fault-map loader, an AXI4-Lite register port on the divided clock
 and the counters.
 
-![placed top](doc/images/dce_top_placed.png)
+![routed slice](doc/images/dce_slice_routed.png)
 
-The placed top (run r03): slices in grey, spine stations and input stage
-registers in red, buffers and repeaters in orange, other logic in blue. The
-placed slice is in `doc/images/dce_slice_placed.png`.
+The routed slice (`dce_slice`, 201.7 x 101.5 um), as drawn by the flow's final
+report: the spine edge with every port but `out_` is on the left, the ten SRAMs
+stand in two rows of five, and the crossbar and output stage fill the right.
 
 ## Status
 
-Both levels are synthesized at full size and placed on their designed
-floorplans. The testbench passes on the RTL at both levels. Clock trees,
-routing, GDS and the full sign-off have not been run, so the design is **not
-signed off**. Figures below come from runs r01 to r03 in `runs/`, made on the RTL
-and flow of commit 6d79221; the bench and mutant figures from `signoff run
---only lock,design,bench,mutants` on commit f7c51f9, whose RTL is the same. Slacks rest on the typical-only SRAM view
-and are estimates.
+The slice is routed, repaired by ECO and **signed off** (`SIGNOFF PASS`, run
+r06, commit 9dd9f8f). The top is placed, its clock tree built and globally routed without overflow, but its detailed routing had not finished at this commit (r08), so the chip as a whole is **not
+signed off**. Figures below name their run in `runs/`; every slack that touches
+an SRAM rests on the typical-only fakeram view and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 512 pixels per cycle | 512 | bench `test=workload` |
 | chip latency, plus shift | at most 9 cycles | 9 | bench `test=workload` |
-| slice latency, plus shift | at most 7 cycles | 7 (chip figure less the two top stages) | bench `test=workload` |
-| setup at SS, slice | met, with extracted parasitics | +29.7 ps placed, ideal clock | r02 |
-| setup at SS, top | met, with extracted parasitics | +1.7 ps placed, ideal clocks | r03 |
-| hold | met at SS and FF | +8.6 ps (slice), +18.8 ps (top) at SS, ideal clocks; FF not run | r02, r03 |
-| slice cells | about 24,000 | 23,819 at W = 13 | r01 |
-| top cells | about 16,000 | 16,817 | r03 |
-| slice utilization | 53% | 54.0% placed, before the clock tree | r02 |
-| plain channels | at most 12 um | 9.2 um | r03 |
-| SLVT share | at most 25% | 12.3% (slice), 0% (top) placed | r02, r03 |
-| scan chains | at most 1,000 flops | 6 per slice of at most 743; 8 in the top | r02, r03 |
-| clock skew, insertion | 100 ps, 595 ps | not run (no clock tree) | |
-| idle power | at most 15% of full load | not run | |
-| static IR drop | 2.5% per rail | not run | |
-| flat timing per instance | every instance closes | not run | |
+| slice latency, plus shift | at most 7 cycles | 7 | bench `test=workload` |
+| setup at SS, slice | met with extracted parasitics | +6.4 ps (estimate) | r06 |
+| hold at FF, slice | met | +7.2 ps | r06 |
+| setup and hold, top | met | not signed off; at global routing, one corner a session: setup -46.6 ps at SS (enable of the input capture gate), hold -96.2 ps at SS and -24.8 ps at FF (core reset level into the AXI status register) | r08 |
+| flat timing, eight instances | met in both modes at SS and FF | not run: the top is not routed | r08 |
+| slice cells | about 24,000 | 23,819 synthesized, 22,459 logic cells routed | r01, r06 |
+| top cells | about 16,000 | 16,817 synthesized | r03 |
+| slice utilization | 53% | 55.6% routed (54.0% placed) | r06 |
+| plain channels | at most 12 um | 9.18 um | r07 |
+| slice clock tree | skew 40 ps, pin to sinks about 220 ps | 44.5 ps, 198 ps mean at SS | r06 |
+| core clock through the hierarchy | skew 100 ps, insertion 595 ps | not measured flat; the top's registers arrive at 633-772 ps at SS at global routing, so insertion is missed | r08 |
+| SLVT share | at most 25% of cells | slice 12.7% routed; top 0% placed, its tree buffers LVT | r06, r03 |
+| scan chains | at most 1,000 registers | slice 6 of 740-743; top 7 of 926 and 1 of 223 | r06, r07 |
+| idle power | at most 15% of full load | 2.99% on the placed netlists, without tree or parasitics (development only) | own check, not run on routed netlists |
+| static IR drop | 2.5% per rail over both levels | slice 0.135%; top not run | r06 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
-Open items are listed in `signoff/pending`. The main ones: the clock trees,
-routing and GDS of both levels; the full `signoff run` in both modes; flat timing
-of the eight instances; the slice port budgets are the initial ones and have not
-been rebudgeted; the scan shift simulation, the four-state reset simulation and
-the own checks for skew, insertion delay, idle power and IR drop are not written
-yet. Gathering several dead rows into one spare row is not built (a spare row
-reads one source row per slot); such pixels are counted as unrepaired.
+What is open is listed in `signoff/pending`, each with its figure and cause:
+the top's detailed routing, GDS and sign-off; flat timing of the eight
+instances and the rebudget of the slice ports that rests on it; the top's
+insertion delay and the setup and hold misses seen at its global routing; the
+slice's tree skew (44.5 ps against 40); idle power and IR drop on the routed
+chip.
 
 Known weaknesses:
 
-- Two mutants survive the bench (28 of 30 and 19 of 20 caught, bars 26 and
-  14): a stuck `~active_q` term in the loader's access start, which the register
-  port's refusal of a second fault-map command probably hides at the ports, and
-  a changed OPEN-state length in the sequencer, which the specification does not
-  bound exactly, so no test sees it yet.
+- One mutant survives the bench (29 of 30 and 20 of 20 caught, bars 26 and 14):
+  the `~active_q` term of the loader's access start stuck at 1. It changes
+  behaviour only when a fault-map command reaches the core while another is
+  pending or running, which the register port refuses (STATUS.fm_busy covers
+  both), so no test at the ports can reach it. At the slice level two mutants
+  survive (93.3%): a constant bit in the elapsed-count saturation and the
+  slice's reset stuck inactive.
 - In zero-delay simulation, registers of the AXI port that sample on an
   `s_axi_aclk` edge see the core registers' values from after the coinciding core
   edge, where timing analysis and silicon see the values from before it. Every
   core-to-AXI signal is a level or a toggle, so the protocol holds either way,
   but RTL and netlist simulation can be one AXI cycle early against silicon (for
-  example `irq` after a stripe), and the bench accepts both outcomes. Registering
-  those signals on the core edge between AXI edges would remove the difference.
-- The stripe_valid input reaches the sequencer's drain timer with 1.7 ps to
-  spare at placement (r03).
+  example `irq` after a stripe), and the bench accepts both outcomes.
+- The top's tree is the tree builder's, with the divider clock moved by script.
+  It clocks the root gates through a trunk that zig-zags up the spine, so the
+  insertion delay is well above the specification's 595 ps (r07). An own trunk
+  with the gates at equal delay is the fix.
+- In the flow's own constraints (not the sign-off's), the AXI ports count from
+  the AXI registers' mean arrival and `scan_en` has no setup check, because
+  two-corner sessions mix the forwarded clock's latency (r07). The sign-off
+  times the AXI ports against the forwarded clock at one corner at a time.
+- The top's stitching script is a copy of the slice's with clock-domain groups;
+  the two will be one script at the slice's next placement.
+- The scan shift simulation is two-state and holds `scan_en` and `test_mode`
+  constant; hold during shift is left to timing sign-off.
+
+## RTL freeze
+
+The RTL is frozen as of this commit. Coverage stands at 100% of lines and
+branches, the bench passes at both levels, and the slice is signed off on it.
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Tools
 
@@ -79,19 +94,27 @@ make and Python 3.
 
 ## Use
 
-`make ci` is the test command, and `.ci/run` calls it. It runs the bench and the
-mutants through `signoff`, takes the slice through placement with its checks
-(constraints, macros, supplies, floorplan and scan targets), runs
-`signoff run --early` on the placed slice and the synthesized top, and ends with
-a line `N passed, N failed`.
+`make ci` is the test command, and `.ci/run` calls it. It runs the bench, the
+coverage check and the mutants through `signoff`, takes the slice through
+placement with its checks (constraints, macros, supplies, floorplan and scan
+targets), runs `signoff run --early` on the placed slice and the synthesized
+top, and ends with a line `N passed, N failed`.
+
+`make signoff` builds both levels to GDS, runs `signoff run` on the slice and
+then on the top, and then the project's own checks for the targets that the
+sign-off does not measure. It ends with the same kind of line.
 
 | target | what it does |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
-| `make slice-place`, `make top-place` | the flow of one level through placement |
-| `make slice-report`, `make top-report` | slack at SS, worst paths and the layout picture |
-| `make slice-check`, `make top-check` | floorplan and scan targets of the placed level |
-| `make slice-wsweep` | slice size against the reroute window half-width |
+| `make slice-final`, `make top-final` | one level through clock tree, routing, ECO and GDS |
+| `make slice-views` | the slice's LEF and its Liberty at SS, TT and FF, each corner in its own session |
+| `make slice-stage-report`, `make top-stage-report` | slack and clock arrivals of a stage at SS and FF |
+| `make slice-check`, `make top-check` | floorplan, utilization and scan targets |
+| `make flat-timing` | the chip timed flat, each slice instance on its own parasitics, with skew and insertion delay |
+| `make scan-shift`, `make reset-four-state` | shift through every chain; power-up of the RTL from unknown registers |
+| `make idle-power`, `make vt-share`, `make ir-sum` | idle against full-load power, SLVT share, IR drop over both levels |
+| `make sim-checks-bad`, `make power-checks-bad`, `make flat-timing-bad` | each own check on inputs that must fail |
 
 `build/` holds every result and may be a link to a cache folder. Stages rerun
 when the content of their inputs changes.
