@@ -17,7 +17,7 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r05   dce_slice  clock tree        +9.6      0        +11.2 FF  n/a       n/a    32,173 instances                 r05_slice_clock_tree
    r06   dce_slice  GDS, sign-off     +6.4      0        +7.2 FF   0         0      55.6% util., 3,885 um2 cells     r06_slice_route_signoff
    r07   dce_top    clock tree        n/a       n/a      n/a       n/a       n/a    see record                       r07_top_clock_tree
-   r08   dce_top    global route      -46.6     -130.2   -96.2     0         n/a    46,327 instances                 r08_top_route
+   r08   dce_top    detailed route    -46.6     -130.2   -96.2     0         3,232  46,327 instances, stopped        r08_top_route
    ====  =========  ================  ========  =======  ========  ========  =====  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.

@@ -43,7 +43,27 @@ sets only to within 35 ps, and at the AXI inputs against the forwarded clock.
 Each needs a few hold buffers or a later clock for the gate; neither was done
 in this pass.
 
-Detailed routing ran on 8 threads and 22 GB. The first pass ended with 19,179
-violations, against 2,532 at the same point in the slice, and the second pass
-took 35 minutes. The run had not ended when this record was written, so the
-top has no GDS and no sign-off run in this pass.
+Detailed routing ran on 8 threads and 22 GB. It did not converge and was
+stopped after the 13th pass. Violations after each pass::
+
+   19179  8142  7468  4151  3751  3575  3470  3386  3348  3314  3266  3254  3232
+
+The last passes took three to five minutes each and removed 20 to 50
+violations. They lie almost all on M6, V6 and M7::
+
+   Viol/Layer          M4     M5     M6     V6     M7
+   CutSpcTbl            0      0      0    292      0
+   Metal Spacing        2      0      0      0      0
+   Rect Only            0      0    568      0      0
+   Short                4      2   1647    198     55
+   eolKeepOut           0      0    423      0     63
+
+Those are the layers on which the top's M6 and M7 straps, the slices' macro
+grid (M6 pins reached by V6 from M7, with the grid over the slice boundary)
+and the signal wires that leave the slices' spine edges meet. The router
+writes its marker report only at the end, so the places were not read, and
+the cause is not settled. The next run should end detailed routing after a
+few passes to get the marker report (DETAILED_ROUTE_END_ITERATION), and look
+at the M6 straps of the top mesh that cross the spine in line with the slice
+pins and at the V6 cut spacing of the macro grid. Stopped here, the top has no
+GDS and no sign-off run in this pass.

@@ -14,12 +14,14 @@ and the counters.
 
 The routed slice (`dce_slice`, 201.7 x 101.5 um), as drawn by the flow's final
 report: the spine edge with every port but `out_` is on the left, the ten SRAMs
-stand in two rows of five, and the crossbar and output stage fill the right.
+stand in two rows of five, and the crossbar and output stage fill the right. The placed
+top of run r08 (slices grey, registers red, buffers orange) is in
+`doc/images/dce_top_placed.png`.
 
 ## Status
 
 The slice is routed, repaired by ECO and **signed off** (`SIGNOFF PASS`, run
-r06, commit 9dd9f8f). The top is placed, its clock tree built and globally routed without overflow, but its detailed routing had not finished at this commit (r08), so the chip as a whole is **not
+r06, commit 9dd9f8f). The top is placed, its clock tree built and globally routed without overflow, but its detailed routing did not converge (stopped at 3,232 violations, mostly on M6, V6 and M7, r08), so the chip as a whole is **not
 signed off**. Figures below name their run in `runs/`; every slack that touches
 an SRAM rests on the typical-only fakeram view and is an estimate.
 
@@ -45,7 +47,7 @@ an SRAM rests on the typical-only fakeram view and is an estimate.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
 What is open is listed in `signoff/pending`, each with its figure and cause:
-the top's detailed routing, GDS and sign-off; flat timing of the eight
+the top's detailed routing (not converging on M6, V6 and M7), GDS and sign-off; flat timing of the eight
 instances and the rebudget of the slice ports that rests on it; the top's
 insertion delay and the setup and hold misses seen at its global routing; the
 slice's tree skew (44.5 ps against 40); idle power and IR drop on the routed
