@@ -58,11 +58,20 @@ violations. They lie almost all on M6, V6 and M7::
    Short                4      2   1647    198     55
    eolKeepOut           0      0    423      0     63
 
-Those are the layers on which the top's M6 and M7 straps, the slices' macro
+A second run of the same stage from 5_1_grt.odb, ended after its second pass
+to get the marker report, was stopped too; its first pass showed where the
+M6 markers start (the lower layers clear in the later passes)::
+
+   Viol/Layer   M2    M3    M4    M5    M6    V6    M7
+   Rect Only     0     0     0     0  2848     0     0
+   Short       976   790   511   439  1457   764    95
+   eolKeepOut 1503   920  1237   489   625     0    72
+
+M6, V6 and M7 are where the top's M6 and M7 straps, the slices' macro
 grid (M6 pins reached by V6 from M7, with the grid over the slice boundary)
 and the signal wires that leave the slices' spine edges meet. The router
 writes its marker report only at the end, so the places were not read, and
-the cause is not settled. The next run should end detailed routing after a
+the cause is not settled. The Rect Only rule takes plain rectangles on M6, so its markers point at jogged signal shapes there, a second place to look. The next run should end detailed routing after a
 few passes to get the marker report (DETAILED_ROUTE_END_ITERATION), and look
 at the M6 straps of the top mesh that cross the spine in line with the slice
 pins and at the V6 cut spacing of the macro grid. Stopped here, the top has no
