@@ -316,9 +316,9 @@ Top assembly
    unit               function
    =================  ======================================================================
    input stage        valid and start flags, loaded every cycle on the input-stage clock.
-                      Row and pixel registers on the capture clock, whose gate is enabled by
-                      ``stripe_valid`` and ``stripe_ready``, so they hold the last accepted
-                      slot in other cycles. The slices ignore row and pixels while
+                      Row and pixel registers on the capture clocks, one gate for each 128
+                      bits, all enabled by ``stripe_valid`` and ``stripe_ready``, so they
+                      hold the last accepted slot in other cycles. The slices ignore row and pixels while
                       ``in_valid`` is 0.
    spine stations     ``u_station_0`` to ``u_station_7``, one register stage each for that
                       slice's ``in_``, ``fm_``, staged reset and ``ctl_repair_enable``
@@ -333,9 +333,10 @@ Top assembly
    register port      AXI4-Lite slave on ``axi_clk``, with control, status and counters
    counters           DEAD, REPAIRED and ERRORS in split 32-bit accumulators behind a
                       pipeline of pair, quad and slot sums, UNREPAIRED, and ERROR_ROW
-   clocks and resets  the divider ``dce_clock_divider``, ten clock gates
-                      ``dce_clock_gate`` (eight root gates, the input-stage gate and the
-                      capture gate) and the reset synchronizer ``dce_reset_sync``
+   clocks and resets  the divider ``dce_clock_divider``, 25 clock gates
+                      ``dce_clock_gate`` (eight root gates, the input-stage gate and 16
+                      capture gates, one for each 128 bits of the slot) and the reset
+                      synchronizer ``dce_reset_sync``
    port buffers       a buffer at every top port, in the south strip and in the west and
                       east strips opposite the slices' outer pins
    =================  ======================================================================

@@ -33,17 +33,20 @@ if {$north < 0 || $spine < 80} {
 }
 
 # placement grid
-# A slice's pins lie on its own M4 tracks, so its origin must sit on the top's tracks as well as
-# on the rows and sites. y snaps to 2.16 um (8 rows, 45 tracks of 48 nm) and x to 0.432 um
-# (8 sites, 9 tracks). Snapped to the rows alone, the clock pins of all eight slices had no
-# access point (DRT-0073).
+# A slice's pins lie on its own M4 and M6 tracks (horizontal, pitches 48 and 64 nm from the
+# slice's origin), so its origin must sit on the top's M4 and M6 tracks: y snaps to 0.192 um,
+# the least common multiple of the two pitches. x snaps to 0.432 um (8 sites, 9 M5 tracks).
+# Snapped to the rows alone, the clock pins of all eight slices had no access point (DRT-0073).
+# Snapped to 2.16 um (rows and M4 only), the four southern slices' M6 pins fell between the
+# top's M6 tracks, and detailed routing stopped at 3,232 shorts and jogs on M6 and V6 at their
+# edges (run record r08). The slices need not sit on the rows: their blockage covers M1 to M6
+# and the rows under them and their halos are cut.
 set site_width 0.432
-set row_height 2.16
-
+set track_grid 0.192
 # pairs from the south, even slice west and mirrored
 dict for {index inst} $slices {
   set pair [expr {$index / 2}]
-  set y [expr {round(($south + $pair * ($slice_height + $channel)) / $row_height) * $row_height}]
+  set y [expr {round(($south + $pair * ($slice_height + $channel)) / $track_grid) * $track_grid}]
   if {$index % 2 == 0} {
     set x [expr {round($side / $site_width) * $site_width}]
     set orientation MY
@@ -51,6 +54,11 @@ dict for {index inst} $slices {
     set x [expr {round(($die_width - $side - $slice_width) / $site_width) * $site_width}]
     set orientation R0
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set location [list [format %.3f $x] [format %.3f $y]]
+  place_macro -macro_name [$inst getName] -location $location -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] % round($site_width * $dbu) != 0 || [$box yMin] % round($track_grid * $dbu) != 0} {
+    error "[$inst getName] at [$box xMin] [$box yMin] is off the placement grid"
+  }
 }

@@ -83,9 +83,14 @@ Known weaknesses:
 
 ## RTL freeze
 
-The RTL is frozen as of this commit. Coverage stands at 100% of lines and
-branches, the bench passes at both levels, and the slice is signed off on it.
+The RTL was frozen at commit 9dd9f8f. Coverage stood at 100% of lines and
+branches, the bench passed at both levels, and the slice is signed off on it.
 A later RTL change needs a reason from a report, a review or a failing test.
+Changes since the freeze:
+
+| change | reason |
+|---|---|
+| the input stage's single capture gate became 16 gates, one for each 128 bits of the slot (top only) | the top's timing report at global routing (run r08): the gate's enable missed setup by 46.6 ps at SS, since the gate sat 243 ps above its 2,056 registers and was clocked that much earlier than the port budget's reference |
 
 ## Tools
 
