@@ -316,10 +316,12 @@ Top assembly
    unit               function
    =================  ======================================================================
    input stage        valid and start flags, loaded every cycle on the input-stage clock.
-                      Row and pixel registers on the capture clocks, one gate for each 128
-                      bits, all enabled by ``stripe_valid`` and ``stripe_ready``, so they
-                      hold the last accepted slot in other cycles. The slices ignore row and pixels while
-                      ``in_valid`` is 0.
+                      The row register loads on an accepted transfer and holds the last
+                      accepted row in other cycles. The pixel registers are on the capture
+                      clock, whose gate is enabled by ``stripe_ready`` alone, so they load
+                      in every cycle of a stripe's run, accepted or not, and hold in the
+                      other states. The slices ignore the row and mask the pixels while
+                      ``in_valid`` is 0. No port path reaches the gate's enable.
    spine stations     ``u_station_0`` to ``u_station_7``, one register stage each for that
                       slice's ``in_``, ``fm_``, staged reset and ``ctl_repair_enable``
                       outward and its ``stat_`` inward. Each station registers its slice's
@@ -333,10 +335,9 @@ Top assembly
    register port      AXI4-Lite slave on ``axi_clk``, with control, status and counters
    counters           DEAD, REPAIRED and ERRORS in split 32-bit accumulators behind a
                       pipeline of pair, quad and slot sums, UNREPAIRED, and ERROR_ROW
-   clocks and resets  the divider ``dce_clock_divider``, 25 clock gates
-                      ``dce_clock_gate`` (eight root gates, the input-stage gate and 16
-                      capture gates, one for each 128 bits of the slot) and the reset
-                      synchronizer ``dce_reset_sync``
+   clocks and resets  the divider ``dce_clock_divider``, ten clock gates
+                      ``dce_clock_gate`` (eight root gates, the input-stage gate and the
+                      capture gate) and the reset synchronizer ``dce_reset_sync``
    port buffers       a buffer at every top port, in the south strip and in the west and
                       east strips opposite the slices' outer pins
    =================  ======================================================================

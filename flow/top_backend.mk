@@ -25,11 +25,25 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 top-cts: $(TOP_STAMPS)/cts.done
 
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.done top-force
-	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_BACKEND))
+	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_BACKEND) flow/top/hold_eco.tcl \
+	  constraints/dce_top.sdc)
 
+# global routing, the hold repair one corner a session (flow/top/hold_eco.tcl), detailed routing
+TOP_HOLD_ECO = HOLD_ECO_ODB=$(TOP_RESULTS)/5_1_grt.odb HOLD_ECO_SDC=$(CURDIR)/constraints/dce_top.sdc \
+  HOLD_ECO_MARGIN=10 SLICE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  PROJECT_DIR=$(CURDIR) DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)'
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS_BACKEND) clean_route
-	$(TOP_ORFS_BACKEND) do-route
+	$(TOP_ORFS_BACKEND) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
+	for corner in slow fast; do \
+	  $(TOP_HOLD_ECO) HOLD_ECO_CORNER=$$corner openroad -no_init -no_splash -threads 8 -exit \
+	    flow/top/hold_eco.tcl </dev/null > $(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$$corner.log; exit 1; }; \
+	  grep -q "hold_eco $$corner: written" $(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$$corner.log || exit 1; \
+	  grep "^hold_eco" $(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$$corner.log; \
+	done
+	$(TOP_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 top-route: $(TOP_STAMPS)/route.done

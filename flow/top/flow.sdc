@@ -23,3 +23,13 @@ set_input_delay {*}$axi_outside -max 710 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 710 [concat $axi_outputs [get_ports irq]]
 set_output_delay {*}$axi_outside -min 0 [concat $axi_outputs [get_ports irq]]
+
+# hold between the core and AXI domains
+# With two corners in one session the divided clock's latency mixes them, and the tree stage's
+# hold repair put two 120 ps delay cells on the core reset's shared net for a miss into the AXI
+# status register that it saw at -297 ps and that one corner a session shows at -96 ps (run
+# records r08 and r09), which broke setup from the core reset to the stations by 272 ps. The
+# flow leaves these hold checks out, and flow/top/hold_eco.tcl repairs them after global
+# routing in a session of one corner, against the sign-off constraints. Setup stays timed.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]

@@ -1,23 +1,18 @@
 module dce_stripe_input
   import dce_pkg::*;
-#(
-  // slot bits behind each capture gate
-  parameter int GROUP_BITS = 128
-) (
-  input  logic                                   clk,
-  input  logic [SLICES*SLOT_BITS/GROUP_BITS-1:0] capture_clk,
-  input  logic                                   rst_n,
-  input  logic                                   stripe_accept,
-  input  logic                                   stripe_start,
-  input  logic [ROW_BITS-1:0]                    stripe_row,
-  input  logic [SLICES*SLOT_BITS-1:0]            stripe_pixels,
-  output logic                                   slot_valid,
-  output logic                                   slot_start,
-  output logic [ROW_BITS-1:0]                    slot_row,
-  output logic [SLICES*SLOT_BITS-1:0]            slot_pixels
+(
+  input  logic                        clk,
+  input  logic                        capture_clk,
+  input  logic                        rst_n,
+  input  logic                        stripe_accept,
+  input  logic                        stripe_start,
+  input  logic [ROW_BITS-1:0]         stripe_row,
+  input  logic [SLICES*SLOT_BITS-1:0] stripe_pixels,
+  output logic                        slot_valid,
+  output logic                        slot_start,
+  output logic [ROW_BITS-1:0]         slot_row,
+  output logic [SLICES*SLOT_BITS-1:0] slot_pixels
 );
-
-  localparam int GATES = SLICES * SLOT_BITS / GROUP_BITS;
 
   logic valid_q;
   logic start_q;
@@ -35,19 +30,17 @@ module dce_stripe_input
     end
   end
 
-  // Slot data is clocked only on an accepted transfer and otherwise holds the
-  // last slot. The slices ignore row and pixels while in_valid is 0. Each
-  // capture gate clocks its own GROUP_BITS of the slot, the first one
-  // the row as well.
-  always_ff @(posedge capture_clk[0]) begin
-    row_q <= stripe_row;
+  // The row loads on an accepted transfer and otherwise holds the last slot's.
+  always_ff @(posedge clk) begin
+    if (stripe_accept) begin
+      row_q <= stripe_row;
+    end
   end
 
-  for (genvar g = 0; g < GATES; g++) begin : g_group
-    always_ff @(posedge capture_clk[g]) begin
-      pixels_q[g*GROUP_BITS +: GROUP_BITS] <=
-        stripe_pixels[g*GROUP_BITS +: GROUP_BITS];
-    end
+  // The pixels load in every cycle in which the capture gate is open (stripe_ready),
+  // accepted or not. The slices mask them with in_valid.
+  always_ff @(posedge capture_clk) begin
+    pixels_q <= stripe_pixels;
   end
 
   assign slot_valid = valid_q;

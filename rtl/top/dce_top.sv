@@ -45,9 +45,6 @@ module dce_top
 );
 
   localparam int SLICE_CHAIN_BITS = SLICES * SLICE_SCAN_CHAINS;
-  // capture clock gates of the input stage, one for each CAPTURE_GROUP_BITS of the slot
-  localparam int CAPTURE_GROUP_BITS = 128;
-  localparam int CAPTURE_GATES = SLICES * SLOT_BITS / CAPTURE_GROUP_BITS;
 
   // clocks and resets
   logic sync_rst_n;
@@ -56,7 +53,7 @@ module dce_top
   logic core_reset;
   logic axi_clk;
   logic input_clk;
-  logic [CAPTURE_GATES-1:0] capture_clk;
+  logic capture_clk;
   logic [SLICES-1:0] slice_clk;
   logic [SLICES-1:0] slice_enable;
   logic input_enable;
@@ -238,21 +235,19 @@ module dce_top
   // stripe path
   assign stripe_accept = stripe_valid & stripe_ready;
 
-  // The enable comes straight from the stripe_valid pin and the ready register.
-  // One gate serves each 128 bits of the slot, so that each gate's own tree is
-  // shallow and the gate is clocked late enough for the enable to meet it.
-  for (genvar g = 0; g < CAPTURE_GATES; g++) begin : g_capture
-    dce_clock_gate u_capture_gate (
-      .clk(clk),
-      .enable(stripe_accept),
-      .test_enable(test_mode),
-      .gated_clk(capture_clk[g])
-    );
-  end
+  // The gate opens on the ready register alone, so that no port path reaches
+  // its enable: its registers sit a whole gated tree below it, and an enable
+  // from the stripe_valid pin missed setup there (46.6 ps at SS at the top's
+  // global routing). The pixels load in every ready cycle and the slices mask
+  // them with in_valid; the row loads on an accepted transfer only.
+  dce_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(stripe_ready),
+    .test_enable(test_mode),
+    .gated_clk(capture_clk)
+  );
 
-  dce_stripe_input #(
-    .GROUP_BITS(CAPTURE_GROUP_BITS)
-  ) u_input_stage (
+  dce_stripe_input u_input_stage (
     .clk(input_clk),
     .capture_clk(capture_clk),
     .rst_n(core_rst_n),

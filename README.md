@@ -90,7 +90,7 @@ Changes since the freeze:
 
 | change | reason |
 |---|---|
-| the input stage's single capture gate became 16 gates, one for each 128 bits of the slot (top only) | the top's timing report at global routing (run r08): the gate's enable missed setup by 46.6 ps at SS, since the gate sat 243 ps above its 2,056 registers and was clocked that much earlier than the port budget's reference |
+| the input stage's capture gate opens on `stripe_ready` alone; the pixel registers load in every cycle of a stripe's run and the row register on an accepted transfer (top only) | the top's timing report at global routing (run r08): the gate's enable, from the `stripe_valid` pin, missed setup by 46.6 ps at SS, since the gate is clocked a whole gated tree (about 245 ps) before the registers that the port budget counts from; 16 gates, one for each 128 bits, were tried first and missed by 255 ps at the tree stage (r09), since the enable then had to reach all 16 |
 
 ## Tools
 
