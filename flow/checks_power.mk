@@ -1,8 +1,8 @@
 POWER_BUILD ?= $(CURDIR)/build/powerchecks
 POWER_SLICE_NETLIST ?= $(CURDIR)/build/slice/results/asap7/dce_slice/base/6_final.v
 POWER_TOP_NETLIST ?= $(CURDIR)/build/top/orfs/results/asap7/dce_top/base/6_final.v
-POWER_SLICE_SPEF ?= $(firstword $(wildcard $(CURDIR)/build/signoff/dce_slice/parasitics/*typ*.spef))
-POWER_TOP_SPEF ?= $(firstword $(wildcard $(CURDIR)/build/signoff/dce_top/parasitics/*typ*.spef))
+POWER_SLICE_SPEF ?= $(firstword $(wildcard $(CURDIR)/build/signoff/dce_slice/parasitics/TT.spef))
+POWER_TOP_SPEF ?= $(firstword $(wildcard $(CURDIR)/build/signoff/dce_top/parasitics/TT.spef))
 POWER_SDC ?= $(CURDIR)/constraints/dce_top.sdc
 POWER_LABEL ?= final
 POWER_REQUIRE_SPEF ?= 1
