@@ -9,6 +9,7 @@ include flow/slice_backend.mk
 include flow/top.mk
 include flow/top_backend.mk
 include flow/top_gds.mk
+include flow/top_eco.mk
 include flow/checks_sim.mk
 include flow/checks_power.mk
 include flow/flat.mk

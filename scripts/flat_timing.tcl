@@ -137,13 +137,30 @@ if {$parasitics ne "none"} {
   foreach instance $slices { read_spef -path $instance $env(SLICE_SPEF) }
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   set missing {}
+  set floating {}
   set section ""
   foreach line [split $annotation \n] {
     if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} continue
     set pin [string trim $line]
     if {$pin eq ""} continue
     set load [string match "  *" $line]
+    # A driver that reaches no load (the tree builder's dummy loads, clkload*) has no net to
+    # annotate. It is counted, not charged.
+    if {$section eq "unannotated" && !$load} {
+      set object [get_pins -quiet $pin]
+      if {$object ne ""} {
+        set net [get_nets -quiet -of_objects $object]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+          dict incr floating [scope_of $pin]
+          continue
+        }
+      }
+    }
     if {$section eq "unannotated" || $load} { dict lappend missing [scope_of $pin] $pin }
+  }
+  dict for {scope count} $floating {
+    fact floating_drivers $scope $count
+    say "  $scope: $count drivers without a load, not charged"
   }
   set incomplete 0
   foreach scope [concat top $slices] {

@@ -55,3 +55,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers OKAY (00) or SLVERR (10) only (interface, AXI4-Lite port), so bit 0 of both responses is always 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage_q"]
+reason = "the chip reset is asynchronous at its pin and enters the core domain only through the two-flop synchronizer dce_reset_sync (specification, resets)"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+reason = "scan_in[0] to scan_in[47] pass straight to the slices' chains. In func, scan_en is 0 by case analysis, so the slices' first scan flops take their functional data and the scan inputs are unused; they move only in shift, where the shift constraints time them against scan_clk"
