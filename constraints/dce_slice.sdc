@@ -30,25 +30,38 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+source [file join [file dirname [info script]] dce_slice_budgets.tcl]
+
 # spine station inputs
-set station_inputs [get_ports {rst_n in_* fm_write fm_read fm_word fm_addr[*] fm_wdata[*] ctl_*}]
-set_input_delay {*}$outside -max 300 $station_inputs
-set_input_delay {*}$outside -min 0 $station_inputs
+foreach {group ports} {
+  in {in_*}
+  fm_input {fm_write fm_read fm_word fm_addr[*] fm_wdata[*]}
+  ctl {ctl_*}
+  rst_n {rst_n}
+} {
+  set_input_delay {*}$outside -max [dict get $slice_budget $group] [get_ports $ports]
+  set_input_delay {*}$outside -min 0 [get_ports $ports]
+}
 
 # spine station outputs
-set station_outputs [get_ports {stat_* fm_rdata[*] fm_rvalid}]
-set_output_delay {*}$outside -max 300 $station_outputs
-set_output_delay {*}$outside -min 0 $station_outputs
+foreach {group ports} {
+  stat {stat_*}
+  fm_rdata {fm_rdata[*]}
+  fm_rvalid {fm_rvalid}
+} {
+  set_output_delay {*}$outside -max [dict get $slice_budget $group] [get_ports $ports]
+  set_output_delay {*}$outside -min 0 [get_ports $ports]
+}
 
 # beam outputs
 set beam_outputs [get_ports {out_valid out_row[*] out_pixels[*]}]
-set_output_delay {*}$outside -max 550 $beam_outputs
+set_output_delay {*}$outside -max [dict get $slice_budget out] $beam_outputs
 set_output_delay {*}$outside -min 0 $beam_outputs
 
 # scan ports
 # Nothing samples the chains in this mode, but the ports sit on the spine edge beside the
 # station ports and get their budget.
-set_input_delay {*}$outside -max 300 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max [dict get $slice_budget scan] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [dict get $slice_budget scan] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,6 +1,7 @@
-# ECO of the routed top (flow/top/eco_final.tcl), between detailed routing and finishing
-# The steps read the router's own database, 5_3_fillcell.odb, and the last one writes 5_route.odb,
-# which the finishing stage reads; a rerun therefore starts from the same database.
+# ECO of the routed top (flow/top/eco_final.tcl)
+# The steps read the router's own database, 5_3_fillcell.odb, and each writes its own. The routing
+# step did not converge (978,800 markers at 30% of its first pass, run record r09), so the stage
+# stands apart: finishing still reads the router's 5_route.odb, and make top-eco runs it alone.
 TOP_ECO_STEPS = clock shift fast slow route
 TOP_ECO_LOG = $(TOP_WORK)/logs/asap7/dce_top/base
 TOP_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) SLICE_VIEWS=$(SLICE_VIEWS) \
@@ -24,11 +25,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash
 	  grep -q "eco_final $$step: written" $(TOP_ECO_LOG)/5_4_eco_$$step.log || exit 1; \
 	  grep "^eco_final" $(TOP_ECO_LOG)/5_4_eco_$$step.log; \
 	  in=$$out; \
-	done; \
-	cp $$in $(TOP_RESULTS)/5_route.odb
+	done
 	touch $@
 
 top-eco: $(TOP_STAMPS)/eco.done
-
-# finishing reads the ECO's 5_route.odb
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/eco.done

@@ -18,3 +18,23 @@ dce_slice,setup_slack_ns,0.006352
 dce_slice,synth_cells,23819
 dce_slice,timed_endpoints,19966
 dce_slice,wire_length_um,286587
+dce_top,bench_idle_end_ns,18920
+dce_top,bench_idle_start_ns,18564
+dce_top,bench_latency_cycles,9
+dce_top,bench_pixels_per_cycle,512
+dce_top,bench_slice_latency_cycles,7
+dce_top,bench_workload_end_ns,18475
+dce_top,bench_workload_start_ns,17836
+dce_top,cell_area_um2,5296.55
+dce_top,core_area_um2,235556
+dce_top,die_area_um2,237660
+dce_top,excepted_endpoints,116
+dce_top,exceptions,9
+dce_top,hold_slack_ns,-0.724927
+dce_top,max_delays_ns,0.889
+dce_top,period_ns,0.889
+dce_top,power_mw,202.526
+dce_top,setup_slack_ns,-0.020483
+dce_top,synth_cells,16827
+dce_top,timed_endpoints,43421
+dce_top,wire_length_um,1.00869e+06

@@ -6,12 +6,88 @@ synth = "build/slice/results/asap7/dce_slice/base/1_2_yosys.v"
 odb = "build/slice/results/asap7/dce_slice/base/6_final.odb"
 gds = "build/slice/results/asap7/dce_slice/base/6_final.gds"
 
-# slice port budgets, derived in the budget document; out_ leaves toward the
-# beam port buffers, every other port faces a spine station
+# slice port budgets, as frozen in constraints/dce_slice_budgets.tcl
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.39]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fm_write"
+modes = ["func"]
+input_ns = [0.0, 0.29]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fm_read"
+modes = ["func"]
+input_ns = [0.0, 0.29]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fm_word"
+modes = ["func"]
+input_ns = [0.0, 0.29]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fm_addr*"
+modes = ["func"]
+input_ns = [0.0, 0.29]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fm_wdata*"
+modes = ["func"]
+input_ns = [0.0, 0.29]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.28]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.18]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.21]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fm_rdata*"
+modes = ["func"]
+output_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fm_rvalid"
+modes = ["func"]
+output_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.58]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
