@@ -35,17 +35,32 @@ Port budgets
 A budget is the part of the cycle that lies outside the slice. The slice keeps
 the rest, less the setup margin.
 
-.. table:: Functional port budgets (initial budget)
+.. table:: Functional port budgets (frozen)
 
-   ==========================================  =========  =====  ======  ======
-   ports                                       direction  max    min     slice
-   ==========================================  =========  =====  ======  ======
-   ``in_``, ``fm_`` inputs, ``ctl_``,          input      300    0       564
-   ``rst_n``, ``scan_in``
-   ``stat_``, ``fm_rdata``, ``fm_rvalid``,     output     300    0       564
-   ``scan_out``
-   ``out_``                                    output     550    0       314
-   ==========================================  =========  =====  ======  ======
+   ===========================================  =========  =======  =====  =====  ======
+   ports                                        direction  initial  max    min    slice
+   ===========================================  =========  =======  =====  =====  ======
+   ``in_``                                      input      300      390    0      474
+   ``fm_write``, ``fm_read``, ``fm_word``,      input      300      290    0      574
+   ``fm_addr``, ``fm_wdata``
+   ``ctl_``                                     input      300      280    0      584
+   ``rst_n``                                    input      300      180    0      684
+   ``scan_in``, ``scan_out``                    both       300      300    0      564
+   ``stat_``                                    output     300      210    0      654
+   ``fm_rdata``                                 output     300      420    0      444
+   ``fm_rvalid``                                output     300      320    0      544
+   ``out_``                                     output     550      580    0      284
+   ===========================================  =========  =======  =====  =====  ======
+
+The budgets stand in constraints/dce_slice_budgets.tcl. They were changed once
+from the initial ones by the first flat timing of the routed chip with
+extracted parasitics (run r09): each is the largest time that the top took at
+that group of ports in any of the eight placed instances (mode ``func``, SS),
+plus 25 ps, rounded up to 10 ps. The top took up to 355 ps at ``in_``, 392 ps
+at ``fm_rdata`` and 552 ps at ``out_``, more than the initial budgets, and less
+at the other groups. The scan ports are not sampled in ``func`` and keep the
+station budget. The budgets are frozen, and the paragraphs below give the
+reasoning behind the initial ones.
 
 Station inputs
    The top's spine station registers each slice input one cycle before the

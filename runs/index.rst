@@ -18,6 +18,9 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r06   dce_slice  GDS, sign-off     +6.4      0        +7.2 FF   0         0      55.6% util., 3,885 um2 cells     r06_slice_route_signoff
    r07   dce_top    clock tree        n/a       n/a      n/a       n/a       n/a    see record                       r07_top_clock_tree
    r08   dce_top    detailed route    -46.6     -130.2   -96.2     0         3,232  46,327 instances, stopped        r08_top_route
+   r09a  dce_top    GDS, sign-off     -20.5     -32.8    -725 sh.  0         0      16,827 cells synthesized         r09_top_route_eco
+   r09b  dce_top    ECO route         n/a       n/a      n/a       n/a       n/a    stopped, 978,800 markers         r09_top_route_eco
+   r10   dce_slice  sign-off          +6.4      0        +7.2 FF   0         0      frozen budgets, layout of r06    r09_top_route_eco
    ====  =========  ================  ========  =======  ========  ========  =====  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.

@@ -12,9 +12,9 @@
 # Hold at FF is repaired before the slew repair reroutes the long nets of the stripe bus, since a
 # net without wires times too fast for hold.
 #   route  detailed routing of the nets that changed, then the filler cells again
-# The first three start from the router's own database (5_3_fillcell.odb, fillers removed) or the
-# previous step's, and each removes the wires of every net whose pins changed or moved. The last
-# writes 5_route.odb, which the finishing stage reads.
+# The first step starts from the router's own database (5_3_fillcell.odb, fillers removed), each
+# later one from the previous step's, and each removes the wires of every net whose pins changed
+# or moved. The routing step did not converge (run record r09), so finishing does not read it.
 foreach name {ECO_STEP ECO_IN ECO_OUT PLATFORM_DIR PROJECT_DIR SLICE_VIEWS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "eco_final: $name is not set"

@@ -10,52 +10,61 @@ columns, ten 256x64 SRAMs) sit either side of a spine in the top assembly
 sequencer, the fault-map loader, an AXI4-Lite register port on the divided clock
 and the counters.
 
-![routed slice](doc/images/dce_slice_routed.png)
+![routed top](doc/images/dce_top_routed.png)
 
-The routed slice (`dce_slice`, 201.7 x 101.5 um), as drawn by the flow's final
-report: the spine edge with every port but `out_` is on the left, the ten SRAMs
-stand in two rows of five, and the crossbar and output stage fill the right. The placed
-top of run r08 (slices grey, registers red, buffers orange) is in
-`doc/images/dce_top_placed.png`.
+The routed top (`dce_top`, 510 x 466 um), as drawn by the flow's final report:
+eight slices in four mirrored pairs either side of the spine, the input stage
+and register port at the spine's foot, and the M7 to M9 mesh over everything.
+The routed slice (201.7 x 101.5 um, ten SRAMs in two rows of five) is in
+`doc/images/dce_slice_routed.png`.
 
 ## Status
 
-The slice is routed, repaired by ECO and **signed off** (`SIGNOFF PASS`, run
-r06, commit 9dd9f8f). The top is placed, its clock tree built and globally routed without overflow, but its detailed routing did not converge (stopped at 3,232 violations, mostly on M6, V6 and M7, r08), so the chip as a whole is **not
-signed off**. Figures below name their run in `runs/`; every slack that touches
-an SRAM rests on the typical-only fakeram view and is an estimate.
+Figures are from the runs named in `runs/`: the top's layout of commit c3fe60d
+(r09a) and the slice's of commit 9dd9f8f (r06, re-signed off as r10). The slice is
+routed and **signed off** (`SIGNOFF PASS`, run r10, on the routed slice of r06
+under the frozen port budgets). The top is routed to GDS without a router
+violation and was run through the whole sign-off (run r09a): it is **not signed
+off**, with setup, hold, slew, shift-mode clock skew and IR drop open. A
+scripted ECO on the routed top mended the timing misses in its own sessions,
+but its detailed routing did not converge, so the top's figures are those of
+r09a. Every slack that touches an SRAM rests on the typical-only fakeram view
+and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 512 pixels per cycle | 512 | bench `test=workload` |
 | chip latency, plus shift | at most 9 cycles | 9 | bench `test=workload` |
 | slice latency, plus shift | at most 7 cycles | 7 | bench `test=workload` |
-| setup at SS, slice | met with extracted parasitics | +6.4 ps (estimate) | r06 |
-| hold at FF, slice | met | +7.2 ps | r06 |
-| setup and hold, top | met | not signed off; at global routing, one corner a session: setup -46.6 ps at SS (enable of the input capture gate), hold -96.2 ps at SS and -24.8 ps at FF (core reset level into the AXI status register) | r08 |
-| flat timing, eight instances | met in both modes at SS and FF | not run: the top is not routed | r08 |
+| setup at SS, slice | met with extracted parasitics | +6.4 ps (estimate) | r10 |
+| hold at FF, slice | met | +7.2 ps | r10 |
+| setup at SS, top | met | -20.5 ps, 4 endpoints (loader to the far station) | r09a |
+| hold, top | met | -17.1 ps at FF (34 endpoints); -725 ps in shift at SS (440 endpoints, AXI clock late in shift) | r09a |
+| flat timing, eight instances | met in both modes at SS and FF | every instance passes (slice to top at least +92.5 ps setup and +12.6 ps hold); the top's own misses as above | r09a |
 | slice cells | about 24,000 | 23,819 synthesized, 22,459 logic cells routed | r01, r06 |
-| top cells | about 16,000 | 16,817 synthesized | r03 |
+| top cells | about 16,000 | 16,827 synthesized | r09a |
 | slice utilization | 53% | 55.6% routed (54.0% placed) | r06 |
-| plain channels | at most 12 um | 9.18 um | r07 |
+| plain channels | at most 12 um | 9.07 to 9.26 um | r09a |
 | slice clock tree | skew 40 ps, pin to sinks about 220 ps | 44.5 ps, 198 ps mean at SS | r06 |
-| core clock through the hierarchy | skew 100 ps, insertion 595 ps | not measured flat; the top's registers arrive at 633-772 ps at SS at global routing, so insertion is missed | r08 |
-| SLVT share | at most 25% of cells | slice 12.7% routed; top 0% placed, its tree buffers LVT | r06, r03 |
-| scan chains | at most 1,000 registers | slice 6 of 740-743; top 7 of 926 and 1 of 223 | r06, r07 |
-| idle power | at most 15% of full load | 2.99% on the placed netlists, without tree or parasitics (development only) | own check, not run on routed netlists |
-| static IR drop | 2.5% per rail over both levels | slice 0.135%; top not run | r06 |
+| core clock through the hierarchy | skew 100 ps, insertion 595 ps | 522 ps and 711 ps at SS, flat | r09a |
+| SLVT share | at most 25% of cells | slice 12.7%, top 0% | r06, r09a |
+| scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r09a |
+| idle power | at most 15% of full load | IDLE_FIGURE | r09a |
+| static IR drop | 2.5% per rail over both levels | 4.04% (VDD) and 3.94% (VSS): slice 0.135%, top 3.91% and 3.81% | r06, r09a |
+| slew, top | 320 ps at SS | 208 pins over, worst 546 ps | r09a |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
 What is open is listed in `signoff/pending`, each with its figure and cause:
-the top's detailed routing (not converging on M6, V6 and M7), GDS and sign-off; flat timing of the eight
-instances and the rebudget of the slice ports that rests on it; the top's
-insertion delay and the setup and hold misses seen at its global routing; the
-slice's tree skew (44.5 ps against 40); idle power and IR drop on the routed
-chip.
+the top's setup, hold and slew misses and its shift-mode clock skew, which the
+ECO stage fixes only once its routing converges; the top's IR drop (its M7
+straps feed the slices' M6 pins too thinly); the insertion delay and skew
+through the hierarchy; the slice's tree skew (44.5 ps against 40); the top's
+own floorplan check (pairs 0.24 um off mirror symmetry, and its routing-layer
+part does not run on a routed database).
 
 Known weaknesses:
 
-- One mutant survives the bench (29 of 30 and 20 of 20 caught, bars 26 and 14):
+- One mutant survives the bench (29 of 30 and 20 of 20 caught):
   the `~active_q` term of the loader's access start stuck at 1. It changes
   behaviour only when a fault-map command reaches the core while another is
   pending or running, which the register port refuses (STATUS.fm_busy covers
@@ -70,12 +79,21 @@ Known weaknesses:
   example `irq` after a stripe), and the bench accepts both outcomes.
 - The top's tree is the tree builder's, with the divider clock moved by script.
   It clocks the root gates through a trunk that zig-zags up the spine, so the
-  insertion delay is well above the specification's 595 ps (r07). An own trunk
-  with the gates at equal delay is the fix.
+  insertion delay is well above the specification's 595 ps. An own trunk with
+  the gates at equal delay is the fix. The tree builder also balanced the
+  divider's bypass input like a register pin, which makes the AXI clock late in
+  shift mode (r09).
+- The slice's routed layout (r06) was built under the initial port budgets and
+  re-signed off under the frozen ones (r10). The next build of the slice uses
+  the frozen budgets, and the top's views and layout follow it.
+- The top's hold repair after global routing (flow/top/hold_eco.tcl) passes its
+  10 ps margin in ns to a command that takes ps, so it repairs to 0 ps.
+- The ECO stage's hold repair at FF saw 1,365 misses where sign-off saw 34; the
+  difference was not traced.
 - In the flow's own constraints (not the sign-off's), the AXI ports count from
-  the AXI registers' mean arrival and `scan_en` has no setup check, because
-  two-corner sessions mix the forwarded clock's latency (r07). The sign-off
-  times the AXI ports against the forwarded clock at one corner at a time.
+  the AXI registers' mean arrival, `scan_en` has no setup check, and hold
+  between the core and AXI clocks is left to the one-corner repair, because
+  two-corner sessions mix the divided and forwarded clocks' latency (r07, r09).
 - The top's stitching script is a copy of the slice's with clock-domain groups;
   the two will be one script at the slice's next placement.
 - The scan shift simulation is two-state and holds `scan_en` and `test_mode`
