@@ -70,7 +70,9 @@ Sign-off of the routed top (r09a)
    ===========  ===================================================================
 
 The two listing failures were configuration and are now entries in
-signoff/dce_top.toml. The shift-mode hold and port skew have one cause: the
+signoff/dce_top.toml; ``signoff run --only structure,crossings,levels`` then
+passed all three. levels had failed in r09a because the top's RTL had changed
+since the slice's own run, and passed once the slice was run again (r10). The shift-mode hold and port skew have one cause: the
 divider's bypass input, which carries the clock to the AXI registers in shift,
 was balanced by the tree builder like a register clock pin, behind a chain of 20
 delay buffers, so that in shift the AXI registers were clocked 650 ps after the
@@ -172,6 +174,7 @@ Own checks on the routed chip
    reset-four-state  pass on the RTL of this commit
    vt-share          pass: slice 12.74%, top 0% SLVT
    ir-sum            fail: 4.04% on VDD and 3.94% on VSS against 2.5%
+   idle-power        pass: idle 4.456 mW is 2.01% of full load 221.4 mW
    top floorplan     fail: pairs 0.24 um off mirror symmetry (x on the 0.432 um
                      grid); its routing-layer part stops on a routed database
    ================  ==========================================================

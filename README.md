@@ -24,8 +24,10 @@ Figures are from the runs named in `runs/`: the top's layout of commit c3fe60d
 (r09a) and the slice's of commit 9dd9f8f (r06, re-signed off as r10). The slice is
 routed and **signed off** (`SIGNOFF PASS`, run r10, on the routed slice of r06
 under the frozen port budgets). The top is routed to GDS without a router
-violation and was run through the whole sign-off (run r09a): it is **not signed
-off**, with setup, hold, slew, shift-mode clock skew and IR drop open. A
+violation and was run through the whole sign-off (run r09a, then structure,
+crossings and levels again once their entries and the slice's run were in
+place): it is **not signed off**, with setup, hold, slew, shift-mode clock skew
+and IR drop open. A
 scripted ECO on the routed top mended the timing misses in its own sessions,
 but its detailed routing did not converge, so the top's figures are those of
 r09a. Every slack that touches an SRAM rests on the typical-only fakeram view
@@ -49,7 +51,7 @@ and is an estimate.
 | core clock through the hierarchy | skew 100 ps, insertion 595 ps | 522 ps and 711 ps at SS, flat | r09a |
 | SLVT share | at most 25% of cells | slice 12.7%, top 0% | r06, r09a |
 | scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r09a |
-| idle power | at most 15% of full load | IDLE_FIGURE | r09a |
+| idle power | at most 15% of full load | 2.01% (4.46 of 221.4 mW, standard cells, routed netlists with typical parasitics) | r09a |
 | static IR drop | 2.5% per rail over both levels | 4.04% (VDD) and 3.94% (VSS): slice 0.135%, top 3.91% and 3.81% | r06, r09a |
 | slew, top | 320 ps at SS | 208 pins over, worst 546 ps | r09a |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
