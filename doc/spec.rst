@@ -618,9 +618,11 @@ figures are estimates and are recomputed from the first synthesis.
 Die
 ~~~
 
-The die is about 510 x 466 um. Its width is two slices, the spine and two side
-strips, 10 + 200 + 90 + 200 + 10 = 510 um. Its height is the south strip, four slice
-rows and three channels, 30 + 4 x 100 + 3 x 12 = 466 um.
+The die is 509.76 x 466 um. Its width is two slices, the spine and two side
+strips, about 10 + 202 + 86 + 202 + 10 um. The slices stand on a 0.432 um grid in x
+(their pins' tracks), and 509.76 um is 1,180 steps of it, so that each east slice
+is the exact mirror image of its west partner about the die's middle. Its height is
+the south strip, four slice rows and three channels, 30 + 4 x 100 + 3 x 12 = 466 um.
 
 .. table:: Die floorplan
 

@@ -12,7 +12,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
 SLICE_RTL = rtl/dce_pkg.sv rtl/common/dce_sram_256x64.sv $(sort $(wildcard rtl/slice/*.sv))
-SLICE_SYNTH_INPUTS = $(SLICE_RTL) constraints/dce_slice.sdc flow/slice/flow.sdc $(SLICE_CONFIG) \
+SLICE_SYNTH_INPUTS = $(SLICE_RTL) constraints/dce_slice.sdc constraints/dce_slice_budgets.tcl flow/slice/flow.sdc $(SLICE_CONFIG) \
   flow/slice.mk
 SLICE_FLOORPLAN_INPUTS = $(SLICE_CONFIG) flow/slice/macros.tcl flow/slice/pdn.tcl flow/slice/pins.tcl \
   flow/common/scan_swap.tcl

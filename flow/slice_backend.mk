@@ -4,7 +4,8 @@ SLICE_BACKEND = $(CURDIR)/flow/slice/backend.mk
 SLICE_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_BACKEND) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)' WORK_HOME=$(SLICE_WORK)
 SLICE_CTS_INPUTS = $(SLICE_CONFIG) $(SLICE_BACKEND) flow/slice/pre_cts.tcl flow/slice/post_cts.tcl \
-  flow/common/sram_clocks.tcl flow/common/set_rc.tcl flow/slice/flow.sdc constraints/dce_slice.sdc
+  flow/common/sram_clocks.tcl flow/common/set_rc.tcl flow/slice/flow.sdc constraints/dce_slice.sdc \
+  constraints/dce_slice_budgets.tcl
 SLICE_FINAL_ODB = $(SLICE_RESULTS)/6_final.odb
 
 .PHONY: slice-cts slice-route slice-final slice-backend slice-stage-report
@@ -34,7 +35,7 @@ slice-route: $(SLICE_STAMPS)/route.done
 # the script's last line.
 $(SLICE_STAMPS)/final.hash: $(SLICE_STAMPS)/route.done slice-force
 	$(call slice_hash,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SLICE_BACKEND) flow/common/eco_slew.tcl \
-	  constraints/dce_slice.sdc)
+	  constraints/dce_slice.sdc constraints/dce_slice_budgets.tcl)
 
 $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/final.hash
 	rm -f $(SLICE_RESULTS)/6_*

@@ -54,7 +54,7 @@ SLICE_ODB ?= build/slice/results/asap7/dce_slice/base/6_final.odb
 SLICE_SDC ?= constraints/dce_slice.sdc
 
 $(TOP_STAMPS)/views.hash: $(if $(findstring 6_final,$(SLICE_ODB)),$(SLICE_STAMPS)/final.done) top-force
-	$(call top_hash,$(SLICE_ODB) $(wildcard $(basename $(SLICE_ODB)).spef) $(SLICE_SDC) flow/top/slice_views.tcl \
+	$(call top_hash,$(SLICE_ODB) $(wildcard $(basename $(SLICE_ODB)).spef) $(SLICE_SDC) $(dir $(SLICE_SDC))dce_slice_budgets.tcl flow/top/slice_views.tcl \
 	  flow/common/set_rc.tcl)
 
 $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash

@@ -24,24 +24,43 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 
 top-cts: $(TOP_STAMPS)/cts.done
 
-$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.done top-force
-	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_BACKEND) flow/top/hold_eco.tcl \
-	  constraints/dce_top.sdc)
+# global routing with the flow's own repairs
+# 5_1_grt_flow.odb keeps its result, so that a change of the repairs after it (flow/top/hold_eco.tcl)
+# starts from there.
+$(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.done top-force
+	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_BACKEND))
 
-# global routing, the hold repair one corner a session (flow/top/hold_eco.tcl), detailed routing
-TOP_HOLD_ECO = HOLD_ECO_ODB=$(TOP_RESULTS)/5_1_grt.odb HOLD_ECO_SDC=$(CURDIR)/constraints/dce_top.sdc \
-  HOLD_ECO_MARGIN=10 SLICE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  PROJECT_DIR=$(CURDIR) DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)'
-$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash
 	$(TOP_ORFS_BACKEND) clean_route
 	$(TOP_ORFS_BACKEND) do-5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
-	for corner in slow fast; do \
-	  $(TOP_HOLD_ECO) HOLD_ECO_CORNER=$$corner openroad -no_init -no_splash -threads 8 -exit \
-	    flow/top/hold_eco.tcl </dev/null > $(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$$corner.log 2>&1 \
-	    || { tail -20 $(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$$corner.log; exit 1; }; \
-	  grep -q "hold_eco $$corner: written" $(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$$corner.log || exit 1; \
-	  grep "^hold_eco" $(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$$corner.log; \
+	touch $@
+
+$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.done top-force
+	$(call top_hash,$(TOP_RESULTS)/5_1_grt_flow.odb $(TOP_CONFIG) $(TOP_BACKEND) flow/top/hold_eco.tcl \
+	  constraints/dce_top.sdc constraints/dce_top_shift.sdc flow/top_backend.mk)
+
+# the repairs one mode and corner a session (flow/top/hold_eco.tcl), then detailed routing; margins
+# in ps, the slew and capacitance margin in percent
+TOP_HOLD_ECO = HOLD_ECO_ODB=$(TOP_RESULTS)/5_1_grt.odb HOLD_ECO_MARGIN=10 HOLD_ECO_SLEW_MARGIN=40 \
+  SLICE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  PROJECT_DIR=$(CURDIR) DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)'
+# func at FF comes last, so that it sees the delay that the shift sessions put before s_axi_aclk
+TOP_HOLD_ECO_SESSIONS = func:slow shift:slow shift:fast func:fast
+TOP_HOLD_ECO_SDC_func = $(CURDIR)/constraints/dce_top.sdc
+TOP_HOLD_ECO_SDC_shift = $(CURDIR)/constraints/dce_top_shift.sdc
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route*
+	cp $(TOP_RESULTS)/5_1_grt_flow.odb $(TOP_RESULTS)/5_1_grt.odb
+	for session in $(TOP_HOLD_ECO_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  log=$(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$${mode}_$$corner.log; \
+	  if [ $$mode = func ]; then sdc=$(TOP_HOLD_ECO_SDC_func); else sdc=$(TOP_HOLD_ECO_SDC_shift); fi; \
+	  $(TOP_HOLD_ECO) HOLD_ECO_MODE=$$mode HOLD_ECO_CORNER=$$corner HOLD_ECO_SDC=$$sdc \
+	    openroad -no_init -no_splash -threads 12 -exit flow/top/hold_eco.tcl </dev/null > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep -q "hold_eco $$mode $$corner: written" $$log || exit 1; \
+	  grep "^hold_eco" $$log; \
 	done
 	$(TOP_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

@@ -223,6 +223,11 @@ if {[catch {
   # routing layers
   check {[setting MIN_ROUTING_LAYER] eq "M2"} "MIN_ROUTING_LAYER is [setting MIN_ROUTING_LAYER], expected M2"
   check {[setting MAX_ROUTING_LAYER] eq "M7"} "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], expected M7"
+  # Every path start, junction and via of each signal net's wire, read with the wire decoder.
+  set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE]
+  set routed_nets 0
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -231,17 +236,30 @@ if {[catch {
     if {$wire eq "NULL"} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [[$shape getTechLayer] getName]
-      if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} {
-        check 0 "net [$net getName] is routed on $layer"
+    incr routed_nets
+    $decoder begin $wire
+    set layers {}
+    while {1} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
         break
       }
+      if {$opcode in $path_codes} {
+        lappend layers [[$decoder getLayer] getName]
+      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        lappend layers [[[$decoder getTechVia] getTopLayer] getName] [[[$decoder getTechVia] getBottomLayer] getName]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+        lappend layers [[[$decoder getVia] getTopLayer] getName] [[[$decoder getVia] getBottomLayer] getName]
+      }
+    }
+    foreach layer [lsort -unique $layers] {
+      check {$layer in {M1 M2 M3 M4 M5 M6 M7}} "net [$net getName] is routed on $layer"
     }
   }
+  if {[info exists ::env(TOP_ROUTED)] && $::env(TOP_ROUTED)} {
+    check {$routed_nets > 0} "the database is said to be routed, but no signal net has a wire"
+  }
+  puts "routing layers: $routed_nets routed signal nets read"
 
   # scan chains of the top
   set chain_first [setting SCAN_FIRST_CHAIN]

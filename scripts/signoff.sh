@@ -36,7 +36,7 @@ step top_signoff signoff run signoff/dce_top.toml -j "$jobs" --out build/signoff
 
 # targets that the sign-off does not measure
 step floorplan_slice make slice-check SLICE_PLACED_ODB=build/slice/results/asap7/dce_slice/base/6_final.odb
-step floorplan_top make top-check TOP_PLACED_ODB=build/top/orfs/results/asap7/dce_top/base/6_final.odb
+step floorplan_top env TOP_ROUTED=1 make top-check TOP_PLACED_ODB=build/top/orfs/results/asap7/dce_top/base/6_final.odb
 step flat_timing make flat-timing
 step scan_shift make scan-shift
 step reset_four_state make reset-four-state

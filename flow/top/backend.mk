@@ -4,7 +4,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export SET_RC_TCL = $(PROJECT_DIR)/flow/common/set_rc.tcl
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # clock tree
 # LVT buffers: the top has no SLVT library loaded.
@@ -14,3 +14,9 @@ export HOLD_SLACK_MARGIN = 8
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# slew and capacitance margins of the flow's design repair, in percent
+# Routed and extracted, long nets of the stripe bus and the output buffers came out up to 35%
+# slower in slew than the global routes had estimated them (546 ps against 405, run record r09).
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20

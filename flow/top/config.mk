@@ -34,8 +34,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/dce_slice_fast.lib
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/dce_slice.lef
 
 # floorplan
-export DIE_AREA = 0 0 510 466
-export CORE_AREA = 1.08 1.08 508.92 464.94
+# The width is 1,180 steps of the slices' 0.432 um placement grid, so that each pair stands
+# exactly mirrored about the die's middle (flow/top/macros.tcl).
+export DIE_AREA = 0 0 509.76 466
+export CORE_AREA = 1.08 1.08 508.68 464.94
 export TOP_SOUTH_STRIP = 30
 export TOP_SIDE_STRIP = 10
 export TOP_CHANNEL = 9.18

@@ -50,9 +50,23 @@ proc write_out {} {
 }
 
 # detailed routing of what changed
+# The router does not take the routed nets as they stand: with their wires in place it routed every
+# net again against its own old wires, and stopped at 978,800 markers in its first pass (run record
+# r09). So every signal wire goes, the global routes (guides) that each step kept up to date stay,
+# and the nets are routed afresh along them.
 if {$step eq "route"} {
   set_thread_count $::env(ECO_THREADS)
   set_routing_layers -signal M2-M7
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco_final route: wires of $removed signal nets removed, routed again along their guides"
   detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
   filler_placement $::env(FILL_CELLS)
   check_placement

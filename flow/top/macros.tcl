@@ -47,11 +47,14 @@ set track_grid 0.192
 dict for {index inst} $slices {
   set pair [expr {$index / 2}]
   set y [expr {round(($south + $pair * ($slice_height + $channel)) / $track_grid) * $track_grid}]
+  # The east slice is the west one's mirror image about the die's middle, which is on the grid
+  # when the die width and the slice width are whole numbers of grid steps.
+  set west_x [expr {round($side / $site_width) * $site_width}]
   if {$index % 2 == 0} {
-    set x [expr {round($side / $site_width) * $site_width}]
+    set x $west_x
     set orientation MY
   } else {
-    set x [expr {round(($die_width - $side - $slice_width) / $site_width) * $site_width}]
+    set x [expr {$die_width - $west_x - $slice_width}]
     set orientation R0
   }
   set location [list [format %.3f $x] [format %.3f $y]]

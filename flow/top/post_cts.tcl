@@ -8,6 +8,7 @@ estimate_parasitics -placement
 # divided clock against the core clock
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 balance_divided_clock
+balance_bypass_clock
 
 repair_timing_helper
 detailed_placement
