@@ -12,26 +12,35 @@ and the counters.
 
 ![routed top](doc/images/dce_top_routed.png)
 
-The routed top (`dce_top`, 510 x 466 um), as drawn by the flow's final report:
-eight slices in four mirrored pairs either side of the spine, the input stage
-and register port at the spine's foot, and the M7 to M9 mesh over everything.
-The routed slice (201.7 x 101.5 um, ten SRAMs in two rows of five) is in
-`doc/images/dce_slice_routed.png`.
+The routed top (`dce_top`, 510 x 466 um, run r09a), as drawn by the flow's
+final report: eight slices in four mirrored pairs either side of the spine, the
+input stage and register port at the spine's foot, and the M7 to M9 mesh over
+everything. The routed slice (201.7 x 101.5 um, ten SRAMs in two rows of five)
+is in `doc/images/dce_slice_routed.png`.
 
 ## Status
 
 Figures are from the runs named in `runs/`: the top's layout of commit c3fe60d
 (r09a) and the slice's of commit 9dd9f8f (r06, re-signed off as r10). The slice is
 routed and **signed off** (`SIGNOFF PASS`, run r10, on the routed slice of r06
-under the frozen port budgets). The top is routed to GDS without a router
-violation and was run through the whole sign-off (run r09a, then structure,
-crossings and levels again once their entries and the slice's run were in
-place): it is **not signed off**, with setup, hold, slew, shift-mode clock skew
-and IR drop open. A
-scripted ECO on the routed top mended the timing misses in its own sessions,
-but its detailed routing did not converge, so the top's figures are those of
-r09a. Every slack that touches an SRAM rests on the typical-only fakeram view
-and is an estimate.
+under the frozen port budgets); `make slice-final` under the frozen budgets
+builds the same netlist and the same routed database again (r11). The top is routed to GDS
+without a router violation and was run through the whole sign-off (run r09a,
+then structure, crossings and levels again once their entries and the slice's
+run were in place): it is **not signed off**, with setup, hold, slew,
+shift-mode clock skew and IR drop open.
+
+Since r09a the top's flow (commit 7be709d) makes before detailed routing the
+repairs that the ECO stage had made after it (the divider's bypass balanced in
+the tree stage, slew with a 40% margin, setup and hold one mode and corner a
+session, delay cells before `s_axi_aclk` for shift), builds a denser grid
+(the sign-off's own drop analysis gave 0.76% on the r09a layout with it,
+against 3.91%), and places each pair in exact mirror symmetry on a 509.76 um
+die. Its first run (r11) met setup and hold on the global routes, but its
+detailed routing did not converge (6,219 markers after five passes, against
+94 in r09) and was stopped, most likely on the 1,692 slew buffers in the
+crowded spine; no layout of this flow is signed off yet. Every slack that
+touches an SRAM rests on the typical-only fakeram view and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,17 +61,18 @@ and is an estimate.
 | SLVT share | at most 25% of cells | slice 12.7%, top 0% | r06, r09a |
 | scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r09a |
 | idle power | at most 15% of full load | 2.01% (4.46 of 221.4 mW, standard cells, routed netlists with typical parasitics) | r09a |
-| static IR drop | 2.5% per rail over both levels | 4.04% (VDD) and 3.94% (VSS): slice 0.135%, top 3.91% and 3.81% | r06, r09a |
+| static IR drop | 2.5% per rail over both levels | 4.04% (VDD) and 3.94% (VSS): slice 0.135%, top 3.91% and 3.81%; the new top grid, analysed on the r09a layout, 0.76% (VDD) | r06, r09a, r11 |
 | slew, top | 320 ps at SS | 208 pins over, worst 546 ps | r09a |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
 What is open is listed in `signoff/pending`, each with its figure and cause:
 the top's setup, hold and slew misses and its shift-mode clock skew, which the
-ECO stage fixes only once its routing converges; the top's IR drop (its M7
-straps feed the slices' M6 pins too thinly); the insertion delay and skew
-through the hierarchy; the slice's tree skew (44.5 ps against 40); the top's
-own floorplan check (pairs 0.24 um off mirror symmetry, and its routing-layer
-part does not run on a routed database).
+flow now repairs before detailed routing but on no routed layout yet; the top's
+IR drop (its M7 and M8 straps fed the slices' pins too thinly; the denser grid
+is not on a routed layout yet); the insertion delay and skew through the
+hierarchy; the slice's tree skew (44.5 ps against 40); the top's own floorplan
+check on r09a (pairs 0.24 um off mirror symmetry; the new floorplan passes it
+when placed).
 
 Known weaknesses:
 
@@ -79,19 +89,22 @@ Known weaknesses:
   core-to-AXI signal is a level or a toggle, so the protocol holds either way,
   but RTL and netlist simulation can be one AXI cycle early against silicon (for
   example `irq` after a stripe), and the bench accepts both outcomes.
-- The top's tree is the tree builder's, with the divider clock moved by script.
-  It clocks the root gates through a trunk that zig-zags up the spine, so the
-  insertion delay is well above the specification's 595 ps. An own trunk with
-  the gates at equal delay is the fix. The tree builder also balanced the
-  divider's bypass input like a register pin, which makes the AXI clock late in
-  shift mode (r09).
-- The slice's routed layout (r06) was built under the initial port budgets and
-  re-signed off under the frozen ones (r10). The next build of the slice uses
-  the frozen budgets, and the top's views and layout follow it.
-- The top's hold repair after global routing (flow/top/hold_eco.tcl) passes its
-  10 ps margin in ns to a command that takes ps, so it repairs to 0 ps.
-- The ECO stage's hold repair at FF saw 1,365 misses where sign-off saw 34; the
-  difference was not traced.
+- The top's tree is the tree builder's, with the divider clock and its bypass
+  input moved by script. It clocks the root gates through a trunk that
+  zig-zags up the spine, so the insertion delay is well above the
+  specification's 595 ps (at the tree stage of r11 the slices' clock pins sat
+  at 417 to 448 ps at SS, before the slice's own 200 ps). An own trunk with the
+  gates at equal delay is the fix.
+- The top's detailed routing did not converge in r11 (6,219 markers after five
+  passes). The router writes no marker file before its fifth pass, so where the
+  markers lay was not read; the slew buffers of the 40% margin are the likely
+  cause, not a proven one.
+- The delay cells that the shift sessions put before `s_axi_aclk` also delay
+  the forwarded AXI clock in func mode; the func session at FF runs after them
+  and repairs the AXI ports' hold, but their setup is left to sign-off.
+- The ECO stage (`make top-eco`) now routes every net afresh along its guides;
+  that was not run in this pass. Its hold repair at FF in r09b saw 1,365 misses
+  where sign-off saw 34; the difference was not traced.
 - In the flow's own constraints (not the sign-off's), the AXI ports count from
   the AXI registers' mean arrival, `scan_en` has no setup check, and hold
   between the core and AXI clocks is left to the one-corner repair, because
