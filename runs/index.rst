@@ -21,14 +21,14 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r09a  dce_top    GDS, sign-off     -20.5     -32.8    -725 sh.  0         0      16,827 cells synthesized         r09_top_route_eco
    r09b  dce_top    ECO route         n/a       n/a      n/a       n/a       n/a    stopped, 978,800 markers         r09_top_route_eco
    r10   dce_slice  sign-off          +6.4      0        +7.2 FF   0         0      frozen budgets, layout of r06    r09_top_route_eco
-   r11   dce_top    detailed route    +15.3     0        +10.0 FF  0         6,219  47,008 instances, stopped        r11_top_flow_repairs
+   r11   dce_top    detailed route    +15.3     0        +10.0 FF  0         5,532  47,008 instances, stopped        r11_top_flow_repairs
    ====  =========  ================  ========  =======  ========  ========  =====  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.
 From r05 on the clocks are propagated; r05 uses placement parasitics, r06 the
 sign-off's own extraction at every corner. The slack of r11 is that of its
 last repair session after global routing (global-route parasitics, one corner
-a session), and its DRC figure the router's markers after its fifth pass,
+a session), and its DRC figure the router's markers after its sixth pass,
 where it was stopped.
 
 Global routing was not run on the placements of r02 and r03. Earlier placements

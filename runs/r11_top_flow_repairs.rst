@@ -114,14 +114,14 @@ The database entered detailed routing with 47,008 instances (45,350 in r09)
 and 465,275 guides (406,011). The busiest 10 um bins, at the spine's foot, stood
 at 89 to 91% cell area in both runs.
 
-.. table:: Markers after each pass of detailed routing, 12 threads
+.. table:: Markers after each pass of detailed routing (r09 on 8 threads, r11 on 12)
 
-   ======  ========  ========  ========  ========  ========
-   run     pass 0    pass 1    pass 2    pass 3    pass 4
-   ======  ========  ========  ========  ========  ========
-   r09     12,946    3,441     2,959     297       94
-   r11     23,974    11,445    11,229    7,126     6,219
-   ======  ========  ========  ========  ========  ========
+   ======  ========  ========  ========  ========  ========  ========
+   run     pass 0    pass 1    pass 2    pass 3    pass 4    pass 5
+   ======  ========  ========  ========  ========  ========  ========
+   r09     12,946    3,441     2,959     297       94        18
+   r11     23,974    11,445    11,229    7,126     6,219     5,532
+   ======  ========  ========  ========  ========  ========  ========
 
 Pass 3 of r11 left, by rule and layer (the tool's own table)::
 
@@ -133,10 +133,19 @@ Pass 3 of r11 left, by rule and layer (the tool's own table)::
    eolKeepOut           0    201      0    662      0   1315      0    756      0    105      0     69
 
 Each pass took 25 to 40 minutes and removed fewer than a thousand markers from
-pass 2 on, so the run was stopped. The router writes no marker file before its
-fifth pass, so the markers' places were not read. The likely cause is the
-extra buffers of the 40% slew margin in the crowded spine and its foot: a trial
-of the global routing stage alone with a 25% margin found 658 slew misses and
-inserted 885 buffers. The margin, and the repair of slew by sizing
-rather than buffering where a small driver meets a long wire (the worst pin of
-r09 was an INVx1 on 77 um), are the next run's to choose.
+pass 2 on. The router's marker file after its sixth pass (5,532 markers) puts
+5,221 of them in the south strip and 310 in the spine, and 5,226 in four 10 um
+bins at the two corners where the spine meets the south strip (x = 210 to 230
+and 280 to 300 um, y = 10 to 30 um)::
+
+   (210, 10) 1385   (290, 10) 1288   (210, 20) 1259   (290, 20) 934
+
+Those are the bins where the stripe wires turn from the south pins into the
+spine's foot, and the densest of the die (89 to 92% cell area in both r09 and
+r11). The run was stopped there. The likely cause is the extra buffers of the
+40% slew margin where those bins have no room left: a trial of the global
+routing stage alone with a 25% margin found 658 slew misses and inserted 885
+buffers. The next run's to choose: a lower margin with slew repaired by sizing
+where a small driver meets a long wire (the worst pin of r09 was an INVx1 on
+77 um), and a density limit on the two corners (soft blockages or a partial
+placement blockage), so that the stripe bus's turn keeps its tracks.

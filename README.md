@@ -37,9 +37,9 @@ session, delay cells before `s_axi_aclk` for shift), builds a denser grid
 (the sign-off's own drop analysis gave 0.76% on the r09a layout with it,
 against 3.91%), and places each pair in exact mirror symmetry on a 509.76 um
 die. Its first run (r11) met setup and hold on the global routes, but its
-detailed routing did not converge (6,219 markers after five passes, against
-94 in r09) and was stopped, most likely on the 1,692 slew buffers in the
-crowded spine; no layout of this flow is signed off yet. Every slack that
+detailed routing did not converge (5,532 markers after six passes, against
+18 in r09, nearly all where the spine meets the south strip) and was
+stopped, most likely on the 1,692 slew buffers in those crowded corners; no layout of this flow is signed off yet. Every slack that
 touches an SRAM rests on the typical-only fakeram view and is an estimate.
 
 | target | specification | measured | run |
@@ -95,10 +95,10 @@ Known weaknesses:
   specification's 595 ps (at the tree stage of r11 the slices' clock pins sat
   at 417 to 448 ps at SS, before the slice's own 200 ps). An own trunk with the
   gates at equal delay is the fix.
-- The top's detailed routing did not converge in r11 (6,219 markers after five
-  passes). The router writes no marker file before its fifth pass, so where the
-  markers lay was not read; the slew buffers of the 40% margin are the likely
-  cause, not a proven one.
+- The top's detailed routing did not converge in r11 (5,532 markers after six
+  passes, 95% of them at the two corners where the spine meets the south
+  strip, the die's densest bins). The slew buffers of the 40% margin are the
+  likely cause, not a proven one.
 - The delay cells that the shift sessions put before `s_axi_aclk` also delay
   the forwarded AXI clock in func mode; the func session at FF runs after them
   and repairs the AXI ports' hold, but their setup is left to sign-off.
