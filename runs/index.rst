@@ -8,28 +8,29 @@ fakeram view with a 10% derate, so every slack is an estimate.
 
 .. table::
 
-   ====  =========  ================  ========  =======  ========  ========  =====  ===============================  ==========================
-   run   level      stage reached     WNS ps    TNS ps   hold ps   overflow  DRC    area                             record
-   ====  =========  ================  ========  =======  ========  ========  =====  ===============================  ==========================
-   r01   dce_slice  synthesis         n/a       n/a      n/a       n/a       n/a    23,819 cells at W = 13           r01_slice_window_width
-   r02   dce_slice  detailed place    +29.7     0        +8.6      not run   n/a    3,553 um2 cells, 54.0% util.     r02_slice_placement
-   r03   dce_top    detailed place    +1.7      0        +18.8     not run   n/a    510 x 466 um die, 25,652 cells   r03_top_placement
-   r05   dce_slice  clock tree        +9.6      0        +11.2 FF  n/a       n/a    32,173 instances                 r05_slice_clock_tree
-   r06   dce_slice  GDS, sign-off     +6.4      0        +7.2 FF   0         0      55.6% util., 3,885 um2 cells     r06_slice_route_signoff
-   r07   dce_top    clock tree        n/a       n/a      n/a       n/a       n/a    see record                       r07_top_clock_tree
-   r08   dce_top    detailed route    -46.6     -130.2   -96.2     0         3,232  46,327 instances, stopped        r08_top_route
-   r09a  dce_top    GDS, sign-off     -20.5     -32.8    -725 sh.  0         0      16,827 cells synthesized         r09_top_route_eco
-   r09b  dce_top    ECO route         n/a       n/a      n/a       n/a       n/a    stopped, 978,800 markers         r09_top_route_eco
-   r10   dce_slice  sign-off          +6.4      0        +7.2 FF   0         0      frozen budgets, layout of r06    r09_top_route_eco
-   r11   dce_top    detailed route    +15.3     0        +10.0 FF  0         5,532  47,008 instances, stopped        r11_top_flow_repairs
-   ====  =========  ================  ========  =======  ========  ========  =====  ===============================  ==========================
+   ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
+   run   level      stage reached     WNS ps    TNS ps   hold ps   overflow  DRC     area                             record
+   ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
+   r01   dce_slice  synthesis         n/a       n/a      n/a       n/a       n/a     23,819 cells at W = 13           r01_slice_window_width
+   r02   dce_slice  detailed place    +29.7     0        +8.6      not run   n/a     3,553 um2 cells, 54.0% util.     r02_slice_placement
+   r03   dce_top    detailed place    +1.7      0        +18.8     not run   n/a     510 x 466 um die, 25,652 cells   r03_top_placement
+   r05   dce_slice  clock tree        +9.6      0        +11.2 FF  n/a       n/a     32,173 instances                 r05_slice_clock_tree
+   r06   dce_slice  GDS, sign-off     +6.4      0        +7.2 FF   0         0       55.6% util., 3,885 um2 cells     r06_slice_route_signoff
+   r07   dce_top    clock tree        n/a       n/a      n/a       n/a       n/a     see record                       r07_top_clock_tree
+   r08   dce_top    detailed route    -46.6     -130.2   -96.2     0         3,232   46,327 instances, stopped        r08_top_route
+   r09a  dce_top    GDS, sign-off     -20.5     -32.8    -725 sh.  0         0       16,827 cells synthesized         r09_top_route_eco
+   r09b  dce_top    ECO route         n/a       n/a      n/a       n/a       n/a     stopped, 978,800 markers         r09_top_route_eco
+   r10   dce_slice  sign-off          +6.4      0        +7.2 FF   0         0       frozen budgets, layout of r06    r09_top_route_eco
+   r11   dce_top    detailed route    +15.3     0        +10.0 FF  0         5,532   47,008 instances, stopped        r11_top_flow_repairs
+   r11x  dce_top    detailed route    +15.3     0        +9.9 FF   0         21,936  20% slew margin, pass 0 only     r11_top_flow_repairs
+   ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.
 From r05 on the clocks are propagated; r05 uses placement parasitics, r06 the
 sign-off's own extraction at every corner. The slack of r11 is that of its
 last repair session after global routing (global-route parasitics, one corner
 a session), and its DRC figure the router's markers after its sixth pass,
-where it was stopped.
+where it was stopped; r11x was stopped after its first pass.
 
 Global routing was not run on the placements of r02 and r03. Earlier placements
 of the same floorplans (before W was set to 13 and before the counter change)

@@ -142,10 +142,24 @@ and 280 to 300 um, y = 10 to 30 um)::
 
 Those are the bins where the stripe wires turn from the south pins into the
 spine's foot, and the densest of the die (89 to 92% cell area in both r09 and
-r11). The run was stopped there. The likely cause is the extra buffers of the
-40% slew margin where those bins have no room left: a trial of the global
-routing stage alone with a 25% margin found 658 slew misses and inserted 885
-buffers. The next run's to choose: a lower margin with slew repaired by sizing
-where a small driver meets a long wire (the worst pin of r09 was an INVx1 on
-77 um), and a density limit on the two corners (soft blockages or a partial
-placement blockage), so that the stripe bus's turn keeps its tracks.
+r11). The run was stopped there.
+
+The slew buffers are not the main cause. A trial from the same tree with a 20%
+margin (r11x, the same steps run by hand in a folder of its own) inserted 606
+buffers at global routing instead of 1,479, met the same slack in its repair
+sessions (setup +15.3 ps, hold +9.9 ps at FF), and still left 21,936 markers
+after pass 0 (r11: 23,974; r09: 12,946)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   1429    196   3320     61    673     38    910      4    109      8     37
+   eolKeepOut           0   1998      0   1902      0   2245      0    813      0    117      0     18
+
+The south pins stand where they stood in r09 (the same count in every 10 um of
+the edge, within four), and the cell density of the busiest bins did not
+change, so the difference lies elsewhere: in the order in which the placer and
+the repairs filled those bins, or in the denser grid above them (V7 arrays
+every 10.8 um instead of 43.2). Not traced in this pass. What serves in either
+case is room at the two corners: a density limit there (soft or partial
+placement blockages) before the tree, so that the stripe bus's turn keeps its
+tracks; each candidate to be judged by the router's first pass (25 minutes
+here) rather than by global routing, which had no overflow in any of the runs.
