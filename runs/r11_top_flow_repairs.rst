@@ -154,12 +154,22 @@ after pass 0 (r11: 23,974; r09: 12,946)::
    Short                0   1429    196   3320     61    673     38    910      4    109      8     37
    eolKeepOut           0   1998      0   1902      0   2245      0    813      0    117      0     18
 
+Two more trials on r11's own routing input (``5_1_grt.odb``), the first pass
+of detailed routing alone:
+
+- with the grid of r09 rebuilt in its place (``pdngen -ripup``, the old
+  flow/top/pdn.tcl): 24,102 markers (r11y), against 23,974 with the new grid,
+  so the denser grid is not the cause;
+- on 8 threads instead of 12: the same counts at 50% and 60% of the pass
+  (10,100 and 10,104), so the thread count is not the cause either; that run
+  was stopped there.
+
 The south pins stand where they stood in r09 (the same count in every 10 um of
 the edge, within four), and the cell density of the busiest bins did not
-change, so the difference lies elsewhere: in the order in which the placer and
-the repairs filled those bins, or in the denser grid above them (V7 arrays
-every 10.8 um instead of 43.2). Not traced in this pass. What serves in either
-case is room at the two corners: a density limit there (soft or partial
-placement blockages) before the tree, so that the stripe bus's turn keeps its
-tracks; each candidate to be judged by the router's first pass (25 minutes
-here) rather than by global routing, which had no overflow in any of the runs.
+change. What remains is the placement and the tree of the new run, that is
+which cells stand in those bins and how their pins face the turning wires; it
+was not traced in this pass. What serves in any case is room at the two
+corners: a density limit there (soft or partial placement blockages) before
+the tree, so that the stripe bus's turn keeps its tracks; each candidate to be
+judged by the router's first pass (25 minutes here) rather than by global
+routing, which had no overflow in any of the runs.

@@ -39,8 +39,8 @@ against 3.91%), and places each pair in exact mirror symmetry on a 509.76 um
 die. Its first run (r11) met setup and hold on the global routes, but its
 detailed routing did not converge (5,532 markers after six passes, against
 18 in r09, nearly all where the spine meets the south strip) and was
-stopped; the slew buffers were not the main cause (r11x), and the next run
-needs room at those corners; no layout of this flow is signed off yet. Every slack that
+stopped; neither its slew buffers nor its grid was the cause (r11x, r11y),
+and the next run needs room at those corners; no layout of this flow is signed off yet. Every slack that
 touches an SRAM rests on the typical-only fakeram view and is an estimate.
 
 | target | specification | measured | run |
@@ -100,7 +100,9 @@ Known weaknesses:
   passes, 95% of them at the two corners where the spine meets the south
   strip, the die's densest bins). Why r09 converged on the same floorplan and
   r11 did not was not traced: a trial with a 20% slew margin, 606 buffers
-  instead of 1,479, still left 21,936 markers after the first pass (r11x).
+  instead of 1,479, still left 21,936 markers after the first pass (r11x), and
+  r11's own input with the old grid 24,102 (r11y), so neither the slew buffers
+  nor the grid is the cause.
 - The delay cells that the shift sessions put before `s_axi_aclk` also delay
   the forwarded AXI clock in func mode; the func session at FF runs after them
   and repairs the AXI ports' hold, but their setup is left to sign-off.
