@@ -24,6 +24,10 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r11   dce_top    detailed route    +15.3     0        +10.0 FF  0         5,532   47,008 instances, stopped        r11_top_flow_repairs
    r11x  dce_top    detailed route    +15.3     0        +9.9 FF   0         21,936  20% slew margin, pass 0 only     r11_top_flow_repairs
    r11y  dce_top    detailed route    +15.3     0        +10.0 FF  0         24,102  grid of r09, pass 0 only         r11_top_flow_repairs
+   r12   dce_top    GDS, sign-off     -10.1     -10.1    -16.7 FF  0         0       46,591 instances, 509.76 x 466   r12_top_input_spread
+   r12t  dce_top    clock tree        n/a       n/a      n/a       n/a       n/a     trunk trial on r12's tree        r12_top_input_spread
+   r13   dce_slice  sign-off          +6.4      0        +7.2 FF   0         0       layout of r06, GDS of make       r12_top_input_spread
+   r12b  dce_top    sign-off          -10.1     -10.1    -16.7 FF  0         0       layout of r12, after r13         r12_top_input_spread
    ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.
@@ -31,7 +35,9 @@ From r05 on the clocks are propagated; r05 uses placement parasitics, r06 the
 sign-off's own extraction at every corner. The slack of r11 is that of its
 last repair session after global routing (global-route parasitics, one corner
 a session), and its DRC figure the router's markers after its sixth pass,
-where it was stopped; r11x and r11y were stopped after their first pass.
+where it was stopped; r11x and r11y were stopped after their first pass. The slack of r12 is
+sign-off's, with its own extraction, in both modes at every corner; r12t is a
+trial on r12's tree database outside the flow, with placement parasitics.
 
 Global routing was not run on the placements of r02 and r03. Earlier placements
 of the same floorplans (before W was set to 13 and before the counter change)

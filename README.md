@@ -12,7 +12,7 @@ and the counters.
 
 ![routed top](doc/images/dce_top_routed.png)
 
-The routed top (`dce_top`, 510 x 466 um, run r09a), as drawn by the flow's
+The routed top (`dce_top`, 509.76 x 466 um, run r12), as drawn by the flow's
 final report: eight slices in four mirrored pairs either side of the spine, the
 input stage and register port at the spine's foot, and the M7 to M9 mesh over
 everything. The routed slice (201.7 x 101.5 um, ten SRAMs in two rows of five)
@@ -20,60 +20,58 @@ is in `doc/images/dce_slice_routed.png`.
 
 ## Status
 
-Figures are from the runs named in `runs/`: the top's layout of commit c3fe60d
-(r09a) and the slice's of commit 9dd9f8f (r06, re-signed off as r10). The slice is
-routed and **signed off** (`SIGNOFF PASS`, run r10, on the routed slice of r06
-under the frozen port budgets); `make slice-final` under the frozen budgets
-builds the same netlist and the same routed database again (r11). The top is routed to GDS
-without a router violation and was run through the whole sign-off (run r09a,
-then structure, crossings and levels again once their entries and the slice's
-run were in place): it is **not signed off**, with setup, hold, slew,
-shift-mode clock skew and IR drop open.
+Figures are from the runs named in `runs/`: the top's layout of commit 44ab71e
+(r12, its sign-off run again as r12b) and the slice's of commit 9dd9f8f (r06). The
+slice is routed and **signed off** (`SIGNOFF PASS`, run r13, on the GDS that
+`make slice-final` builds under the frozen port budgets; that build gives r06's
+netlist and routed database again, r11).
 
-Since r09a the top's flow (commit 7be709d) makes before detailed routing the
-repairs that the ECO stage had made after it (the divider's bypass balanced in
-the tree stage, slew with a 40% margin, setup and hold one mode and corner a
-session, delay cells before `s_axi_aclk` for shift), builds a denser grid
-(the sign-off's own drop analysis gave 0.76% on the r09a layout with it,
-against 3.91%), and places each pair in exact mirror symmetry on a 509.76 um
-die. Its first run (r11) met setup and hold on the global routes, but its
-detailed routing did not converge (5,532 markers after six passes, against
-18 in r09, nearly all where the spine meets the south strip) and was
-stopped; neither its slew buffers nor its grid was the cause (r11x, r11y),
-and the next run needs room at those corners; no layout of this flow is signed off yet. Every slack that
-touches an SRAM rests on the typical-only fakeram view and is an estimate.
+The top is routed to GDS without a router violation and was run through the
+whole sign-off (r12, and again as r12b once the slice's run judged the GDS that
+make builds): it is **not signed off**; r12b ends `SIGNOFF OPEN` with 28
+checks passed and slack open, the only open check, on the pending list. Slew, the
+clocks' checks and the static drop (0.94% on VDD, 0.89% on VSS) now pass; what
+stays open at the top is slack by a few ps (setup -10.1 ps at SS on one
+endpoint, hold -16.7 ps at FF on 37, both detailed below and in
+`signoff/pending`) and, through the hierarchy, the core clock's insertion delay
+and skew. The run's placement spreads the input stage over the south strip
+(commit 44ab71e): the two wedges of registers that the strip's pull had packed at
+the spine's foot were where r11's routing stalled, and r12's routing converged
+in eight passes. Every slack that touches an SRAM rests on the typical-only
+fakeram view and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 512 pixels per cycle | 512 | bench `test=workload` |
 | chip latency, plus shift | at most 9 cycles | 9 | bench `test=workload` |
 | slice latency, plus shift | at most 7 cycles | 7 | bench `test=workload` |
-| setup at SS, slice | met with extracted parasitics | +6.4 ps (estimate) | r10 |
-| hold at FF, slice | met | +7.2 ps | r10 |
-| setup at SS, top | met | -20.5 ps, 4 endpoints (loader to the far station) | r09a |
-| hold, top | met | -17.1 ps at FF (34 endpoints); -725 ps in shift at SS (440 endpoints, AXI clock late in shift) | r09a |
-| flat timing, eight instances | met in both modes at SS and FF | every instance passes (slice to top at least +92.5 ps setup and +12.6 ps hold); the top's own misses as above | r09a |
+| setup at SS, slice | met with extracted parasitics | +6.4 ps (estimate) | r13 |
+| hold at FF, slice | met | +7.2 ps | r13 |
+| setup at SS, top | met | -10.1 ps, 1 endpoint (loader to the far station) | r12 |
+| hold, top | met | -16.7 ps at FF, -7.3 ps at TT, -0.2 ps at SS (37, 4 and 2 endpoints, station statistics to the counters, in both modes); -4.9 ps at SS on the output `s_axi_rdata[9]` | r12 |
+| flat timing, eight instances | met in both modes at SS and FF | every instance passes (slice to top at least +144.4 ps setup and +11.7 ps hold); the top's own misses as above | r12 |
 | slice cells | about 24,000 | 23,819 synthesized, 22,459 logic cells routed | r01, r06 |
 | top cells | about 16,000 | 16,827 synthesized | r09a |
 | slice utilization | 53% | 55.6% routed (54.0% placed) | r06 |
-| plain channels | at most 12 um | 9.07 to 9.26 um | r09a |
+| plain channels | at most 12 um | 9.07 to 9.26 um | r12 |
 | slice clock tree | skew 40 ps, pin to sinks about 220 ps | 44.5 ps, 198 ps mean at SS | r06 |
-| core clock through the hierarchy | skew 100 ps, insertion 595 ps | 522 ps and 711 ps at SS, flat | r09a |
-| SLVT share | at most 25% of cells | slice 12.7%, top 0% | r06, r09a |
-| scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r09a |
-| idle power | at most 15% of full load | 2.01% (4.46 of 221.4 mW, standard cells, routed netlists with typical parasitics) | r09a |
-| static IR drop | 2.5% per rail over both levels | 4.04% (VDD) and 3.94% (VSS): slice 0.135%, top 3.91% and 3.81%; the new top grid, analysed on the r09a layout, 0.76% (VDD) | r06, r09a, r11 |
-| slew, top | 320 ps at SS | 208 pins over, worst 546 ps | r09a |
+| core clock through the hierarchy | skew 100 ps, insertion 595 ps | 490 ps and 681.5 ps at SS, flat (the divider's register, clocked early by design, against the latest counter register) | r12 |
+| SLVT share | at most 25% of cells | slice 12.7%, top 0% | r06, r12 |
+| scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r12 |
+| idle power | at most 15% of full load | 1.93% (4.26 of 220.8 mW, standard cells, routed netlists with typical parasitics) | r12 |
+| static IR drop | 2.5% per rail over both levels | 1.07% (VDD) and 1.03% (VSS): slice 0.129% and 0.135%, top 0.938% and 0.895% | r13, r12b |
+| slew, top | 320 ps at SS | met (sign-off's electrical check passes) | r12 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
 What is open is listed in `signoff/pending`, each with its figure and cause:
-the top's setup, hold and slew misses and its shift-mode clock skew, which the
-flow now repairs before detailed routing but on no routed layout yet; the top's
-IR drop (its M7 and M8 straps fed the slices' pins too thinly; the denser grid
-is not on a routed layout yet); the insertion delay and skew through the
-hierarchy; the slice's tree skew (44.5 ps against 40); the top's own floorplan
-check on r09a (pairs 0.24 um off mirror symmetry; the new floorplan passes it
-when placed).
+the top's slack (a setup miss of 10.1 ps on one endpoint and hold misses of up
+to 16.7 ps at FF from the stations' statistics registers to the counters, whose
+clock leaves come late); the core clock's insertion delay and skew through the
+hierarchy (681.5 ps and 490 ps at SS, flat); the slice's tree skew (44.5 ps
+against 40). The top's tree is the cause of the insertion delay and skew
+through the hierarchy and of the hold misses; a trial trunk on r12's tree (r12t, placement parasitics) brought the
+slices' clock pins from 417-448 ps to 358-362 ps at SS and the top's registers
+to 529-604 ps, and is the next change to the flow's tree stage.
 
 Known weaknesses:
 
@@ -92,17 +90,24 @@ Known weaknesses:
   example `irq` after a stripe), and the bench accepts both outcomes.
 - The top's tree is the tree builder's, with the divider clock and its bypass
   input moved by script. It clocks the root gates through a trunk that
-  zig-zags up the spine, so the insertion delay is well above the
-  specification's 595 ps (at the tree stage of r11 the slices' clock pins sat
-  at 417 to 448 ps at SS, before the slice's own 200 ps). An own trunk with the
-  gates at equal delay is the fix.
-- The top's detailed routing did not converge in r11 (5,532 markers after six
-  passes, 95% of them at the two corners where the spine meets the south
-  strip, the die's densest bins). Why r09 converged on the same floorplan and
-  r11 did not was not traced: a trial with a 20% slew margin, 606 buffers
-  instead of 1,479, still left 21,936 markers after the first pass (r11x), and
-  r11's own input with the old grid 24,102 (r11y), so neither the slew buffers
-  nor the grid is the cause.
+  goes from the clock pin at the die's foot to the middle of the spine and
+  back out, with two buffers behind each root gate, so the insertion delay is
+  well above the specification's 595 ps (at the tree stage of r12 the slices'
+  clock pins sat at 417 to 448 ps at SS, before the slice's own 146 to 200
+  ps), and the register tree's leaves spread over 120 ps (613 to 736 ps).
+  An own trunk with the gates at equal delay is the fix (trial r12t).
+- The input stage is spread over the south strip by the placement hook's own
+  rule (5 um bins below 45% cell area, nearest bin with room), not by the
+  global placer. Its registers now stand farther from the stripe pins and from
+  the stations than the placer had them, and the global routing's repair put
+  4,656 buffers in (1,479 in r11); the routing of r12 converged with them,
+  but the rule was not compared with other densities.
+- The repair sessions after global routing leave 10 ps of margin; on r12's
+  routed wires the worst setup slack fell from +13.0 ps (global routes) to
+  -10.1 ps (extracted) and the worst hold slack at FF from +8.8 to -16.7 ps.
+  A larger margin would buy thousands of hold buffers (7,179 endpoints at FF
+  under 30 ps), so the last few ps are for an ECO on the routed database, which
+  this pass did not run (see r12).
 - The delay cells that the shift sessions put before `s_axi_aclk` also delay
   the forwarded AXI clock in func mode; the func session at FF runs after them
   and repairs the AXI ports' hold, but their setup is left to sign-off.
@@ -151,7 +156,8 @@ sign-off does not measure. It ends with the same kind of line.
 | target | what it does |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
-| `make slice-final`, `make top-final` | one level through clock tree, routing, ECO and GDS |
+| `make slice-final`, `make top-final` | one level through clock tree, routing and GDS (the slice with its slew ECO; the top with its repairs before detailed routing) |
+| `make top-eco` | the top's ECO stage on the routed database, outside `make top-final` (not run on r12) |
 | `make slice-views` | the slice's LEF and its Liberty at SS, TT and FF, each corner in its own session |
 | `make slice-stage-report`, `make top-stage-report` | slack and clock arrivals of a stage at SS and FF |
 | `make slice-check`, `make top-check` | floorplan, utilization and scan targets |
