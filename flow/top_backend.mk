@@ -8,7 +8,7 @@ TOP_BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* I*xp*
 TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND) \
   WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS) TOP_RTL='$(TOP_RTL)' TOP_SCAN_STITCH=$(TOP_SCAN_STITCH) \
   DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)'
-TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_BACKEND) flow/top/post_cts.tcl flow/top/clock_balance.tcl flow/common/set_rc.tcl \
+TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_BACKEND) flow/top/clock_stage.tcl flow/top/clock_balance.tcl flow/top/clock_trunk.tcl flow/common/set_rc.tcl \
   flow/top/flow.sdc constraints/dce_top.sdc
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 
@@ -17,9 +17,19 @@ TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
 	$(call top_hash,$(TOP_PLACED_ODB) $(TOP_CTS_INPUTS) flow/top_backend.mk)
 
+# the tree builder, then the clock balance in a session of SS alone (flow/top/clock_stage.tcl),
+# which writes the stage's database anew
+TOP_CLOCK_STAGE = CLOCK_STAGE_IN=$(TOP_RESULTS)/4_1_cts.odb CLOCK_STAGE_OUT=$(TOP_RESULTS)/4_cts.odb \
+  CLOCK_STAGE_SDC=$(CURDIR)/constraints/dce_top.sdc SLICE_VIEWS=$(SLICE_VIEWS) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR)
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 	$(TOP_ORFS_BACKEND) clean_cts
 	$(TOP_ORFS_BACKEND) do-cts
+	log=$(TOP_WORK)/logs/asap7/dce_top/base/4_2_clock_stage.log; \
+	$(TOP_CLOCK_STAGE) openroad -no_init -no_splash -threads 4 -exit flow/top/clock_stage.tcl </dev/null > $$log 2>&1 \
+	  || { tail -20 $$log; exit 1; }; \
+	grep -q "clock_stage: written" $$log || exit 1; \
+	grep "^clock trunk [a-z]\|^clock balance\|^bypass balance" $$log
 	touch $@
 
 top-cts: $(TOP_STAMPS)/cts.done

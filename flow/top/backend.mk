@@ -11,6 +11,10 @@ export NUM_CORES = 12
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 8
 
+# The clock balance runs after the tree builder in a session of its own (flow/top/clock_stage.tcl,
+# called from flow/top_backend.mk), so the builder's session has no hook of its own.
+export POST_CTS_TCL =
+
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

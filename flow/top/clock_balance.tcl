@@ -44,12 +44,26 @@ proc balance_divided_clock {} {
     $core $axi $divider_arrival $target]
 
   # ungated tree nets only, near the target arrival, the closest one
+  # With the core clock trunk the core registers come some 170 ps earlier than the tree builder
+  # put them, and the target lies before the trunk's first stage (46 ps against 549 ps for the
+  # core registers, run record r14); on that stage's net the divider's wire slowed the whole
+  # trunk by 23 ps. So a buffer of the divider's own, beside it on the clock pin's net, is one
+  # of the candidates, and it goes again if another net is chosen.
   lassign [$divider getLocation] divider_x divider_y
+  set port_net [[$block findBTerm clk] getNet]
+  set own [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] trunk_divider]
+  $own setLocation $divider_x $divider_y
+  $own setPlacementStatus PLACED
+  [$own findITerm A] connect $port_net
+  set own_net [odb::dbNet_create $block trunk_divider_clk]
+  $own_net setSigType CLOCK
+  [$own findITerm Y] connect $own_net
+  estimate_parasitics -placement
   set best ""
   set best_cost ""
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match clkbuf_* $name] && ![string match delaybuf_* $name]} {
+    if {![regexp {^(clkbuf|delaybuf|trunk)_} $name]} {
       continue
     }
     if {[regexp {gate|input_clk|capture_clk|net[0-9]} $name]} {
@@ -74,6 +88,10 @@ proc balance_divided_clock {} {
   set iterm [$divider findITerm CLK]
   $iterm disconnect
   $iterm connect [[$best findITerm Y] getNet]
+  if {$best ne $own} {
+    odb::dbInst_destroy $own
+    odb::dbNet_destroy $own_net
+  }
   estimate_parasitics -placement
   lassign [register_arrivals] core axi
   puts [format "clock balance: divider on the net of %s, core %.1f ps, AXI %.1f ps" [$best getName] $core $axi]
