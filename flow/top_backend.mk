@@ -8,7 +8,7 @@ TOP_BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* I*xp*
 TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND) \
   WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS) TOP_RTL='$(TOP_RTL)' TOP_SCAN_STITCH=$(TOP_SCAN_STITCH) \
   DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)'
-TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_BACKEND) flow/top/clock_stage.tcl flow/top/clock_balance.tcl flow/top/clock_trunk.tcl flow/common/set_rc.tcl \
+TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_BACKEND) flow/top/clock_stage.tcl flow/top/clock_sdc.tcl flow/top/clock_balance.tcl flow/top/clock_trunk.tcl flow/common/set_rc.tcl \
   flow/top/flow.sdc constraints/dce_top.sdc
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 
@@ -22,6 +22,10 @@ $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done top-force
 TOP_CLOCK_STAGE = CLOCK_STAGE_IN=$(TOP_RESULTS)/4_1_cts.odb CLOCK_STAGE_OUT=$(TOP_RESULTS)/4_cts.odb \
   CLOCK_STAGE_SDC=$(CURDIR)/constraints/dce_top.sdc SLICE_VIEWS=$(SLICE_VIEWS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR)
+# then the flow's constraints against the balanced tree (flow/top/clock_sdc.tcl)
+TOP_CLOCK_SDC = CLOCK_SDC_ODB=$(TOP_RESULTS)/4_cts.odb CLOCK_SDC_IN=$(CURDIR)/flow/top/flow.sdc \
+  CLOCK_SDC_OUT=$(TOP_RESULTS)/4_cts.sdc TOP_FUNC_SDC=$(CURDIR)/constraints/dce_top.sdc \
+  SLICE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR)
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 	$(TOP_ORFS_BACKEND) clean_cts
 	$(TOP_ORFS_BACKEND) do-cts
@@ -30,6 +34,10 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 	  || { tail -20 $$log; exit 1; }; \
 	grep -q "clock_stage: written" $$log || exit 1; \
 	grep "^clock trunk [a-z]\|^clock balance\|^bypass balance" $$log
+	log=$(TOP_WORK)/logs/asap7/dce_top/base/4_3_clock_sdc.log; \
+	$(TOP_CLOCK_SDC) openroad -no_init -no_splash -threads 4 -exit flow/top/clock_sdc.tcl </dev/null > $$log 2>&1 \
+	  || { tail -20 $$log; exit 1; }; \
+	grep -q "clock_sdc: written" $$log || exit 1
 	touch $@
 
 top-cts: $(TOP_STAMPS)/cts.done
@@ -38,7 +46,7 @@ top-cts: $(TOP_STAMPS)/cts.done
 # 5_1_grt_flow.odb keeps its result, so that a change of the repairs after it (flow/top/hold_eco.tcl)
 # starts from there.
 $(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.done top-force
-	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_BACKEND))
+	$(call top_hash,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) $(TOP_BACKEND))
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash
 	$(TOP_ORFS_BACKEND) clean_route
