@@ -282,6 +282,15 @@ if {$mode eq "func"} {
   say [format "  earliest, early   %7.1f ps at %s" $early_min $early_first]
   say [format "  skew, early       %7.1f ps" $early_skew]
   say [format "  worst clock-pin slew %.1f ps at %s" $slew_max $slew_pin]
+  # The divider's register makes the AXI clock and is clocked early by design, so that the AXI
+  # registers meet the core registers' mean arrival (flow/top/clock_balance.tcl). It counts in the
+  # figures above; this line, for information only, gives the span of the other sinks.
+  set sinks [dict filter $late script {pin time} { expr {![string match u_clock_divider.* $pin]} }]
+  if {[dict size $sinks]} {
+    set by_sink [lsort -real -stride 2 -index 1 $sinks]
+    say [format "  skew, late, without the divider's register %7.1f ps (%s to %s)" \
+      [expr {[lindex $by_sink end] - [lindex $by_sink 1]}] [lindex $by_sink 0] [lindex $by_sink end-1]]
+  }
   fact insertion $late_max $late_last
   if {$late_skew >= $early_skew} {
     fact skew $late_skew $late_first $late_last
