@@ -28,6 +28,7 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r12t  dce_top    clock tree        n/a       n/a      n/a       n/a       n/a     trunk trial on r12's tree        r12_top_input_spread
    r13   dce_slice  sign-off          +6.4      0        +7.2 FF   0         0       layout of r06, GDS of make       r12_top_input_spread
    r12b  dce_top    sign-off          -10.1     -10.1    -16.7 FF  0         0       layout of r12, after r13         r12_top_input_spread
+   r14   dce_top    GDS, sign-off     -68.7     -1,122   -1.4 FF   0         0       47,451 instances, own trunk      r14_top_clock_trunk
    ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.
@@ -37,7 +38,9 @@ last repair session after global routing (global-route parasitics, one corner
 a session), and its DRC figure the router's markers after its sixth pass,
 where it was stopped; r11x and r11y were stopped after their first pass. The slack of r12 is
 sign-off's, with its own extraction, in both modes at every corner; r12t is a
-trial on r12's tree database outside the flow, with placement parasitics.
+trial on r12's tree database outside the flow, with placement parasitics. The
+slack of r14 is sign-off's; three attempts before it, stopped at the tree stage
+or at global routing, are in its record.
 
 Global routing was not run on the placements of r02 and r03. Earlier placements
 of the same floorplans (before W was set to 13 and before the counter change)

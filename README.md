@@ -12,7 +12,7 @@ and the counters.
 
 ![routed top](doc/images/dce_top_routed.png)
 
-The routed top (`dce_top`, 509.76 x 466 um, run r12), as drawn by the flow's
+The routed top (`dce_top`, 509.76 x 466 um, run r14), as drawn by the flow's
 final report: eight slices in four mirrored pairs either side of the spine, the
 input stage and register port at the spine's foot, and the M7 to M9 mesh over
 everything. The routed slice (201.7 x 101.5 um, ten SRAMs in two rows of five)
@@ -20,25 +20,24 @@ is in `doc/images/dce_slice_routed.png`.
 
 ## Status
 
-Figures are from the runs named in `runs/`: the top's layout of commit 44ab71e
-(r12, its sign-off run again as r12b) and the slice's of commit 9dd9f8f (r06). The
+Figures are from the runs named in `runs/`: the top's layout of commit 48b5a36
+(r14, the flow's own clock trunk) and the slice's of commit 9dd9f8f (r06). The
 slice is routed and **signed off** (`SIGNOFF PASS`, run r13, on the GDS that
 `make slice-final` builds under the frozen port budgets; that build gives r06's
 netlist and routed database again, r11).
 
 The top is routed to GDS without a router violation and was run through the
-whole sign-off (r12, and again as r12b once the slice's run judged the GDS that
-make builds): it is **not signed off**; r12b ends `SIGNOFF OPEN` with 28
-checks passed and slack open, the only open check, on the pending list. Slew, the
-clocks' checks and the static drop (0.94% on VDD, 0.89% on VSS) now pass; what
-stays open at the top is slack by a few ps (setup -10.1 ps at SS on one
-endpoint, hold -16.7 ps at FF on 37, both detailed below and in
-`signoff/pending`) and, through the hierarchy, the core clock's insertion delay
-and skew. The run's placement spreads the input stage over the south strip
-(commit 44ab71e): the two wedges of registers that the strip's pull had packed at
-the spine's foot were where r11's routing stalled, and r12's routing converged
-in eight passes. Every slack that touches an SRAM rests on the typical-only
-fakeram view and is an estimate.
+sign-off (r14): it is **not signed off**. Slack is open: setup misses by
+68.7 ps at SS on 59 endpoints, from the stripe's `stripe_valid` pin to the input
+stage's row register through two hold cells that the repair sessions at FF
+put there, and hold by 1.4 ps at FF on one scan input; both are detailed below
+and in `signoff/pending`. r14 builds the core clock's trunk by script (commit
+9ac28dd): the flat insertion delay fell from 681.5 ps (r12) to 509.1 ps at SS
+against 595, the hold misses from the stations to the counters of r12 are
+gone, and the flat skew of every sink but the divider's register is 88.2 ps at
+SS against 100; counted with that register, which makes the AXI clock and is
+clocked early by design, the skew stays open. Every slack that touches an SRAM
+rests on the typical-only fakeram view and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,31 +46,31 @@ fakeram view and is an estimate.
 | slice latency, plus shift | at most 7 cycles | 7 | bench `test=workload` |
 | setup at SS, slice | met with extracted parasitics | +6.4 ps (estimate) | r13 |
 | hold at FF, slice | met | +7.2 ps | r13 |
-| setup at SS, top | met | -10.1 ps, 1 endpoint (loader to the far station) | r12 |
-| hold, top | met | -16.7 ps at FF, -7.3 ps at TT, -0.2 ps at SS (37, 4 and 2 endpoints, station statistics to the counters, in both modes); -4.9 ps at SS on the output `s_axi_rdata[9]` | r12 |
-| flat timing, eight instances | met in both modes at SS and FF | every instance passes (slice to top at least +144.4 ps setup and +11.7 ps hold); the top's own misses as above | r12 |
+| setup at SS, top | met | -68.7 ps, 59 endpoints (`stripe_valid` to the input stage's row register, through two hold cells) | r14 |
+| hold, top | met | -1.4 ps at FF on one scan input inside the input stage, in both modes; met at TT and SS | r14 |
+| flat timing, eight instances | met in both modes at SS and FF | every instance passes (inside +6.4 ps setup at SS, +7.2 ps hold at FF; slice to top at least +147.8 ps setup and +43.9 ps hold); the top's own misses as above (-70.9 ps setup at SS flat) | r14 |
 | slice cells | about 24,000 | 23,819 synthesized, 22,459 logic cells routed | r01, r06 |
 | top cells | about 16,000 | 16,827 synthesized | r09a |
 | slice utilization | 53% | 55.6% routed (54.0% placed) | r06 |
-| plain channels | at most 12 um | 9.07 to 9.26 um | r12 |
+| plain channels | at most 12 um | 9.07 to 9.26 um (floorplan check of the routed top: 172,945 checks passed) | r14 |
 | slice clock tree | skew 40 ps, pin to sinks about 220 ps | 44.5 ps, 198 ps mean at SS | r06 |
-| core clock through the hierarchy | skew 100 ps, insertion 595 ps | 490 ps and 681.5 ps at SS, flat (the divider's register, clocked early by design, against the latest counter register) | r12 |
-| SLVT share | at most 25% of cells | slice 12.7%, top 0% | r06, r12 |
-| scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r12 |
+| core clock through the hierarchy | skew 100 ps, insertion 595 ps | insertion 509.1 ps at SS (335.2 at FF); skew 427.1 ps at SS and 288.0 at FF counting the divider's register, clocked early by design, 88.2 and 80.7 ps without it; flat | r14 |
+| SLVT share | at most 25% of cells | slice 12.7%, top 0% (33,788 cells) | r06, r14 |
+| scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r14 |
 | idle power | at most 15% of full load | 1.93% (4.26 of 220.8 mW, standard cells, routed netlists with typical parasitics) | r12 |
 | static IR drop | 2.5% per rail over both levels | 1.07% (VDD) and 1.03% (VSS): slice 0.129% and 0.135%, top 0.938% and 0.895% | r13, r12b |
-| slew, top | 320 ps at SS | met (sign-off's electrical check passes) | r12 |
+| slew, top | 320 ps at SS | met (sign-off's electrical check passes) | r14 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
 What is open is listed in `signoff/pending`, each with its figure and cause:
-the top's slack (a setup miss of 10.1 ps on one endpoint and hold misses of up
-to 16.7 ps at FF from the stations' statistics registers to the counters, whose
-clock leaves come late); the core clock's insertion delay and skew through the
-hierarchy (681.5 ps and 490 ps at SS, flat); the slice's tree skew (44.5 ps
-against 40). The top's tree is the cause of the insertion delay and skew
-through the hierarchy and of the hold misses; a trial trunk on r12's tree (r12t, placement parasitics) brought the
-slices' clock pins from 417-448 ps to 358-362 ps at SS and the top's registers
-to 529-604 ps, and is the next change to the flow's tree stage.
+the top's slack (setup -68.7 ps at SS on the stripe control inputs, through
+hold cells that the repair sessions at FF added after the SS session had met
+setup, and hold -1.4 ps at FF on one scan input); the core clock's skew through
+the hierarchy while the divider's register counts as a sink (427.1 ps at SS,
+flat); the slice's tree skew (44.5 ps against 40). The setup miss is for an
+ECO on the routed database that changes those hold cells where hold at FF has
+room; the order of the repair sessions, which leaves setup at SS unchecked
+after the FF sessions, is the flow's part of it.
 
 Known weaknesses:
 
@@ -88,32 +87,39 @@ Known weaknesses:
   core-to-AXI signal is a level or a toggle, so the protocol holds either way,
   but RTL and netlist simulation can be one AXI cycle early against silicon (for
   example `irq` after a stripe), and the bench accepts both outcomes.
-- The top's tree is the tree builder's, with the divider clock and its bypass
-  input moved by script. It clocks the root gates through a trunk that
-  goes from the clock pin at the die's foot to the middle of the spine and
-  back out, with two buffers behind each root gate, so the insertion delay is
-  well above the specification's 595 ps (at the tree stage of r12 the slices'
-  clock pins sat at 417 to 448 ps at SS, before the slice's own 146 to 200
-  ps), and the register tree's leaves spread over 120 ps (613 to 736 ps).
-  An own trunk with the gates at equal delay is the fix (trial r12t).
+- The top's tree is the tree builder's below an own trunk (`flow/top/clock_trunk.tcl`,
+  run r14): the trunk, the slices' clock pins on their root gates and the moves
+  that balance the register trees are set by script from arrivals at SS on
+  placement parasitics, in a session of their own. In the tree builder's own
+  session the same tree read 80 to 90 ps later; the cause was not traced.
+  Below the trunk's first stage the register trees part at once, so 5% OCV
+  falls on nearly the whole clock path of any two registers: global routing of
+  r14 found 2,859 hold misses at FF (2,048 on the stripe pixel inputs, whose
+  minimum delay is 0 from the mean arrival), and the flow's hold repair put
+  two delay cells (HB4xp67) on 1,995 of those inputs and one on the other 53,
+  4,043 in the south strip. Clocking
+  the capture registers early was tried and moved the misses one stage on.
 - The input stage is spread over the south strip by the placement hook's own
   rule (5 um bins below 45% cell area, nearest bin with room), not by the
-  global placer. Its registers now stand farther from the stripe pins and from
-  the stations than the placer had them, and the global routing's repair put
-  4,656 buffers in (1,479 in r11); the routing of r12 converged with them,
-  but the rule was not compared with other densities.
-- The repair sessions after global routing leave 10 ps of margin; on r12's
-  routed wires the worst setup slack fell from +13.0 ps (global routes) to
-  -10.1 ps (extracted) and the worst hold slack at FF from +8.8 to -16.7 ps.
-  A larger margin would buy thousands of hold buffers (7,179 endpoints at FF
-  under 30 ps), so the last few ps are for an ECO on the routed database, which
-  this pass did not run (see r12).
+  global placer, and the rule was not compared with other densities. With
+  the delay cells above in the strip, r14's detailed routing took twelve
+  passes and 1 hour 57 minutes (r12: eight passes, 65 minutes).
+- The repair sessions after global routing leave 10 ps of margin on the global
+  routes and run SS first, then the FF sessions, which check setup only at FF:
+  in r14 the SS session left setup at +22.5 ps, and after the FF sessions'
+  hold cells on the stripe control inputs sign-off found -68.7 ps at SS. The
+  ECO on the routed database that would mend this was not run in this pass
+  (see r14); a test in this pass showed that the router, given a routed
+  database with some nets' wires removed, walks the whole die in its first
+  pass (80% of it in 48 minutes on 4 threads, when the test's time limit
+  stopped it).
 - The delay cells that the shift sessions put before `s_axi_aclk` also delay
   the forwarded AXI clock in func mode; the func session at FF runs after them
   and repairs the AXI ports' hold, but their setup is left to sign-off.
-- The ECO stage (`make top-eco`) now routes every net afresh along its guides;
-  that was not run in this pass. Its hold repair at FF in r09b saw 1,365 misses
-  where sign-off saw 34; the difference was not traced.
+- The ECO stage (`make top-eco`) routes every net afresh along its guides and
+  starts from the router's database; it was not run on r12 or r14. Its
+  hold repair at FF in r09b saw 1,365 misses where sign-off saw 34; the
+  difference was not traced.
 - In the flow's own constraints (not the sign-off's), the AXI ports count from
   the AXI registers' mean arrival, `scan_en` has no setup check, and hold
   between the core and AXI clocks is left to the one-corner repair, because
@@ -157,7 +163,7 @@ sign-off does not measure. It ends with the same kind of line.
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-final`, `make top-final` | one level through clock tree, routing and GDS (the slice with its slew ECO; the top with its repairs before detailed routing) |
-| `make top-eco` | the top's ECO stage on the routed database, outside `make top-final` (not run on r12) |
+| `make top-eco` | the top's ECO stage on the routed database, outside `make top-final` (not run on r12 or r14) |
 | `make slice-views` | the slice's LEF and its Liberty at SS, TT and FF, each corner in its own session |
 | `make slice-stage-report`, `make top-stage-report` | slack and clock arrivals of a stage at SS and FF |
 | `make slice-check`, `make top-check` | floorplan, utilization and scan targets |
