@@ -87,8 +87,13 @@ Clock arrivals
    top registers, 5% to 95%   613 to 673    531 to 564
    =========================  ============  ============
 
-The AXI registers' mean arrival comes 60 ps after the core registers' (r12:
-46 ps): the divider's buffer switches at some 40 ps, and the target, 38.5 ps,
+The root gates' clock inputs, at 293 to 296 ps, lie over the specification's
+clock budget of 250 ps from the pin to each root gate (equal within 20 ps,
+which they are), and the slices' pins, at 361 to 366 ps, over the 300 ps that
+the budget gives to the gates' outputs; the slice's own tree, at 146 to 200 ps
+against 220, keeps the total inside the 520 ps insertion budget (509.1 ps flat
+with extracted parasitics, below). The AXI registers' mean arrival comes
+60 ps after the core registers' (r12: 46 ps): the divider's buffer switches at some 40 ps, and the target, 38.5 ps,
 lies before the trunk's first stage.
 
 Global routing and the repair sessions
@@ -179,4 +184,6 @@ Own checks on the routed chip: the floorplan check with routed nets
 (``TOP_ROUTED=1 make top-check``) passed 172,945 checks (38,261 routed signal
 nets read); the scan shift flushed every chain of the slice and of the chip
 (56 chains of 223 to 926 registers); the SLVT share is 0% at the top (33,788
-cells: 24,994 RVT, 8,794 LVT) and 12.74% in the slice.
+cells: 24,994 RVT, 8,794 LVT) and 12.74% in the slice; idle power, from
+the routed netlists with the sign-off's typical parasitics, is 1.93% of full
+load (4.256 of 220.982 mW, standard cells; r12: 4.256 of 220.783).

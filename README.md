@@ -57,7 +57,7 @@ rests on the typical-only fakeram view and is an estimate.
 | core clock through the hierarchy | skew 100 ps, insertion 595 ps | insertion 509.1 ps at SS (335.2 at FF); skew 427.1 ps at SS and 288.0 at FF counting the divider's register, clocked early by design, 88.2 and 80.7 ps without it; flat | r14 |
 | SLVT share | at most 25% of cells | slice 12.7%, top 0% (33,788 cells) | r06, r14 |
 | scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r14 |
-| idle power | at most 15% of full load | 1.93% (4.26 of 220.8 mW, standard cells, routed netlists with typical parasitics) | r12 |
+| idle power | at most 15% of full load | 1.93% (4.26 of 221.0 mW, standard cells, routed netlists with typical parasitics) | r14 |
 | static IR drop | 2.5% per rail over both levels | 1.07% (VDD) and 1.03% (VSS): slice 0.129% and 0.135%, top 0.938% and 0.895% | r13, r12b |
 | slew, top | 320 ps at SS | met (sign-off's electrical check passes) | r14 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
@@ -162,7 +162,7 @@ sign-off does not measure. It ends with the same kind of line.
 | target | what it does |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
-| `make slice-final`, `make top-final` | one level through clock tree, routing and GDS (the slice with its slew ECO; the top with its repairs before detailed routing) |
+| `make slice-final`, `make top-final` | one level through clock tree, routing and GDS (the slice with its slew ECO; the top with its own clock trunk and balance after the tree builder and its repairs before detailed routing) |
 | `make top-eco` | the top's ECO stage on the routed database, outside `make top-final` (not run on r12 or r14) |
 | `make slice-views` | the slice's LEF and its Liberty at SS, TT and FF, each corner in its own session |
 | `make slice-stage-report`, `make top-stage-report` | slack and clock arrivals of a stage at SS and FF |
