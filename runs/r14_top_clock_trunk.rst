@@ -156,7 +156,17 @@ path (sign-off's report) leaves the reference register at 470.1 ps, takes the
 Neither hold cell is in the global routing's own database
 (``5_1_grt_flow.odb``), so the repair sessions at FF put them there, after the
 session at SS had left setup at +22.5 ps; no session checks setup at SS after
-the FF sessions. The other checks' figures are below as the run gave them.
+the FF sessions.
+
+The run ends::
+
+   SIGNOFF OPEN dce_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+with ``levels`` passing on the slice's run r13, DRC passing on its 480 windows
+(345,641 markers lie in the 19 rules that the sign-off does not judge), LVS,
+slew, the clocks' checks and the static drop passing (0.751% on VDD and 0.732%
+on VSS, against 0.938% and 0.895% in r12), and the power figure at 202.6 mW
+(r12b: 202.2 mW).
 
 Flat timing (``make flat-timing``, the sign-off's parasitics, each slice
 instance on its own SPEF): all eight instances pass in both modes at SS and FF
@@ -186,4 +196,15 @@ nets read); the scan shift flushed every chain of the slice and of the chip
 (56 chains of 223 to 926 registers); the SLVT share is 0% at the top (33,788
 cells: 24,994 RVT, 8,794 LVT) and 12.74% in the slice; idle power, from
 the routed netlists with the sign-off's typical parasitics, is 1.93% of full
-load (4.256 of 220.982 mW, standard cells; r12: 4.256 of 220.783).
+load (4.256 of 220.982 mW, standard cells; r12: 4.256 of 220.783). The static drops of both levels add to 0.880% on VDD and 0.867% on VSS
+against 2.5% (``make ir-sum``: slice 0.129% and 0.135%, top 0.751% and
+0.732%).
+
+What next
+---------
+
+The setup miss comes from the order of the repair sessions after global
+routing, whose FF sessions add hold cells without a look at setup at SS; a last
+session at SS that mends setup without undoing the FF sessions' hold, or an
+ECO on the routed database that changes those cells where FF hold has room, is
+the next step. The hold miss of 1.4 ps is one scan input.

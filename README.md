@@ -27,7 +27,9 @@ slice is routed and **signed off** (`SIGNOFF PASS`, run r13, on the GDS that
 netlist and routed database again, r11).
 
 The top is routed to GDS without a router violation and was run through the
-sign-off (r14): it is **not signed off**. Slack is open: setup misses by
+whole sign-off (r14): it is **not signed off**; the run ends `SIGNOFF OPEN`
+with 28 checks passed (DRC on its 480 windows, LVS, IR, slew, clocks among
+them) and slack open, the only open check, on the pending list. Slack is open: setup misses by
 68.7 ps at SS on 59 endpoints, from the stripe's `stripe_valid` pin to the input
 stage's row register through two hold cells that the repair sessions at FF
 put there, and hold by 1.4 ps at FF on one scan input; both are detailed below
@@ -58,7 +60,7 @@ rests on the typical-only fakeram view and is an estimate.
 | SLVT share | at most 25% of cells | slice 12.7%, top 0% (33,788 cells) | r06, r14 |
 | scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r14 |
 | idle power | at most 15% of full load | 1.93% (4.26 of 221.0 mW, standard cells, routed netlists with typical parasitics) | r14 |
-| static IR drop | 2.5% per rail over both levels | 1.07% (VDD) and 1.03% (VSS): slice 0.129% and 0.135%, top 0.938% and 0.895% | r13, r12b |
+| static IR drop | 2.5% per rail over both levels | 0.880% (VDD) and 0.867% (VSS): slice 0.129% and 0.135%, top 0.751% and 0.732% | r13, r14 |
 | slew, top | 320 ps at SS | met (sign-off's electrical check passes) | r14 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
