@@ -85,12 +85,15 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 
 top-route: $(TOP_STAMPS)/route.done
 
-$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.done top-force
-	$(call top_hash,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TOP_BACKEND) flow/top/layer_rc.tcl)
+# finishing from the ECO's database (flow/top_eco.mk), which takes the place of the fill step's
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/eco.done top-force
+	$(call top_hash,$(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(TOP_BACKEND) \
+	  flow/top/layer_rc.tcl)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	rm -f $(TOP_RESULTS)/6_*
-	$(TOP_ORFS_BACKEND) do-finish
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS_BACKEND) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(TOP_ORFS_BACKEND) do-gds
 	touch $@
 

@@ -1,31 +1,45 @@
-# ECO of the routed top (flow/top/eco_final.tcl)
-# The steps read the router's own database, 5_3_fillcell.odb, and each writes its own. The routing
-# step did not converge (978,800 markers at 30% of its first pass, run record r09), so the stage
-# stands apart: finishing still reads the router's 5_route.odb, and make top-eco runs it alone.
-TOP_ECO_STEPS = clock shift fast slow route
+# timing ECO of the routed top (flow/top/eco_vt.tcl)
+# Threshold-voltage swaps on the router's database, one mode and corner a session, between
+# detailed routing and finishing: no wire moves, so the stage needs no routing. It reads
+# 5_route.odb and writes 5_4_eco.odb, which finishing takes as its 6_1_fill.odb.
+TOP_ECO_STEPS = setup hold_func hold_shift
+TOP_ECO_CHECKS = check_func check_shift
 TOP_ECO_LOG = $(TOP_WORK)/logs/asap7/dce_top/base
-TOP_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) SLICE_VIEWS=$(SLICE_VIEWS) \
+# The SEQ Liberty copies of flat timing (flow/flat.mk), without the clock gate's arc condition.
+TOP_ECO_SEQ_DIR = $(CURDIR)/build/flat/liberty
+TOP_ECO_SEQ = $(foreach flavour,RVT LVT,$(foreach corner,SS FF,\
+  $(TOP_ECO_SEQ_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+# margins in ps
+TOP_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_VIEWS=$(SLICE_VIEWS) \
   ECO_SDC_func=$(CURDIR)/constraints/dce_top.sdc ECO_SDC_shift=$(CURDIR)/constraints/dce_top_shift.sdc \
-  DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)' ECO_THREADS=8 ECO_DRC_REPORT=$(TOP_REPORTS)/5_4_eco_drc.rpt \
-  FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R'
+  ECO_SEQ_LIBERTY=$(TOP_ECO_SEQ_DIR) ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
+  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3
 
 .PHONY: top-eco
 
-$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.done top-force
-	$(call top_hash,$(TOP_RESULTS)/5_3_fillcell.odb flow/top/eco_final.tcl flow/top_eco.mk \
-	  constraints/dce_top.sdc constraints/dce_top_shift.sdc flow/common/set_rc.tcl)
+$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.done $(TOP_ECO_SEQ) top-force
+	$(call top_hash,$(TOP_RESULTS)/5_route.odb $(TOP_ECO_SEQ) $(TOP_VIEW_FILES) flow/top/eco_vt.tcl \
+	  flow/top_eco.mk constraints/dce_top.sdc constraints/dce_top_shift.sdc)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash
-	in=$(TOP_RESULTS)/5_3_fillcell.odb; \
+	rm -f $(TOP_RESULTS)/5_4_eco*
+	in=$(TOP_RESULTS)/5_route.odb; \
 	for step in $(TOP_ECO_STEPS); do \
-	  out=$(TOP_RESULTS)/5_4_eco_$$step.odb; \
+	  out=$(TOP_RESULTS)/5_4_eco_$$step.odb; log=$(TOP_ECO_LOG)/5_4_eco_$$step.log; \
 	  $(TOP_ECO_ENV) ECO_STEP=$$step ECO_IN=$$in ECO_OUT=$$out openroad -no_init -no_splash -threads 8 \
-	    -exit flow/top/eco_final.tcl </dev/null > $(TOP_ECO_LOG)/5_4_eco_$$step.log 2>&1 \
-	    || { tail -20 $(TOP_ECO_LOG)/5_4_eco_$$step.log; exit 1; }; \
-	  grep -q "eco_final $$step: written" $(TOP_ECO_LOG)/5_4_eco_$$step.log || exit 1; \
-	  grep "^eco_final" $(TOP_ECO_LOG)/5_4_eco_$$step.log; \
+	    -exit flow/top/eco_vt.tcl </dev/null > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -q "eco_vt $$step: written" $$log || { tail -20 $$log; exit 1; }; \
+	  grep "^eco_vt $$step (\|cells swapped" $$log; \
 	  in=$$out; \
-	done
+	done; \
+	for step in $(TOP_ECO_CHECKS); do \
+	  log=$(TOP_ECO_LOG)/5_4_eco_$$step.log; \
+	  $(TOP_ECO_ENV) ECO_STEP=$$step ECO_IN=$$in openroad -no_init -no_splash -threads 8 \
+	    -exit flow/top/eco_vt.tcl </dev/null > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -q "eco_vt $$step: checked" $$log || { tail -20 $$log; exit 1; }; \
+	  grep "^eco_vt $$step (.*) after" $$log; \
+	done; \
+	cp $$in $(TOP_RESULTS)/5_4_eco.odb
 	touch $@
 
 top-eco: $(TOP_STAMPS)/eco.done
