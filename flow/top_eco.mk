@@ -1,7 +1,8 @@
 # timing ECO of the routed top (flow/top/eco_vt.tcl)
 # Threshold-voltage swaps on the router's database, one mode and corner a session, between
 # detailed routing and finishing: no wire moves, so the stage needs no routing. It reads
-# 5_route.odb and writes 5_4_eco.odb, which finishing takes as its 6_1_fill.odb.
+# 5_route.odb, extracts its wires in a session of their own, and writes 5_4_eco.odb, which
+# finishing takes as its 6_1_fill.odb.
 TOP_ECO_STEPS = setup hold_func hold_shift
 TOP_ECO_CHECKS = check_func check_shift
 TOP_ECO_LOG = $(TOP_WORK)/logs/asap7/dce_top/base
@@ -23,7 +24,10 @@ $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.done $(TOP_ECO_SEQ) top-force
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash
 	rm -f $(TOP_RESULTS)/5_4_eco*
-	in=$(TOP_RESULTS)/5_route.odb; \
+	in=$(TOP_RESULTS)/5_route.odb; log=$(TOP_ECO_LOG)/5_4_eco_extract.log; \
+	$(TOP_ECO_ENV) ECO_STEP=extract ECO_IN=$$in openroad -no_init -no_splash -threads 8 \
+	  -exit flow/top/eco_vt.tcl </dev/null > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	grep -q "eco_vt extract: written" $$log || { tail -20 $$log; exit 1; }; \
 	for step in $(TOP_ECO_STEPS); do \
 	  out=$(TOP_RESULTS)/5_4_eco_$$step.odb; log=$(TOP_ECO_LOG)/5_4_eco_$$step.log; \
 	  $(TOP_ECO_ENV) ECO_STEP=$$step ECO_IN=$$in ECO_OUT=$$out openroad -no_init -no_splash -threads 8 \

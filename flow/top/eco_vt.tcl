@@ -4,7 +4,10 @@
 # and sign-off found 59 setup misses at SS, the worst -68.7 ps (run record r14). This stage mends
 # such misses on the routed database without moving a wire: a cell is swapped for its twin of the
 # other threshold voltage, which has the same outline and pins. The top links RVT and LVT.
-#   setup        (func, SS) extracts the wires, then in rounds swaps each RVT cell on the data
+#   extract      the wires, with the platform's rules, to ECO_SPEF; this session writes no database,
+#                since the extraction orders every net's wire afresh, and a database written after
+#                it lost two M2 shapes that sign-off's LVS found missing from the GDS (run record r15)
+#   setup        (func, SS) in rounds swaps each RVT cell on the data
 #                path of every endpoint under the setup margin for LVT; an endpoint still under it
 #                afterwards gets its register's clock leaf buffer in RVT, later by a few ps, where
 #                the paths that start at that leaf's registers keep the margin
@@ -12,7 +15,7 @@
 #   hold_shift   (shift, FF) endpoint under the hold margin goes to RVT, launch register included
 #   check_func   (func, SS) slack only, after the hold swaps
 #   check_shift  (shift, SS)
-# Every session reads the wires that the first one extracted (ECO_SPEF) before the constraints:
+# Every later session reads the router's wires as extracted (ECO_SPEF) before the constraints:
 # the constraints choose the register that the port budgets count from as they are read, and
 # sign-off reads them after its parasitics too. Margins are in ps, the Liberty's unit.
 foreach name {ECO_STEP ECO_IN ECO_SPEF ECO_SDC_func ECO_SDC_shift ECO_SEQ_LIBERTY ECO_SETUP_MARGIN
@@ -23,6 +26,14 @@ foreach name {ECO_STEP ECO_IN ECO_SPEF ECO_SDC_func ECO_SDC_shift ECO_SEQ_LIBERT
   }
 }
 set step $::env(ECO_STEP)
+if {$step eq "extract"} {
+  read_db $::env(ECO_IN)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+  puts "eco_vt extract: written $::env(ECO_SPEF)"
+  exit
+}
 set steps {setup {func slow} hold_func {func fast} hold_shift {shift fast} check_func {func slow}
   check_shift {shift slow}}
 if {![dict exists $steps $step]} {
@@ -59,11 +70,6 @@ read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
 # wires
-if {$step eq "setup"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(ECO_SPEF)
-}
 if {![file exists $::env(ECO_SPEF)]} {
   puts "eco_vt: no $::env(ECO_SPEF)"
   exit 1
