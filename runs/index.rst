@@ -29,6 +29,8 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r13   dce_slice  sign-off          +6.4      0        +7.2 FF   0         0       layout of r06, GDS of make       r12_top_input_spread
    r12b  dce_top    sign-off          -10.1     -10.1    -16.7 FF  0         0       layout of r12, after r13         r12_top_input_spread
    r14   dce_top    GDS, sign-off     -68.7     -1,122   -1.4 FF   0         0       47,451 instances, own trunk      r14_top_clock_trunk
+   r15a  dce_top    timing ECO, GDS   +5.1      0        +3.4 FF   0         0       LVS: 2 M2 shapes lost, stopped   r15_top_vt_eco
+   r15   dce_top    timing ECO, GDS   +5.1      0        +3.4 FF   0         0       r14 layout, 254 cells swapped    r15_top_vt_eco
    ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.
@@ -40,7 +42,9 @@ where it was stopped; r11x and r11y were stopped after their first pass. The sla
 sign-off's, with its own extraction, in both modes at every corner; r12t is a
 trial on r12's tree database outside the flow, with placement parasitics. The
 slack of r14 is sign-off's; three attempts before it, stopped at the tree stage
-or at global routing, are in its record.
+or at global routing, are in its record. r15 is r14's routed layout through the
+timing ECO stage, with sign-off's slack; its first attempt, r15a, wrote the
+database after the extraction and was stopped in sign-off at LVS.
 
 Global routing was not run on the placements of r02 and r03. Earlier placements
 of the same floorplans (before W was set to 13 and before the counter change)

@@ -30,11 +30,11 @@ dce_top,core_area_um2,235455
 dce_top,die_area_um2,237548
 dce_top,excepted_endpoints,116
 dce_top,exceptions,9
-dce_top,hold_slack_ns,-0.001397
+dce_top,hold_slack_ns,0.003446
 dce_top,max_delays_ns,0.889
 dce_top,period_ns,0.889
-dce_top,power_mw,202.625
-dce_top,setup_slack_ns,-0.068694
+dce_top,power_mw,202.631
+dce_top,setup_slack_ns,0.005121
 dce_top,synth_cells,16827
 dce_top,timed_endpoints,43421
 dce_top,wire_length_um,958743

@@ -12,7 +12,7 @@ and the counters.
 
 ![routed top](doc/images/dce_top_routed.png)
 
-The routed top (`dce_top`, 509.76 x 466 um, run r14), as drawn by the flow's
+The routed top (`dce_top`, 509.76 x 466 um, run r15), as drawn by the flow's
 final report: eight slices in four mirrored pairs either side of the spine, the
 input stage and register port at the spine's foot, and the M7 to M9 mesh over
 everything. The routed slice (201.7 x 101.5 um, ten SRAMs in two rows of five)
@@ -20,26 +20,32 @@ is in `doc/images/dce_slice_routed.png`.
 
 ## Status
 
-Figures are from the runs named in `runs/`: the top's layout of commit 48b5a36
-(r14, the flow's own clock trunk) and the slice's of commit 9dd9f8f (r06). The
-slice is routed and **signed off** (`SIGNOFF PASS`, run r13, on the GDS that
-`make slice-final` builds under the frozen port budgets; that build gives r06's
-netlist and routed database again, r11).
+Figures are from the runs named in `runs/`: the top's layout of commit 2a48c8d
+(r15: r14's routed layout through the flow's timing ECO stage) and the slice's
+of commit 9dd9f8f (r06). Both levels are **signed off**: the slice with
+`SIGNOFF PASS` (run r13, on the GDS that `make slice-final` builds under the
+frozen port budgets; that build gives r06's netlist and routed database again,
+r11), and the top with `SIGNOFF PASS` (run r15, 29 checks passed, DRC on
+its 480 windows, LVS, slack in both modes at every corner, IR and slew among
+them).
 
-The top is routed to GDS without a router violation and was run through the
-whole sign-off (r14): it is **not signed off**; the run ends `SIGNOFF OPEN`
-with 28 checks passed (DRC on its 480 windows, LVS, IR, slew, clocks among
-them) and slack open, the only open check, on the pending list. Slack is open: setup misses by
-68.7 ps at SS on 59 endpoints, from the stripe's `stripe_valid` pin to the input
-stage's row register through two hold cells that the repair sessions at FF
-put there, and hold by 1.4 ps at FF on one scan input; both are detailed below
-and in `signoff/pending`. r14 builds the core clock's trunk by script (commit
-9ac28dd): the flat insertion delay fell from 681.5 ps (r12) to 509.1 ps at SS
-against 595, the hold misses from the stations to the counters of r12 are
-gone, and the flat skew of every sink but the divider's register is 88.2 ps at
-SS against 100; counted with that register, which makes the AXI clock and is
-clocked early by design, the skew stays open. Every slack that touches an SRAM
-rests on the typical-only fakeram view and is an estimate.
+r14 built the core clock's trunk by script (commit 9ac28dd): the flat
+insertion delay fell from 681.5 ps (r12) to 509.1 ps at SS against 595, and
+the hold misses from the stations to the counters of r12 went. Its sign-off
+left setup 68.7 ps short at SS on the stripe control inputs, through hold
+cells that the repair sessions at FF put there after the SS session, and hold
+1.4 ps short at FF on one scan input. The timing ECO stage after detailed
+routing (r15, commit 3098249 and its fix) swaps cells for their twins of the
+other threshold voltage, with no wire moved: 251 RVT cells on the stripe paths
+went to LVT, and one clock leaf of the sequencer and the launch registers of
+two scan paths to RVT; sign-off reads setup +5.1 ps at SS and hold +3.4 ps at
+FF. Every slack that touches an SRAM rests on the typical-only fakeram view
+and is an estimate.
+
+Open, in `signoff/pending`: the core clock's skew through the hierarchy while
+the divider's register counts as a sink (427.1 ps at SS flat, 88.2 ps without
+it), which also fails the flat timing script although every instance and the
+top pass there, and the slice's tree skew (44.5 ps against 40).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,31 +54,27 @@ rests on the typical-only fakeram view and is an estimate.
 | slice latency, plus shift | at most 7 cycles | 7 | bench `test=workload` |
 | setup at SS, slice | met with extracted parasitics | +6.4 ps (estimate) | r13 |
 | hold at FF, slice | met | +7.2 ps | r13 |
-| setup at SS, top | met | -68.7 ps, 59 endpoints (`stripe_valid` to the input stage's row register, through two hold cells) | r14 |
-| hold, top | met | -1.4 ps at FF on one scan input inside the input stage, in both modes; met at TT and SS | r14 |
-| flat timing, eight instances | met in both modes at SS and FF | every instance passes (inside +6.4 ps setup at SS, +7.2 ps hold at FF; slice to top at least +147.8 ps setup and +43.9 ps hold); the top's own misses as above (-70.9 ps setup at SS flat) | r14 |
+| setup at SS, top | met | +5.1 ps in func, +838.8 ps in shift (r14 before the timing ECO: -68.7 ps on 59 endpoints) | r15 |
+| hold, top | met | +3.4 ps at FF in both modes, +3.5 ps at SS, +8.4 ps at TT (r14: -1.4 ps at FF) | r15 |
+| flat timing, eight instances | met in both modes at SS and FF | every instance and the top pass (inside a slice +6.4 ps setup at SS, +7.2 ps hold at FF; slice to top at least +147.7 ps setup and +44.0 ps hold; the top +2.9 ps setup at SS and +0.7 ps hold at FF); the script fails on the skew below | r15 |
 | slice cells | about 24,000 | 23,819 synthesized, 22,459 logic cells routed | r01, r06 |
 | top cells | about 16,000 | 16,827 synthesized | r09a |
 | slice utilization | 53% | 55.6% routed (54.0% placed) | r06 |
-| plain channels | at most 12 um | 9.07 to 9.26 um (floorplan check of the routed top: 172,945 checks passed) | r14 |
+| plain channels | at most 12 um | 9.07 to 9.26 um (floorplan check of the routed top: 172,945 checks passed) | r15 |
 | slice clock tree | skew 40 ps, pin to sinks about 220 ps | 44.5 ps, 198 ps mean at SS | r06 |
-| core clock through the hierarchy | skew 100 ps, insertion 595 ps | insertion 509.1 ps at SS (335.2 at FF); skew 427.1 ps at SS and 288.0 at FF counting the divider's register, clocked early by design, 88.2 and 80.7 ps without it; flat | r14 |
-| SLVT share | at most 25% of cells | slice 12.7%, top 0% (33,788 cells) | r06, r14 |
-| scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r14 |
-| idle power | at most 15% of full load | 1.93% (4.26 of 221.0 mW, standard cells, routed netlists with typical parasitics) | r14 |
-| static IR drop | 2.5% per rail over both levels | 0.880% (VDD) and 0.867% (VSS): slice 0.129% and 0.135%, top 0.751% and 0.732% | r13, r14 |
-| slew, top | 320 ps at SS | met (sign-off's electrical check passes) | r14 |
+| core clock through the hierarchy | skew 100 ps, insertion 595 ps | insertion 509.1 ps at SS (335.2 at FF); skew 427.1 ps at SS and 288.0 at FF counting the divider's register, clocked early by design, 88.2 and 80.7 ps without it; flat | r15 |
+| SLVT share | at most 25% of cells | slice 12.7%, top 0% (33,788 cells: 24,746 RVT, 9,042 LVT) | r06, r15 |
+| scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r15 |
+| idle power | at most 15% of full load | 1.93% (4.255 of 221.0 mW, standard cells, routed netlists with typical parasitics) | r15 |
+| static IR drop | 2.5% per rail over both levels | 0.880% (VDD) and 0.867% (VSS): slice 0.129% and 0.135%, top 0.751% and 0.732% | r13, r15 |
+| slew, top | 320 ps at SS | met (sign-off's electrical check passes) | r15 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
 What is open is listed in `signoff/pending`, each with its figure and cause:
-the top's slack (setup -68.7 ps at SS on the stripe control inputs, through
-hold cells that the repair sessions at FF added after the SS session had met
-setup, and hold -1.4 ps at FF on one scan input); the core clock's skew through
-the hierarchy while the divider's register counts as a sink (427.1 ps at SS,
-flat); the slice's tree skew (44.5 ps against 40). The setup miss is for an
-ECO on the routed database that changes those hold cells where hold at FF has
-room; the order of the repair sessions, which leaves setup at SS unchecked
-after the FF sessions, is the flow's part of it.
+the core clock's skew through the hierarchy while the divider's register
+counts as a sink (427.1 ps at SS, flat; 88.2 ps without it), since whether a
+register that makes a generated clock is a sink of the core clock's skew is
+not settled in the specification; the slice's tree skew (44.5 ps against 40).
 
 Known weaknesses:
 
@@ -110,18 +112,23 @@ Known weaknesses:
   routes and run SS first, then the FF sessions, which check setup only at FF:
   in r14 the SS session left setup at +22.5 ps, and after the FF sessions'
   hold cells on the stripe control inputs sign-off found -68.7 ps at SS. The
-  ECO on the routed database that would mend this was not run in this pass
-  (see r14); a test in this pass showed that the router, given a routed
-  database with some nets' wires removed, walks the whole die in its first
-  pass (80% of it in 48 minutes on 4 threads, when the test's time limit
-  stopped it).
+  timing ECO after detailed routing (`flow/top/eco_vt.tcl`, r15) mends such
+  misses, but only by swapping cells between RVT and LVT and clock leaves to
+  RVT: on r14 that took -68.7 ps to +5.1 ps with the one leaf move needed for
+  the last 6 ps, and a larger miss would need cells resized or removed and
+  the nets rerouted, which the flow has no stage for (the rerouting ECO of r09b
+  did not converge, and a test on r12 showed the router walking the whole die
+  in its first pass even for a few changed nets). Its margins are 5 ps for
+  setup and 3 ps for hold, on its own extraction, which read the same -68.7 ps
+  as sign-off on r14 before any swap.
+- The repair sessions after global routing read the constraints before the
+  parasitics, so they count the port budgets from another register than
+  sign-off does (on r14's global routes at FF the input stage's pixel
+  registers read 5.4 ps less hold slack than with the parasitics read first).
+  The change waits for the next run from global routing.
 - The delay cells that the shift sessions put before `s_axi_aclk` also delay
   the forwarded AXI clock in func mode; the func session at FF runs after them
   and repairs the AXI ports' hold, but their setup is left to sign-off.
-- The ECO stage (`make top-eco`) routes every net afresh along its guides and
-  starts from the router's database; it was not run on r12 or r14. Its
-  hold repair at FF in r09b saw 1,365 misses where sign-off saw 34; the
-  difference was not traced.
 - In the flow's own constraints (not the sign-off's), the AXI ports count from
   the AXI registers' mean arrival, `scan_en` has no setup check, and hold
   between the core and AXI clocks is left to the one-corner repair, because
@@ -130,6 +137,10 @@ Known weaknesses:
   the two will be one script at the slice's next placement.
 - The scan shift simulation is two-state and holds `scan_en` and `test_mode`
   constant; hold during shift is left to timing sign-off.
+- The chip's scan shift simulation stopped once (r15a) in Verilator's build of
+  the chip model, on a slice header that the compiler read unfinished
+  (`unterminated #ifndef`; the file was complete on disk afterwards). Run again
+  unchanged it passed, as it did on r15; the cause was not traced.
 
 ## RTL freeze
 
@@ -164,8 +175,8 @@ sign-off does not measure. It ends with the same kind of line.
 | target | what it does |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
-| `make slice-final`, `make top-final` | one level through clock tree, routing and GDS (the slice with its slew ECO; the top with its own clock trunk and balance after the tree builder and its repairs before detailed routing) |
-| `make top-eco` | the top's ECO stage on the routed database, outside `make top-final` (not run on r12 or r14) |
+| `make slice-final`, `make top-final` | one level through clock tree, routing and GDS (the slice with its slew ECO; the top with its own clock trunk and balance after the tree builder, its repairs before detailed routing and its timing ECO after it) |
+| `make top-eco` | the top's timing ECO on the routed database (threshold-voltage swaps, no wire moved), which `make top-final` runs before finishing |
 | `make slice-views` | the slice's LEF and its Liberty at SS, TT and FF, each corner in its own session |
 | `make slice-stage-report`, `make top-stage-report` | slack and clock arrivals of a stage at SS and FF |
 | `make slice-check`, `make top-check` | floorplan, utilization and scan targets |
