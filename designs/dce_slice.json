@@ -45,6 +45,7 @@
       "rtl/top/dce_reset_stage.sv",
       "rtl/top/dce_sequencer.sv",
       "rtl/top/dce_station.sv",
+      "rtl/top/dce_status_hold.sv",
       "rtl/top/dce_stripe_input.sv",
       "rtl/top/dce_top.sv",
       "model/dce_model.sv",

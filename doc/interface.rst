@@ -96,8 +96,9 @@ read at a time.
              the second cycle after ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high,
              when no write response is outstanding and no earlier command is still on its
              way to the core. The write takes effect at the edge after the handshake.
-             ``s_axi_bvalid`` rises at that edge, or for a COMMAND write once the core has
-             taken the command, and holds with ``s_axi_bresp`` until ``s_axi_bready``.
+             ``s_axi_bvalid`` rises at that edge, or for a COMMAND write 3 cycles later,
+             once the core has taken the command, and holds with ``s_axi_bresp`` until
+             ``s_axi_bready``.
    read      ``s_axi_arready`` is asserted for one cycle, in the second cycle after
              ``s_axi_arvalid`` is high, when no read response is outstanding and no write
              lies between its ready cycle and its response. The value is taken at the
@@ -151,11 +152,20 @@ drains. ERROR_COUNT adds one for every slice that reports an entry error in an
 output slot. ERROR_ROW holds the first entry error since the stripe left IDLE, and
 the lowest slice when several report one in the same cycle.
 
+The core domain's values reach the register port through hold registers that
+load at the core edges at which ``s_axi_aclk`` falls. A read whose value is taken
+at core edge r (the ``s_axi_aclk`` rise at which ``s_axi_rvalid`` rises) returns
+the values after core edge r - 2 for FM_RDATA_LO, FM_RDATA_HI, the counters,
+ERROR_ROW and SLOT_COUNT, and after core edge r - 4 for STATUS, which the register
+port samples one ``s_axi_aclk`` cycle earlier. Simulation and silicon give the
+same values.
+
 Every counter holds the stripe's final value from the cycle in which STATUS.done
-is set. A counter read during a stripe returns a total of whole slots that lags
-the stripe: SLOT_COUNT by 3 core cycles behind the accepted slots, DEAD_COUNT and
-REPAIRED_COUNT final 16 core cycles after the last accepted slot, and
-UNREPAIRED_COUNT after 19.
+is set, so a counter read accepted after a STATUS read that returned done returns
+the final value. A counter read during a stripe returns a total of whole slots
+that lags the stripe: SLOT_COUNT by 3 core cycles behind the accepted slots,
+DEAD_COUNT and REPAIRED_COUNT final 16 core cycles after the last accepted slot,
+and UNREPAIRED_COUNT after 19.
 
 .. table:: CTRL, STATUS and COMMAND fields
 
@@ -184,12 +194,14 @@ UNREPAIRED_COUNT after 19.
    ========  ===  ================  ========================================================
 
 ``irq`` is a register on ``s_axi_aclk``, updated one edge after the STATUS and
-CTRL values that it is formed from. A flag that is set and cleared in the same
-core cycle is set. COMMAND bits 31:4 are ignored, and a COMMAND write with no bit
-set has no effect and gets OKAY. The response to a COMMAND write waits until the
-core has taken the command. STATUS.busy, fm_busy and command_error, and the effect
-of a taken command, are visible to any read accepted after the command's write
-response has been accepted.
+CTRL values that it is formed from. The flags are set and cleared in the core
+domain, and a flag that changes at core edge e changes ``irq`` at core edge e + 4
+when ``s_axi_aclk`` rises at e and at e + 5 when it falls at e. A flag that is set
+and cleared in the same core cycle is set. COMMAND bits 31:4 are ignored, and a
+COMMAND write with no bit set has no effect and gets OKAY. The response to a
+COMMAND write waits until the core has taken the command. STATUS.busy, fm_busy and
+command_error, and the effect of a taken command, are visible to any read accepted
+after the command's write response has been accepted.
 
 Commands and their refusal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,7 +297,7 @@ Resets at the ports
    * - COMMAND write while the core domain is in reset
      - SLVERR, no effect, command_error not set
    * - COMMAND write after ``rst_n`` rises
-     - SLVERR with no effect until STATUS.core_reset reads 0, about 8 core
+     - SLVERR with no effect until STATUS.core_reset reads 0, about 10 core
        cycles after ``rst_n`` rises, then normal. It is never accepted with
        OKAY and then lost.
    * - stripe in progress when the core reset asserts

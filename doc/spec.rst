@@ -366,11 +366,11 @@ Stripe sequencer
                                         then IDLE with STATUS.done set
    =====  ================  ==========  ====================================================
 
-With no fault-map command pending or running, ``stripe_ready`` rises at most 3
-core cycles after ``s_axi_bvalid`` of the START write rises. Accepted slots are
-counted one cycle late, and a down-counter of the remaining slots detects the
-last one. ``stripe_ready`` falls in the cycle after the last slot
-is accepted.
+With no fault-map command pending or running, ``stripe_ready`` rises 3 core
+cycles after the START reaches the core, 1 core cycle before ``s_axi_bvalid`` of
+the START write rises. Accepted slots are counted one cycle late, and a
+down-counter of the remaining slots detects the last one. ``stripe_ready`` falls
+in the cycle after the last slot is accepted.
 
 The gate enables are registered, so a gate opens two cycles after the state change
 that enables it. Root gate k is enabled in OPEN, RUN and DRAIN, while the loader
@@ -406,9 +406,10 @@ later, so a read always returns a total of whole slots. DEAD and REPAIRED are
 final 16 cycles after the last accepted slot, UNREPAIRED, which follows them
 through a three-part subtraction, at 19, and SLOT_COUNT lags the accepted slots
 by 3 cycles. Every counter is therefore exact from the cycle in which STATUS.done
-is set. ERROR_COUNT counts slice slots with ``stat_error``, so one slot can add up
-to 8. The register map and every access rule are given in Organpipe-DCE
-interface.
+is set, and the register port sees the same order, because status, counters and
+FM_RDATA reach it through the same hold registers (see Clocks). ERROR_COUNT
+counts slice slots with ``stat_error``, so one slot can add up to 8. The register
+map, every access rule and the read timing are given in Organpipe-DCE interface.
 
 Clocks
 ------
@@ -436,9 +437,18 @@ inside the die. The stripe inputs (445 ps) and beam outputs (400 ps) count from
 the mean clock arrival at their port registers.
 
 There are no asynchronous domains. Crossings between ``core_clk`` and ``axi_clk``
-are timed synchronous paths without synchronizers. A signal from the core domain
-to the AXI domain stays stable for at least two core cycles, and commands from the
-AXI domain are toggles that the core domain edge-detects.
+are timed synchronous paths without synchronizers, and commands from the AXI
+domain are toggles that the core domain edge-detects. Every signal from the core
+domain to the AXI domain is taken from a hold register in the core domain
+(``dce_status_hold``) that loads at the core edges at which ``axi_clk`` falls and
+never at one where it rises. A value that a core register takes at core edge e is
+therefore sampled by the register port at the first ``axi_clk`` rise at least two
+core edges after e, that is at e + 2 when ``axi_clk`` rises at e and at e + 3 when
+it falls at e. The register port, ``irq`` included, sees the same value in
+zero-delay simulation, in timing analysis and in silicon. The load enable is a
+phase register of its own beside the divider, set by the divider's clear, because
+the divider's register drives ``axi_clk`` and takes no data loads. A low phase
+that the clear stretches has no load.
 
 The divider runs from power-up and through every reset. It is forced to 0 for
 exactly one core cycle when the core reset ends, in the cycle in which the
@@ -517,12 +527,14 @@ steps below follow.
    s      the divider is cleared for one cycle
    s + 2  first ``s_axi_aclk`` rise after the clear
    s + 4  control logic of the top out of reset
-   s + 5  slice ``rst_n`` pins released
-   s + 6  STATUS.core_reset reads 0
+   s + 5  slice ``rst_n`` pins released, core reset 0 in the hold register
+   s + 6  STATUS.core_reset is 0 in the register port
    s + 7  root gates closed unless enabled
+   s + 8  first edge at which a read returns STATUS.core_reset 0 and a COMMAND
+          write can take effect
    =====  =========================================================================
 
-COMMAND writes are accepted from about 8 core cycles after ``rst_n`` rises.
+COMMAND writes are accepted from about 10 core cycles after ``rst_n`` rises.
 
 The AXI reset clears the register port at the first ``s_axi_aclk`` edge that
 samples ``s_axi_aresetn`` low. A registered copy of the pin keeps the port in
@@ -711,6 +723,20 @@ insertion delay. The slice's timing views are written one corner to a session,
 from an SDC without a driving cell on the clock, and flat timing checks the
 balance in all eight placed contexts.
 
+The sinks of the core clock are the clock pins of every register and SRAM that
+``clk`` reaches in ``func``, directly or through the divider. The divider's
+register makes ``axi_clk``, so its clock pin is a point on the core clock's path
+to the AXI registers, like a clock gate's, and is not a sink. It is clocked from
+a tree net chosen so that the AXI registers' mean arrival at SS lies halfway
+between the mean and the latest arrival of the core registers. The AXI path is
+mostly cells and shrinks more at FF than the core trunk's wires do, so AXI
+registers set to the core mean at SS come before every core register at FF. The
+AXI registers are sinks, because they capture core data, and
+their arrival includes the path through the divider. Skew is the spread of the
+arrivals over all sinks, taken for the late and for the early arrivals at SS and
+at FF, timed flat on the sign-off parasitics. Insertion delay is the latest
+arrival from the ``clk`` pin.
+
 .. table:: Clock budget
 
    ======================================  =======================================  ======
@@ -719,15 +745,19 @@ balance in all eight placed contexts.
    ``clk`` pin to each root gate           at most 250 ps, equal within 20 ps
    root gate (ICG at SS)                   about 50 ps
    slice clock pin to registers and SRAMs  at most 220 ps, skew at most 40 ps
+   ``clk`` pin to the divider's register   a point on the path, not a sink
+   AXI registers, through the divider      between the core registers' mean and
+                                           latest arrival at SS
    insertion delay, pin to any sink        at most 520 ps                           595 ps
    skew through the hierarchy              at most 80 ps                            100 ps
    ======================================  =======================================  ======
 
 The insertion budget is 250 + 50 + 220 = 520 ps, which leaves 75 ps to the
 limit. The skew budget is 20 ps between root gates, 40 ps inside a slice and 20 ps
-for balancing the top's registers to the slice, 80 ps in all, which leaves 20 ps.
-Insertion delay does not reduce the port budgets, because they count from the
-registers' own clock (see the section on slice port budgets).
+for balancing the top's registers to the slice, the AXI registers among them, 80 ps
+in all, which leaves 20 ps. Insertion delay does not reduce the port budgets,
+because they count from the registers' own clock (see the section on slice port
+budgets).
 
 Pipeline stage budgets
 ----------------------

@@ -2,12 +2,12 @@ module dce_clock_divider (
   input  logic clk,
   input  logic test_mode,
   input  logic core_rst_n,
-  output logic axi_clk
+  output logic axi_clk,
+  output logic clear
 );
 
   logic reset_last_q;
   logic divide_q;
-  logic clear;
   logic selected;
 
   always_ff @(posedge clk) begin

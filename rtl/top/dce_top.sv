@@ -52,6 +52,7 @@ module dce_top
   logic reset_active;
   logic core_reset;
   logic axi_clk;
+  logic divider_clear;
   logic input_clk;
   logic capture_clk;
   logic [SLICES-1:0] slice_clk;
@@ -114,6 +115,22 @@ module dce_top
   logic [31:0] error_count;
   logic [31:0] error_row;
 
+  // held toward the register port
+  logic held_toggle_seen;
+  logic held_busy;
+  logic held_fm_busy;
+  logic held_done;
+  logic held_error;
+  logic held_command_error;
+  logic held_core_reset;
+  logic [63:0] held_fm_rdata;
+  logic [31:0] held_dead_count;
+  logic [31:0] held_repaired_count;
+  logic [31:0] held_unrepaired_count;
+  logic [31:0] held_error_count;
+  logic [31:0] held_error_row;
+  logic [23:0] held_slot_count;
+
   // slice spine edge
   logic [SLICES-1:0] slice_rst_n;
   logic [SLICES-1:0] slice_in_valid;
@@ -154,7 +171,8 @@ module dce_top
     .clk(clk),
     .test_mode(test_mode),
     .core_rst_n(sync_rst_n),
-    .axi_clk(axi_clk)
+    .axi_clk(axi_clk),
+    .clear(divider_clear)
   );
 
   assign s_axi_aclk = axi_clk;
@@ -333,6 +351,40 @@ module dce_top
     .error_row(error_row)
   );
 
+  // core values toward the register port, stable at every axi_clk rise
+  dce_status_hold u_status_hold (
+    .clk(clk),
+    .divider_clear(divider_clear),
+    .toggle_seen(toggle_seen),
+    .busy(busy),
+    .fm_busy(fm_busy),
+    .done(done),
+    .error(error),
+    .command_error(command_error),
+    .core_reset(core_reset),
+    .fm_rdata(fm_read_data),
+    .dead_count(dead_count),
+    .repaired_count(repaired_count),
+    .unrepaired_count(unrepaired_count),
+    .error_count(error_count),
+    .error_row(error_row),
+    .slot_count(slot_count),
+    .held_toggle_seen(held_toggle_seen),
+    .held_busy(held_busy),
+    .held_fm_busy(held_fm_busy),
+    .held_done(held_done),
+    .held_error(held_error),
+    .held_command_error(held_command_error),
+    .held_core_reset(held_core_reset),
+    .held_fm_rdata(held_fm_rdata),
+    .held_dead_count(held_dead_count),
+    .held_repaired_count(held_repaired_count),
+    .held_unrepaired_count(held_unrepaired_count),
+    .held_error_count(held_error_count),
+    .held_error_row(held_error_row),
+    .held_slot_count(held_slot_count)
+  );
+
   dce_register_port u_register_port (
     .clk(axi_clk),
     .s_axi_aresetn(s_axi_aresetn),
@@ -360,20 +412,20 @@ module dce_top
     .slots(slots),
     .fm_address(fm_address),
     .fm_wdata(fm_wdata),
-    .toggle_seen(toggle_seen),
-    .core_busy(busy),
-    .core_fm_busy(fm_busy),
-    .core_done(done),
-    .core_error(error),
-    .core_command_error(command_error),
-    .core_reset(core_reset),
-    .fm_rdata(fm_read_data),
-    .dead_count(dead_count),
-    .repaired_count(repaired_count),
-    .unrepaired_count(unrepaired_count),
-    .error_count(error_count),
-    .error_row(error_row),
-    .slot_count(slot_count)
+    .toggle_seen(held_toggle_seen),
+    .core_busy(held_busy),
+    .core_fm_busy(held_fm_busy),
+    .core_done(held_done),
+    .core_error(held_error),
+    .core_command_error(held_command_error),
+    .core_reset(held_core_reset),
+    .fm_rdata(held_fm_rdata),
+    .dead_count(held_dead_count),
+    .repaired_count(held_repaired_count),
+    .unrepaired_count(held_unrepaired_count),
+    .error_count(held_error_count),
+    .error_row(held_error_row),
+    .slot_count(held_slot_count)
   );
 
   // top of the read data chain

@@ -152,6 +152,7 @@ Changes since the freeze:
 | change | reason |
 |---|---|
 | the input stage's capture gate opens on `stripe_ready` alone; the pixel registers load in every cycle of a stripe's run and the row register on an accepted transfer (top only) | the top's timing report at global routing (run r08): the gate's enable, from the `stripe_valid` pin, missed setup by 46.6 ps at SS, since the gate is clocked a whole gated tree (about 245 ps) before the registers that the port budget counts from; 16 gates, one for each 128 bits, were tried first and missed by 255 ps at the tree stage (r09), since the enable then had to reach all 16 |
+| a hold stage in the core domain (`dce_status_hold`) between the core and the register port: every core-to-AXI signal is taken from a register that loads only at the core edges at which `axi_clk` falls, with its load enable from a phase register beside the divider that the divider's clear sets | zero-delay simulation of the RTL and the netlist saw the core value from after the core edge that coincides with an `axi_clk` rise, where timing analysis and silicon see the one from before it, so the bench accepted two outcomes (`irq` after a stripe, STATUS polled while a stripe ends); with the hold registers there is one |
 
 ## Tools
 
