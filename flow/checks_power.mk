@@ -23,7 +23,7 @@ idle-power:
 	$(POWER_ENV) OUT=$(POWER_BUILD)/idle bash scripts/idle_power.sh
 
 vt-share:
-	python3 scripts/vt_share.py --label $(POWER_LABEL) \
+	python3 scripts/vt_share.py --label $(POWER_LABEL) --top dce_top \
 	  --level dce_slice=$(POWER_SLICE_NETLIST) --level dce_top=$(POWER_TOP_NETLIST)
 
 ir-sum:
@@ -36,9 +36,9 @@ power-checks: vt-share ir-sum idle-power
 # activity of the last idle-power run as its idle window.
 power-checks-bad:
 	@mkdir -p $(POWER_BUILD)/bad
-	! python3 scripts/vt_share.py --label "bad case" --level dce_slice=$(POWER_CASES)/slvt_heavy.v \
-	  > $(POWER_BUILD)/bad/vt_share.log
-	grep -q "^VT SHARE FAIL" $(POWER_BUILD)/bad/vt_share.log
+	! python3 scripts/vt_share.py --label "bad case" --top dce_top --level dce_slice=$(POWER_CASES)/slvt_heavy.v \
+	  --level dce_top=$(POWER_CASES)/slvt_top.v > $(POWER_BUILD)/bad/vt_share.log
+	grep -q "^VT SHARE FAIL: .*as placed [0-9.]*%" $(POWER_BUILD)/bad/vt_share.log
 	! python3 scripts/ir_sum.py --slice $(POWER_CASES)/ir_slice_large_drop.json --top $(POWER_CASES)/ir_top.json \
 	  > $(POWER_BUILD)/bad/ir_large.log
 	grep -q "^IR SUM FAIL: slice and top" $(POWER_BUILD)/bad/ir_large.log

@@ -65,13 +65,14 @@ flat-estimate: $(FLAT_ESTIMATE)/dce_top.spef $(FLAT_ESTIMATE)/dce_slice.spef
 # sessions
 # A session always ends the recipe, so that the other sessions run. The summary judges its exit
 # status and its results.
-# arguments: folder, mode, corner, parasitics, top netlist, slice netlist, top SPEF, slice SPEF
+# arguments: folder, mode, corner, parasitics, top netlist, slice netlist, top SPEF, slice SPEF,
+# and for a bad case only, a sink and a delay in ps
 define flat_session
 rm -rf $(1)
 mkdir -p $(1)
 FLAT_OUT=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_PARASITICS=$(4) FLAT_SDC=$(FLAT_SDC_$(2)) \
   FLAT_SEQ_LIBERTY=$(FLAT_LIBERTY) TOP_NETLIST=$(5) SLICE_NETLIST=$(6) TOP_SPEF=$(7) SLICE_SPEF=$(8) \
-  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(1)/session.log 2>&1; \
+  FLAT_SINK_DELAY='$(9)' sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(1)/session.log 2>&1; \
   echo $$? > $(1)/exit
 endef
 
@@ -102,8 +103,9 @@ flat-timing:
 
 # bad inputs
 # Each case must fail with its own line. The first gives the top the slice's SPEF, as a SPEF from
-# the wrong level, and the second names a netlist that does not exist. The routed views serve
-# once they exist, and the placement estimates until then.
+# the wrong level, the second names a netlist that does not exist, and the third makes one top
+# register's clock 120 ps late, which must fail the skew limit at that register. The routed views
+# serve once they exist, and the placement estimates until then.
 flat_routed = $(and $(wildcard $(TOP_NETLIST)),$(wildcard $(SLICE_NETLIST)),$(wildcard $(TOP_SPEF_SS)),$(wildcard $(SLICE_SPEF_SS)))
 flat_bad_kind = $(if $(flat_routed),spef,estimate)
 flat_bad_top = $(if $(flat_routed),$(TOP_NETLIST),$(FLAT_ESTIMATE)/dce_top.v)
@@ -111,13 +113,20 @@ flat_bad_slice = $(if $(flat_routed),$(SLICE_NETLIST),$(FLAT_ESTIMATE)/dce_slice
 flat_bad_spef = $(if $(flat_routed),$(SLICE_SPEF_SS),$(FLAT_ESTIMATE)/dce_slice.spef)
 flat_bad_top_spef = $(if $(flat_routed),$(TOP_SPEF_SS),$(FLAT_ESTIMATE)/dce_top.spef)
 
+FLAT_BAD = $(FLAT_OUT)/bad
+FLAT_LATE_SINK = u_counters.error_pair_row_q[18]$$_DFF_P_/CLK
+
 flat-timing-bad: $(FLAT_SEQ_FILES) $(if $(flat_routed),,flat-estimate)
-	$(call flat_session,$(FLAT_BUILD)/bad/spef/func_SS,func,SS,$(flat_bad_kind),$(flat_bad_top),$(flat_bad_slice),$(flat_bad_spef),$(flat_bad_spef))
-	! python3 scripts/flat_summary.py $(FLAT_BUILD)/bad/spef --insertion-limit $(FLAT_INSERTION_LIMIT) \
+	$(call flat_session,$(FLAT_BAD)/spef/func_SS,func,SS,$(flat_bad_kind),$(flat_bad_top),$(flat_bad_slice),$(flat_bad_spef),$(flat_bad_spef))
+	! python3 scripts/flat_summary.py $(FLAT_BAD)/spef --insertion-limit $(FLAT_INSERTION_LIMIT) \
 	  --skew-limit $(FLAT_SKEW_LIMIT) > /dev/null
-	grep -E '^FAIL parasitics func SS top: [1-9][0-9]* pins unannotated' $(FLAT_BUILD)/bad/spef/summary.txt
-	$(call flat_session,$(FLAT_BUILD)/bad/netlist/func_SS,func,SS,$(flat_bad_kind),$(FLAT_BUILD)/bad/no_such_netlist.v,$(flat_bad_slice),$(flat_bad_top_spef),$(flat_bad_spef))
-	! python3 scripts/flat_summary.py $(FLAT_BUILD)/bad/netlist --insertion-limit $(FLAT_INSERTION_LIMIT) \
+	grep -E '^FAIL parasitics func SS top: [1-9][0-9]* pins unannotated' $(FLAT_BAD)/spef/summary.txt
+	$(call flat_session,$(FLAT_BAD)/netlist/func_SS,func,SS,$(flat_bad_kind),$(FLAT_BAD)/no_such_netlist.v,$(flat_bad_slice),$(flat_bad_top_spef),$(flat_bad_spef))
+	! python3 scripts/flat_summary.py $(FLAT_BAD)/netlist --insertion-limit $(FLAT_INSERTION_LIMIT) \
 	  --skew-limit $(FLAT_SKEW_LIMIT) > /dev/null
-	grep -E '^FAIL session func SS: input TOP_NETLIST is missing' $(FLAT_BUILD)/bad/netlist/summary.txt
-	@echo "flat-timing-bad: both bad inputs failed as they must"
+	grep -E '^FAIL session func SS: input TOP_NETLIST is missing' $(FLAT_BAD)/netlist/summary.txt
+	$(call flat_session,$(FLAT_BAD)/sink/func_SS,func,SS,$(flat_bad_kind),$(flat_bad_top),$(flat_bad_slice),$(flat_bad_top_spef),$(flat_bad_spef),$(FLAT_LATE_SINK) 120)
+	! python3 scripts/flat_summary.py $(FLAT_BAD)/sink --insertion-limit $(FLAT_INSERTION_LIMIT) \
+	  --skew-limit $(FLAT_SKEW_LIMIT) > /dev/null
+	grep -F 'FAIL clock skew SS: ' $(FLAT_BAD)/sink/summary.txt | grep -F '$(FLAT_LATE_SINK)'
+	@echo "flat-timing-bad: every bad input failed as it must"

@@ -37,7 +37,7 @@ proc setting {name} {
 
 # targets
 set utilization_target 53.0
-set utilization_band 3.0
+set utilization_band 1.0
 set halo_x [setting MACRO_ROWS_HALO_X]
 set halo_y [setting MACRO_ROWS_HALO_Y]
 set chain_count [setting SCAN_CHAINS]
@@ -56,15 +56,43 @@ if {![info exists ::env(SLICE_ODB)] || [catch {read_db $::env(SLICE_ODB)} messag
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
-}
 
 # utilization
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used 0.0
+# Standard cells with taps, and SRAMs, over the core area. Fillers and decaps are left out, so the
+# routed figure counts the tree and repair buffers and nothing that only fills rows.
+proc utilization {block} {
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+  }
+  list [expr {100.0 * $used / ([$core dx] * double([$core dy]))}] [expr {[$core dx] * double([$core dy]) / $units / $units}]
+}
+
+lassign [utilization $block] placed core_area
+report [expr {abs($placed - $utilization_target) <= $utilization_band ? "PASS" : "FAIL"}] utilization \
+  [format "%.2f%% of %.0f um2 at placement, target %.0f%% +- %.0f" $placed $core_area $utilization_target $utilization_band]
+
+# The routed figure, from the final database beside the placed one, is given and not judged.
+set routed_odb [file join [file dirname $::env(SLICE_ODB)] 6_final.odb]
+if {[info exists ::env(SLICE_ROUTED_ODB)]} {
+  set routed_odb $::env(SLICE_ROUTED_ODB)
+}
+if {![file exists $routed_odb]} {
+  puts [format "%-4s %-24s %s" N/A utilization_routed "no routed database"]
+} elseif {[catch {odb::read_db [odb::dbDatabase_create] $routed_odb} routed_db] || $routed_db eq "NULL"} {
+  report FAIL utilization_routed "cannot read $routed_odb"
+} else {
+  lassign [utilization [[$routed_db getChip] getBlock]] routed routed_core
+  puts [format "%-4s %-24s %s" N/A utilization_routed \
+    [format "%.2f%% of %.0f um2 after routing, not judged (%s)" $routed $routed_core $routed_odb]]
+}
+
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -72,17 +100,12 @@ foreach inst [$block getInsts] {
   if {[$master isFiller]} {
     continue
   }
-  set box [$inst getBBox]
-  set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
   if {[$master isBlock]} {
     lappend macros $inst
   } else {
     lappend cells $inst
   }
 }
-set utilization [expr {100.0 * $used / $core_area}]
-report [expr {abs($utilization - $utilization_target) <= $utilization_band ? "PASS" : "FAIL"}] utilization \
-  [format "%.1f%% of %.0f um2, target %.0f%% +- %.0f" $utilization $core_area $utilization_target $utilization_band]
 
 # macros, orientation and grid
 set expected {}
@@ -100,6 +123,7 @@ foreach inst $macros {
 }
 set wrong {}
 set off_grid {}
+set core [$block getCoreArea]
 foreach inst [dict keys $expected] {
   if {[$inst getOrient] ne [dict get $expected $inst]} {
     lappend wrong "[$inst getName] [$inst getOrient]"

@@ -74,6 +74,13 @@ for mode, corner in SESSIONS:
                    f"clock skew {corner}: {value:.1f} ps (limit {args.skew_limit:g}) between {fact[2]} and {fact[3]}")
         elif kind == "reference":
             notes.append(f"port budgets {session} on {fact[1]} count from {fact[2]}")
+        elif kind == "span":
+            notes.append(f"sinks on {fact[1]} {corner}: {fact[2]} pins, span {fact[3]} ps late, {fact[4]} ps early")
+        elif kind == "generator":
+            notes.append(f"clock generator {corner} {fact[1]}: arrival {fact[2]} ps late, {fact[3]} ps early; "
+                         f"its own paths setup {fact[4]} ps, hold {fact[5]} ps")
+        elif kind == "sink_delay":
+            target(False, f"test input {session}: {fact[1]} made {fact[2]} ps later, never a pass")
         elif kind == "unclocked":
             count = int(fact[1])
             target(count == 0, f"clocks {session}: {count} register and SRAM clock pins without a clock"

@@ -182,6 +182,45 @@ read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 say "constraints read at [elapsed] s"
 
+# one sink made late
+# Only the bad-input target sets FLAT_SINK_DELAY (a clock pin and a time in ps). An SDF wire delay
+# into that pin makes the sink later by the time, late and early. The derates scale an annotated
+# delay too, so a first annotation of 100 ps measures their factor.
+if {[info exists env(FLAT_SINK_DELAY)] && $env(FLAT_SINK_DELAY) ne ""} {
+  lassign $env(FLAT_SINK_DELAY) name extra
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { error "FLAT_SINK_DELAY names no pin: $name" }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} { error "FLAT_SINK_DELAY: $name has [llength $driver] drivers" }
+  set sdf_pins [lmap object [list $driver $pin] { regsub -all {[^A-Za-z0-9_/]} [get_full_name $object] {\\&} }]
+  set late_before [get_property $pin arrival_max_rise]
+  set early_before [get_property $pin arrival_min_rise]
+  set late_wire [expr {$late_before - [get_property $driver arrival_max_rise]}]
+  set early_wire [expr {$early_before - [get_property $driver arrival_min_rise]}]
+  set late_scale ""
+  foreach step {measure delay} {
+    if {$step eq "measure"} {
+      lassign {100 100} early_delay late_delay
+    } else {
+      set early_delay [expr {($early_wire + $extra) / $early_scale}]
+      set late_delay [expr {($late_wire + $extra) / $late_scale}]
+    }
+    set channel [open $out/sink_delay.sdf w]
+    puts $channel "(DELAYFILE (SDFVERSION \"3.0\") (DESIGN \"dce_top\") (DIVIDER /) (TIMESCALE 1ps)"
+    puts $channel "  (CELL (CELLTYPE \"dce_top\") (INSTANCE) (DELAY (ABSOLUTE"
+    puts $channel [format "    (INTERCONNECT %s %s (%.4f:%.4f:%.4f) (%.4f:%.4f:%.4f))))))" {*}$sdf_pins \
+      $early_delay $late_delay $late_delay $early_delay $late_delay $late_delay]
+    close $channel
+    read_sdf $out/sink_delay.sdf
+    set late_shift [expr {[get_property $pin arrival_max_rise] - $late_before}]
+    set early_shift [expr {[get_property $pin arrival_min_rise] - $early_before}]
+    set late_scale [expr {($late_shift + $late_wire) / $late_delay}]
+    set early_scale [expr {($early_shift + $early_wire) / $early_delay}]
+  }
+  fact sink_delay $name [format %.1f $late_shift] [format %.1f $early_shift]
+  say [format "test input: %s made %.1f ps later, late, and %.1f ps, early" $name $late_shift $early_shift]
+}
+
 # The mean is taken over every register of the chip here, slices included, so the reference can
 # differ from the top's own sign-off run, which sees the slices as macros.
 if {[array exists ::clock_arrival::chosen]} {
@@ -230,12 +269,44 @@ set own_hold [dict filter [worst_by_endpoint min -from $from] script {endpoint v
 group_fact top $own_setup $own_hold
 say "groups timed at [elapsed] s"
 
+# clock generators
+# A register whose output makes a generated clock passes the core clock on, as a clock gate does.
+# Its clock pin is a point on the core clock's path and no sink. A generated clock whose source is
+# reached from the core clock is the core clock's, and its registers are sinks.
+set register_clocks {}
+foreach pin [all_registers -clock_pins] { dict set register_clocks [get_full_name $pin] 1 }
+set reached {}
+set generators {}
+if {[llength [get_clocks -quiet core_clk]]} {
+  set reached core_clk
+  set core_sources [lmap source [get_property [get_clocks core_clk] sources] { get_full_name $source }]
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    set traced 0
+    foreach source [get_property $clock sources] {
+      foreach start [get_fanin -to $source -startpoints_only -flat] {
+        set name [get_full_name $start]
+        if {$name in $core_sources} {
+          set traced 1
+        } elseif {[dict exists $register_clocks $name] && "core_clk" in [lmap each [get_property $start clocks] { get_full_name $each }]} {
+          set traced 1
+          if {$name ni $generators} { lappend generators $name }
+        }
+      }
+    }
+    if {!$traced} { error "generated clock [get_full_name $clock] is not reached from core_clk" }
+    lappend reached [get_full_name $clock]
+  }
+}
+
 # clock sinks
-# Every register and SRAM clock pin of the chip. Clock gates pass the clock on and are no sinks. A
-# sink without a clock leaves its register untimed, in either mode.
+# Every register and SRAM clock pin that core_clk reaches, directly or through a generator. Clock
+# gates and generators pass the clock on and are no sinks. A sink without a clock leaves its
+# register untimed, in either mode.
 set late {}
 set early {}
 set slew {}
+set sink_clock {}
 set other 0
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
@@ -246,13 +317,16 @@ foreach pin [all_registers -clock_pins] {
     lappend unclocked $name
     continue
   }
-  if {$clocks ne "core_clk"} {
+  if {$name in $generators} continue
+  set clock [lindex [lmap each $clocks { if {$each in $reached} { set each } else continue }] 0]
+  if {$clock eq ""} {
     incr other
     continue
   }
   dict set late $name [get_property $pin arrival_max_rise]
   dict set early $name [get_property $pin arrival_min_rise]
   dict set slew $name [get_property $pin slew_max]
+  dict set sink_clock $name $clock
 }
 fact unclocked [llength $unclocked] [lindex $unclocked 0]
 if {[llength $unclocked]} {
@@ -272,9 +346,10 @@ if {$mode eq "func"} {
   lassign [lrange $by_slew end-1 end] slew_pin slew_max
   set late_skew [expr {$late_max - $late_min}]
   set early_skew [expr {$early_max - $early_min}]
+  set derived [llength [lsearch -all -not -exact [dict values $sink_clock] core_clk]]
 
   say ""
-  say "core_clk at [dict size $late] register and SRAM clock pins ($other pins on other clocks left out)"
+  say "core_clk at [dict size $late] register and SRAM clock pins, $derived of them through [llength $generators] clock generator ($other pins on other clocks left out)"
   say [format "  insertion, late   %7.1f ps at %s" $late_max $late_last]
   say [format "  earliest, late    %7.1f ps at %s" $late_min $late_first]
   say [format "  skew, late        %7.1f ps" $late_skew]
@@ -282,15 +357,6 @@ if {$mode eq "func"} {
   say [format "  earliest, early   %7.1f ps at %s" $early_min $early_first]
   say [format "  skew, early       %7.1f ps" $early_skew]
   say [format "  worst clock-pin slew %.1f ps at %s" $slew_max $slew_pin]
-  # The divider's register makes the AXI clock and is clocked early by design, so that the AXI
-  # registers meet the core registers' mean arrival (flow/top/clock_balance.tcl). It counts in the
-  # figures above; this line, for information only, gives the span of the other sinks.
-  set sinks [dict filter $late script {pin time} { expr {![string match u_clock_divider.* $pin]} }]
-  if {[dict size $sinks]} {
-    set by_sink [lsort -real -stride 2 -index 1 $sinks]
-    say [format "  skew, late, without the divider's register %7.1f ps (%s to %s)" \
-      [expr {[lindex $by_sink end] - [lindex $by_sink 1]}] [lindex $by_sink 0] [lindex $by_sink end-1]]
-  }
   fact insertion $late_max $late_last
   if {$late_skew >= $early_skew} {
     fact skew $late_skew $late_first $late_last
@@ -298,6 +364,36 @@ if {$mode eq "func"} {
     fact skew $early_skew $early_first $early_last
   }
   fact clock_slew $slew_max $slew_pin
+
+  # spans by clock and the generators, for information
+  foreach clock $reached {
+    set pins [dict keys [dict filter $sink_clock value $clock]]
+    if {![llength $pins]} continue
+    set late_times [lsort -real [lmap pin $pins { dict get $late $pin }]]
+    set early_times [lsort -real [lmap pin $pins { dict get $early $pin }]]
+    set late_span [expr {[lindex $late_times end] - [lindex $late_times 0]}]
+    set early_span [expr {[lindex $early_times end] - [lindex $early_times 0]}]
+    fact span $clock [llength $pins] [format %.1f $late_span] [format %.1f $early_span]
+    say [format "  %-11s %5d pins, late %7.1f to %7.1f ps, span %5.1f; early %7.1f to %7.1f ps, span %5.1f" \
+      $clock [llength $pins] [lindex $late_times 0] [lindex $late_times end] $late_span \
+      [lindex $early_times 0] [lindex $early_times end] $early_span]
+  }
+  foreach name $generators {
+    set pin [get_pins $name]
+    set paths {}
+    foreach side {max min} {
+      set ends [dict merge [worst_by_endpoint $side -from $pin] [worst_by_endpoint $side -to [get_cells -of_objects $pin]]]
+      set worst [lsort -real -stride 2 -index {1 0} $ends]
+      lappend paths [expr {[llength $worst] ? [ps [lindex $worst 1 0]] : "-"}] \
+        [expr {[llength $worst] ? "[lindex $worst 1 1] -> [lindex $worst 0]" : "-"}]
+    }
+    lassign $paths setup setup_path hold hold_path
+    set generator_late [get_property $pin arrival_max_rise]
+    set generator_early [get_property $pin arrival_min_rise]
+    fact generator $name [format %.1f $generator_late] [format %.1f $generator_early] $setup $hold
+    say [format "  clock generator %s, arrival late %.1f ps, early %.1f ps" $name $generator_late $generator_early]
+    say "    its own paths: setup $setup ps ($setup_path), hold $hold ps ($hold_path)"
+  }
 
   foreach instance [concat top $slices] {
     set times [dict values [dict filter $late script {pin time} { expr {[scope_of $pin] eq $instance} }]]

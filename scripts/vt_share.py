@@ -57,32 +57,62 @@ def count_level(path, module):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", required=True, metavar="MODULE=NETLIST")
+    parser.add_argument("--top", metavar="MODULE", help="level that places the others, for the share as placed")
     parser.add_argument("--limit", type=float, default=25.0)
     parser.add_argument("--label", default="final")
     args = parser.parse_args()
 
-    failed = False
-    print(f"netlists: {args.label}")
-    print(f"{'level':<12}{'cells':>8}{'RVT':>8}{'LVT':>8}{'SLVT':>8}{'SLVT %':>9}  not counted")
+    levels = {}
     for entry in args.level:
         module, _, path = entry.partition("=")
         if not path:
             raise SystemExit(f"VT SHARE FAIL: level {entry} is not MODULE=NETLIST")
-        counts, others, physical = count_level(path, module)
+        levels[module] = count_level(path, module)
+
+    rows = []
+    problems = []
+    for module, (counts, others, physical) in levels.items():
+        left_out = [f"{physical} tap, fill or decap"] + [f"{count} {master}" for master, count in sorted(others.items())]
+        rows.append((module, counts, ", ".join(left_out)))
+
+    # as placed: the top's own cells and every placed instance of the other levels
+    if args.top:
+        if args.top not in levels:
+            raise SystemExit(f"VT SHARE FAIL: --top {args.top} is not one of the levels")
+        counts, others, _ = levels[args.top]
+        placed = Counter(counts)
+        parts = [args.top]
+        for module, (level_counts, _, _) in levels.items():
+            if module == args.top:
+                continue
+            copies = others[module]
+            if copies == 0:
+                problems.append(f"{args.top} places no {module}")
+            for flavour, count in level_counts.items():
+                placed[flavour] += copies * count
+            parts.append(f"{copies} {module}")
+        rows.append(("as placed", placed, " and ".join(parts)))
+
+    failed = []
+    print(f"netlists: {args.label}")
+    print(f"{'level':<12}{'cells':>8}{'RVT':>8}{'LVT':>8}{'SLVT':>8}{'SLVT %':>9}  note")
+    for name, counts, note in rows:
         cells = sum(counts.values())
         if cells == 0:
-            print(f"VT SHARE FAIL: {module} has no standard cells in {path}")
-            failed = True
+            problems.append(f"{name} has no standard cells")
             continue
         share = 100.0 * counts["SL"] / cells
-        left_out = [f"{physical} tap, fill or decap"] + [f"{count} {master}" for master, count in sorted(others.items())]
-        print(f"{module:<12}{cells:>8}{counts['R']:>8}{counts['L']:>8}{counts['SL']:>8}{share:>8.2f}%  {', '.join(left_out)}")
+        print(f"{name:<12}{cells:>8}{counts['R']:>8}{counts['L']:>8}{counts['SL']:>8}{share:>8.2f}%  {note}")
         if share > args.limit:
-            failed = True
-    print("counted: standard-cell instances of each level's own netlist, by the Vt suffix of the master "
-          "(_R, _L, _SL); taps, fillers, decaps, SRAMs and hardened blocks are not counted")
-    print(f"VT SHARE {'FAIL' if failed else 'PASS'}: SLVT limit {args.limit:g}% of cells on each level ({args.label})")
-    return 1 if failed else 0
+            failed.append(f"{name} {share:.2f}%")
+    print("counted: standard-cell instances by the Vt suffix of the master (_R, _L, _SL); taps, fillers, "
+          "decaps and SRAMs are not counted, and a hardened block counts as its own level's cells")
+    scope = "on each level and as placed" if args.top else "on each level"
+    if problems or failed:
+        print(f"VT SHARE FAIL: {', '.join(problems + failed)} (SLVT limit {args.limit:g}% of cells {scope}, {args.label})")
+        return 1
+    print(f"VT SHARE PASS: SLVT limit {args.limit:g}% of cells {scope} ({args.label})")
+    return 0
 
 
 if __name__ == "__main__":
