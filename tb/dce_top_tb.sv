@@ -46,7 +46,7 @@ module dce_top_tb;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int DRAIN_CYCLES = 19;
   localparam int READY_RESET_BOUND = 6;
-  localparam int START_READY_BOUND = 3;
+  localparam int START_READY_BOUND = 1;
   localparam int AXI_TIMEOUT = 400;
   localparam int REPORT_LIMIT = 100;
 
@@ -194,6 +194,13 @@ module dce_top_tb;
   bit snap_aresetn;
   bit snap_aclk;
 
+  // s_axi_aclk after each core edge; a value that the core domain takes at edge e reaches the
+  // register port through a hold register that loads where s_axi_aclk falls, so a sample at an
+  // s_axi_aclk rise sees the core domain as it was after the edge before the last fall
+  localparam int HISTORY = 256;
+  bit aclk_history [HISTORY];
+  int last_rise_cycle = 0;
+
   // core reset control, owned by the core-cycle process
   int core_reset_hold = 24;
   int core_reset_age = 0;
@@ -236,6 +243,26 @@ module dce_top_tb;
   bit drain_irq_armed = 0;
   int next_token = 1;
 
+  // stripe end and counters as the register port must see them
+  typedef struct {
+    int tag;
+    int dead;
+    int repaired;
+  } slot_sum_t;
+
+  slot_sum_t slot_sums [$];
+  bit stripe_tracked = 0;
+  int stripe_end_fall = -1;
+  bit stripe_done_clear = 0;
+  bit done_known_clear = 0;
+  int last_start_issue_cycle = -1000;
+  int last_clear_issue_cycle = -1000;
+  int irq_phase_checks [2] = '{0, 0};
+  int exact_status_checks = 0;
+  int exact_counter_checks = 0;
+  int exact_release_checks = 0;
+  bit poll_counters = 0;
+
   // loader writes wait in the model until no stripe is active
   typedef struct {
     int slice;
@@ -269,6 +296,7 @@ module dce_top_tb;
   always @(negedge clk) begin
     cycle++;
     take_snapshot();
+    track_axi_phase();
     track_rises();
     core_reset_control();
     stripe_cycle();
@@ -309,6 +337,13 @@ module dce_top_tb;
       aclk_run = 0;
       return;
     end
+
+    // the synchronizer releases at s = the second edge that samples rst_n high, the divider is
+    // cleared at s + 1 and s_axi_aclk rises at s + 2
+    if (rst_n && core_resets_done > 0 && cycle == core_release_cycle + 3 && snap_aclk)
+      fail("s_axi_aclk high after s + 1, the edge of the divider's clear");
+    if (rst_n && core_resets_done > 0 && cycle == core_release_cycle + 4 && !snap_aclk)
+      fail("s_axi_aclk does not rise at s + 2");
     if (aclk_run > 0 && snap_aclk == aclk_previous) begin
       aclk_run++;
       if (snap_aclk && aclk_run > 1)
@@ -339,7 +374,9 @@ module dce_top_tb;
 
   // core cycles in which bvalid and stripe_ready were last seen rising
   bit bvalid_rise_previous = 0;
+  bit rvalid_previous = 0;
   int bvalid_rise_cycle = 0;
+  int rvalid_rise_cycle = 0;
   int ready_rise_cycle = 0;
 
   function automatic void track_rises();
@@ -347,6 +384,9 @@ module dce_top_tb;
     if (snap_bvalid && !bvalid_rise_previous)
       bvalid_rise_cycle = cycle;
     bvalid_rise_previous = snap_bvalid;
+    if (snap_rvalid && !rvalid_previous)
+      rvalid_rise_cycle = cycle;
+    rvalid_previous = snap_rvalid;
     if (stripe_ready && !ready_previous)
       ready_rise_cycle = cycle;
   endfunction
@@ -371,6 +411,76 @@ module dce_top_tb;
     snap_aclk = s_axi_aclk;
   endfunction
 
+  function automatic void track_axi_phase();
+
+    aclk_history[cycle % HISTORY] = snap_aclk;
+    if (snap_aclk && !aclk_history[(cycle - 1) % HISTORY])
+      last_rise_cycle = cycle;
+  endfunction
+
+  function automatic bit axi_rises_at(int edge_cycle);
+
+    if (edge_cycle < 2 || edge_cycle > cycle || edge_cycle <= cycle - HISTORY + 1)
+      return 0;
+    return aclk_history[edge_cycle % HISTORY] && !aclk_history[(edge_cycle - 1) % HISTORY];
+  endfunction
+
+  function automatic bit axi_falls_at(int edge_cycle);
+
+    if (edge_cycle < 2 || edge_cycle > cycle || edge_cycle <= cycle - HISTORY + 1)
+      return 0;
+    return !aclk_history[edge_cycle % HISTORY] && aclk_history[(edge_cycle - 1) % HISTORY];
+  endfunction
+
+  // last load of the hold register before a sample, -1 when not seen
+  function automatic int hold_load_before(int sample);
+
+    for (int edge_cycle = sample - 1; edge_cycle >= sample - 4; edge_cycle--)
+      if (axi_falls_at(edge_cycle))
+        return edge_cycle;
+    return -1;
+  endfunction
+
+  // a sample at an s_axi_aclk rise sees a value that the core domain took at edge taken
+  function automatic bit sample_sees(int sample, int taken);
+
+    return hold_load_before(sample) >= taken + 1;
+  endfunction
+
+  // first s_axi_aclk rise after an edge, -1 when not yet seen
+  function automatic int rise_seen_after(int edge_cycle);
+
+    for (int rise = edge_cycle + 1; rise <= edge_cycle + 4; rise++)
+      if (axi_rises_at(rise))
+        return rise;
+    return -1;
+  endfunction
+
+  // irq takes the STATUS sample one rise after the first sample that sees done
+  function automatic int irq_rise_for(int done_edge);
+
+    int sample = done_edge;
+    do begin
+      sample = rise_seen_after(sample);
+      if (sample < 0)
+        return -1;
+    end while (!sample_sees(sample, done_edge));
+    return rise_seen_after(sample);
+  endfunction
+
+  // s_axi_aclk rise after an edge as the divider will make it, with the clear after a core reset
+  function automatic int rise_after(int edge_cycle);
+
+    int rise = last_rise_cycle;
+    int clear = (rst_n ? core_release_cycle : cycle + core_reset_hold + 1) + 3;
+    while (rise <= edge_cycle) begin
+      rise += 2;
+      if (rise == clear)
+        rise++;
+    end
+    return rise;
+  endfunction
+
   function automatic void core_reset_control();
 
     if (core_reset_hold > 0) begin
@@ -378,6 +488,8 @@ module dce_top_tb;
         core_reset_age = 0;
         reset_window = 1;
         cut = '0;
+        stripe_tracked = 0;
+        stripe_end_fall = -1;
       end
       if (rst_n)
         note($sformatf("rst_n low at cycle %0d for %0d cycles", cycle, core_reset_hold));
@@ -400,6 +512,8 @@ module dce_top_tb;
       plan.delete();
       core_resets_done++;
       core_release_cycle = cycle;
+      done_known_clear = 1;
+      slot_sums.delete();
     end else if (reset_window) begin
       core_reset_age++;
     end
@@ -449,6 +563,10 @@ module dce_top_tb;
           out_index[k] = 0;
         model_stripe_active = 1;
         drain_left = 0;
+        stripe_tracked = !reset_window;
+        stripe_end_fall = -1;
+        stripe_done_clear = done_known_clear;
+        slot_sums.delete();
       end
       if (ready && !start && stripe_running && accepted >= stripe_target)
         fail($sformatf("stripe_ready still high after %0d of %0d slots", accepted, stripe_target));
@@ -459,6 +577,10 @@ module dce_top_tb;
         drain_left = DRAIN_CYCLES;
         ready_fall_cycle = cycle;
         drain_irq_armed = ctrl_register[1] && !snap_irq && !reset_window;
+        if (stripe_tracked && !reset_window) begin
+          stripe_end_fall = cycle;
+          done_known_clear = 0;
+        end
       end
       check_drain_irq();
     end
@@ -495,6 +617,7 @@ module dce_top_tb;
     // model and comparison
     model.clock(valid, ready, row, pixels, cycle);
     compare_beam();
+    add_slot_sums();
     ready_previous = ready;
 
     // loader writes reach the model once the stripe has drained
@@ -511,27 +634,125 @@ module dce_top_tb;
     end
   endfunction
 
-  // Done is set DRAIN_CYCLES after stripe_ready falls and irq follows one AXI edge after STATUS.
-  // An AXI edge that coincides with the core edge setting done may see the old or the new value,
-  // so irq may rise 2 to 4 core cycles after done, always on an AXI edge.
+  // Done is set DRAIN_CYCLES after stripe_ready falls. The STATUS sample register takes it at the
+  // first s_axi_aclk rise at least two core edges later, and irq one rise after that.
   function automatic void check_drain_irq();
 
-    int offset;
+    int done_edge;
+    int expected;
     if (!drain_irq_armed)
       return;
-    offset = cycle - ready_fall_cycle;
-    if (reset_window || !ctrl_register[1]) begin
+    if (reset_window || !ctrl_register[1] || (ctrl_register[2] && model.error_slice_slots > 0)) begin
       drain_irq_armed = 0;
       return;
     end
+    done_edge = ready_fall_cycle + DRAIN_CYCLES;
+    expected = irq_rise_for(done_edge);
     if (snap_irq) begin
-      if (offset < DRAIN_CYCLES + 2 || offset > DRAIN_CYCLES + 4 || !snap_aclk)
-        fail($sformatf("irq (done enabled) rose %0d cycles after stripe_ready fell, expected %0d to %0d on an AXI edge",
-                       offset, DRAIN_CYCLES + 2, DRAIN_CYCLES + 4));
+      if (cycle != expected)
+        fail($sformatf("irq (done enabled) rose %0d core edges after done (s_axi_aclk %0s there), expected %0d",
+                       cycle - done_edge, axi_rises_at(done_edge) ? "rises" : "falls",
+                       expected >= 0 ? expected - done_edge : axi_rises_at(done_edge) ? 4 : 5));
+      else
+        irq_phase_checks[axi_rises_at(done_edge)]++;
       drain_irq_armed = 0;
-    end else if (offset > DRAIN_CYCLES + 4) begin
-      fail($sformatf("irq (done enabled) still low %0d cycles after stripe_ready fell", offset));
+    end else if (expected >= 0 && cycle >= expected) begin
+      fail($sformatf("irq (done enabled) still low %0d core edges after done, expected %0d", cycle - done_edge, expected - done_edge));
       drain_irq_armed = 0;
+    end
+  endfunction
+
+  // dead and repaired pixels of each slot, by its stripe-pin cycle
+  function automatic void add_slot_sums();
+
+    slot_sum_t sum;
+    bit any = 0;
+    sum.tag = 0;
+    sum.dead = 0;
+    sum.repaired = 0;
+    for (int k = 0; k < SLICES; k++)
+      if (model.outputs[k].valid) begin
+        any = 1;
+        sum.tag = model.outputs[k].tag;
+        sum.dead += model.outputs[k].dead;
+        sum.repaired += model.outputs[k].repaired;
+      end
+    if (any && stripe_tracked)
+      slot_sums.push_back(sum);
+  endfunction
+
+  // counters after core edge x: SLOT_COUNT lags the cycles of the accepted slots by 3, DEAD and
+  // REPAIRED take a slot 16 edges after the edge that accepts it and UNREPAIRED 19
+  function automatic bit [31:0] counter_after(bit [7:0] address, int x);
+
+    longint dead = 0;
+    longint repaired = 0;
+    int lag = address == REG_UNREPAIRED_COUNT ? 19 : 16;
+    int slots = 0;
+    if (address == REG_SLOT_COUNT) begin
+      foreach (accepted_cycles[i])
+        if (accepted_cycles[i] <= x - 3)
+          slots++;
+      return 32'(slots);
+    end
+    foreach (slot_sums[i])
+      if (slot_sums[i].tag + 1 <= x - lag) begin
+        dead += slot_sums[i].dead;
+        repaired += slot_sums[i].repaired;
+      end
+    case (address)
+      REG_DEAD_COUNT: return 32'(dead);
+      REG_REPAIRED_COUNT: return 32'(repaired);
+      default: return 32'(dead - repaired);
+    endcase
+  endfunction
+
+  // a read's STATUS value is the sample taken at its handshake edge, a counter's the hold register
+  // at the edge after it, at which rvalid rises
+  typedef struct {
+    int handshake;
+    int release_cycle;
+    int stripes;
+  } read_context_t;
+
+  function automatic void check_read_exact(bit [7:0] address, bit [31:0] data, read_context_t context_at, int data_edge);
+
+    bit seen_end;
+    bit expected;
+    int source;
+    bit [31:0] value;
+    if (!checking || reset_window)
+      return;
+    if (address == REG_STATUS) begin
+      if (context_at.release_cycle >= 0 && context_at.release_cycle == core_release_cycle) begin
+        expected = context_at.handshake < core_release_cycle + 8;
+        exact_release_checks++;
+        if (data[STATUS_CORE_RESET] != expected)
+          fail($sformatf("STATUS.core_reset %0b in a sample %0d core edges after s, expected %0b (0 from s + 6)",
+                         data[STATUS_CORE_RESET], context_at.handshake - core_release_cycle - 2, expected));
+      end
+      if (stripe_tracked && context_at.stripes == stripes_started && context_at.handshake >= ready_rise_cycle
+          && last_start_issue_cycle < ready_rise_cycle) begin
+        seen_end = stripe_end_fall >= 0 && sample_sees(context_at.handshake, stripe_end_fall + DRAIN_CYCLES);
+        exact_status_checks++;
+        if (data[STATUS_BUSY] == seen_end
+            || (!seen_end && stripe_done_clear && data[STATUS_DONE])
+            || (seen_end && last_clear_issue_cycle < ready_rise_cycle && !data[STATUS_DONE]))
+          fail($sformatf("STATUS %08h sampled %0d core edges after done, expected busy %0b and done %0b",
+                         data, stripe_end_fall < 0 ? -1 : context_at.handshake - stripe_end_fall - DRAIN_CYCLES, !seen_end, seen_end));
+      end
+    end
+    if (address inside {REG_SLOT_COUNT, REG_DEAD_COUNT, REG_REPAIRED_COUNT, REG_UNREPAIRED_COUNT}
+        && stripe_tracked && context_at.stripes == stripes_started && last_start_issue_cycle < ready_rise_cycle) begin
+      source = hold_load_before(data_edge) - 1;
+      if (source >= ready_rise_cycle && hold_load_before(data_edge) >= 0) begin
+        value = counter_after(address, source);
+        exact_counter_checks++;
+        if (data != value)
+          fail($sformatf("counter %02h reads %0d with the core domain %0d edges after stripe_ready %0s, expected %0d",
+                         address, data, source - (stripe_end_fall < 0 ? ready_rise_cycle : stripe_end_fall),
+                         stripe_end_fall < 0 ? "rose" : "fell", value));
+      end
     end
   endfunction
 
@@ -723,6 +944,8 @@ module dce_top_tb;
   int write_present_cycle = 0;
   int write_response_cycle = 0;
   int read_accept_cycle = 0;
+  int write_handshake_edge = 0;
+  int read_handshake_edge = 0;
   bit axi_abort = 0;
 
   task automatic axi_drop();
@@ -740,6 +963,8 @@ module dce_top_tb;
     bit aw_done = 0;
     bit w_done = 0;
     bit presented = 0;
+    int start_issue;
+    int release_cycle;
     int aw_wait;
     int w_wait;
     int b_wait;
@@ -751,6 +976,11 @@ module dce_top_tb;
       axi_edge();
     if (!s_axi_aresetn)
       return;
+    start_issue = last_start_issue_cycle;
+    if (address == REG_COMMAND && strobe == 4'hF && data[0])
+      last_start_issue_cycle = cycle;
+    if (address == REG_COMMAND && strobe == 4'hF && data[3])
+      last_clear_issue_cycle = cycle;
     aw_wait = random_delay();
     w_wait = random_delay();
     b_wait = random_delay();
@@ -800,6 +1030,8 @@ module dce_top_tb;
       end
     end
     write_accept_cycle = cycle;
+    write_handshake_edge = cycle + 1;
+    release_cycle = reset_window ? -1 : core_release_cycle;
     write_accepts++;
     if (address == REG_COMMAND && data[3:0] == COMMAND_START[3:0] && strobe == 4'hF) begin
       token = next_token++;
@@ -832,6 +1064,17 @@ module dce_top_tb;
       end
     end
 
+    // STATUS.core_reset reads 0 from s + 6, and a COMMAND write is refused until then
+    if (address == REG_COMMAND && checking && !reset_window && release_cycle >= 0 && release_cycle == core_release_cycle
+        && write_handshake_edge < core_release_cycle + 8) begin
+      exact_release_checks++;
+      if (response != SLVERR)
+        fail($sformatf("COMMAND write with its handshake %0d core edges after s answered %0d, expected SLVERR until s + 6",
+                       write_handshake_edge - core_release_cycle - 2, response));
+    end
+    if (response == SLVERR && last_start_issue_cycle >= start_issue && address == REG_COMMAND && data[0])
+      last_start_issue_cycle = start_issue;
+
     // a refused START must not have started anything
     if (token != 0 && response != OKAY) begin
       foreach (consumed_tokens[i])
@@ -850,6 +1093,7 @@ module dce_top_tb;
     int ar_wait;
     int r_wait;
     int guard = 0;
+    read_context_t context_at;
 
     response = ABORTED;
     data = '0;
@@ -882,6 +1126,10 @@ module dce_top_tb;
       end
     end
     read_accept_cycle = cycle;
+    context_at.handshake = cycle + 1;
+    context_at.release_cycle = reset_window ? -1 : core_release_cycle;
+    context_at.stripes = stripes_started;
+    read_handshake_edge = context_at.handshake;
 
     guard = 0;
     forever begin
@@ -908,6 +1156,8 @@ module dce_top_tb;
     end
     if (response != OKAY && data != 0)
       fail($sformatf("AXI read of %02h answered %0d with data %08h, expected 0", address, response, data));
+    if (response == OKAY)
+      check_read_exact(address, data, context_at, rvalid_rise_cycle);
   endtask
 
   // one process per AXI direction holds the handshake code, so that callers stay small
@@ -1270,8 +1520,10 @@ module dce_top_tb;
     write_expect(REG_COMMAND, COMMAND_CLEAR);
     for (int poll = 0; poll < 40; poll++) begin
       status_read(status);
-      if (status[4:2] == 3'b000)
+      if (status[4:2] == 3'b000) begin
+        done_known_clear = 1;
         return;
+      end
     end
     fail($sformatf("clear_flags left STATUS %08h", status));
   endtask
@@ -1296,7 +1548,8 @@ module dce_top_tb;
         fail("stripe_ready not high 4 core cycles after the START response");
     end
 
-    // bvalid rises no earlier than the core takes START, IDLE ends one cycle later and OPEN lasts two
+    // stripe_ready rises at most 3 edges after the core takes START (IDLE ends one cycle later and OPEN
+    // lasts two), and bvalid no earlier than the register port's first sample of it, 2 edges after
     if (loader_idle && stripes_started != started && ready_rise_cycle - bvalid_rise_cycle > START_READY_BOUND)
       fail($sformatf("stripe_ready rose %0d core cycles after bvalid of the START, expected at most %0d",
                      ready_rise_cycle - bvalid_rise_cycle, START_READY_BOUND));
@@ -1306,7 +1559,11 @@ module dce_top_tb;
 
     int limit = 4 * slots_register + 4000;
     int begin_cycle = cycle;
+    bit [7:0] counters [4] = '{REG_SLOT_COUNT, REG_DEAD_COUNT, REG_REPAIRED_COUNT, REG_UNREPAIRED_COUNT};
+    bit [31:0] value;
     forever begin
+      if (poll_counters)
+        read_register(counters[$urandom_range(3)], value);
       status_read(status);
       if (status[STATUS_DONE] && !status[STATUS_BUSY])
         break;
@@ -1315,7 +1572,7 @@ module dce_top_tb;
         return;
       end
     end
-    if (stripe_running || cycle - last_accept_cycle <= DRAIN_CYCLES)
+    if (stripe_running || stripe_end_fall < 0 || !sample_sees(read_handshake_edge, stripe_end_fall + DRAIN_CYCLES))
       fail("STATUS.done before the stripe drained");
   endtask
 
@@ -1408,9 +1665,33 @@ module dce_top_tb;
     wait (rst_n == 0);
   endtask
 
+  // a COMMAND write refused with its handshake at or after s + 6, where STATUS.core_reset reads 0
+  static function void refused_after_release(string what);
+    if (!reset_window && write_handshake_edge >= core_release_cycle + 8)
+      fail($sformatf("%0s refused with its handshake %0d core edges after s, expected OKAY from s + 6",
+                     what, write_handshake_edge - core_release_cycle - 2));
+  endfunction
+
   static task wait_core_released();
 
     wait (core_resets_done != core_releases_before);
+  endtask
+
+  // returns after the s_axi_aclk rise from which a read or write with fixed timing has its handshake
+  // at target, the fourth rise after the next one
+  static task wait_handshake(int target, output bit reached);
+    int rise;
+    reached = 0;
+    forever begin
+      axi_edge();
+      rise = cycle + 1;
+      repeat (4)
+        rise = rise_after(rise);
+      if (rise >= target) begin
+        reached = rise == target;
+        return;
+      end
+    end
   endtask
 
   // figures for the workload
@@ -1933,6 +2214,7 @@ module dce_top_tb;
     for (int attempt = 0; attempt < 20 && write_response != OKAY; attempt++) begin
       if (write_response != SLVERR)
         fail($sformatf("START after core reset answered %0d", write_response));
+      refused_after_release("START");
       axi_write(REG_COMMAND, COMMAND_START, 4'hF, write_response);
     end
     if (write_response != OKAY)
@@ -2028,8 +2310,47 @@ module dce_top_tb;
       fm_check(3, 1, row, scenario_field[3][row]);
     end
     command_meets_core_reset();
+    release_probes();
     set_ctrl(3'b001);
     run_stripe(80, 40, 40);
+  endtask
+
+  // a STATUS read and a COMMAND write with the handshake on each s_axi_aclk rise from s + 2 to s + 8;
+  // STATUS.core_reset reads 0 from s + 6 and a COMMAND write is refused before
+  static task release_probes();
+    int release_edge;
+    int target;
+    int response;
+    bit reached;
+    bit [31:0] data;
+
+    note($sformatf("STATUS reads and COMMAND writes around the core reset release at cycle %0d", cycle));
+    for (int kind = 0; kind < 2; kind++)
+      for (int step = 1; step <= 4; step++) begin
+        core_reset(CORE_RESET_CYCLES);
+        release_edge = cycle + core_reset_hold + 3;
+        target = release_edge + 2 * step;
+        fixed_timing = 1;
+        wait_handshake(target, reached);
+        if (!reached)
+          fail($sformatf("no handshake at s + %0d after the core reset", 2 * step));
+        if (kind == 0) begin
+          axi_read(REG_STATUS, data, response);
+          if (read_handshake_edge != target)
+            fail($sformatf("STATUS read meant for s + %0d had its handshake at s + %0d", 2 * step, read_handshake_edge - release_edge));
+          else if (response != OKAY || data[STATUS_CORE_RESET] != (step < 3))
+            fail($sformatf("STATUS read at s + %0d: response %0d, STATUS %08h", 2 * step, response, data));
+        end else begin
+          axi_write(REG_COMMAND, COMMAND_CLEAR, 4'hF, response);
+          if (write_handshake_edge != target)
+            fail($sformatf("COMMAND write meant for s + %0d had its handshake at s + %0d", 2 * step, write_handshake_edge - release_edge));
+          else if (response != (step < 3 ? SLVERR : OKAY))
+            fail($sformatf("COMMAND write at s + %0d answered %0d", 2 * step, response));
+        end
+        fixed_timing = 0;
+        wait_core_released();
+      end
+    read_expect(REG_STATUS, 32'h0, 32'h3F);
   endtask
 
   // rst_n falls at each offset of a loader read's COMMAND write; the write ends OKAY or SLVERR and
@@ -2198,6 +2519,7 @@ module dce_top_tb;
         for (int attempt = 0; attempt < 30 && response != OKAY; attempt++) begin
           if (response != SLVERR)
             fail($sformatf("loader read after the core reset answered %0d", response));
+          refused_after_release("loader read");
           axi_write(REG_COMMAND, COMMAND_FM_READ, 4'hF, response);
         end
         if (response != OKAY)
@@ -2404,8 +2726,87 @@ module dce_top_tb;
     run_stripe(20, 40, 40);
     clear_flags();
     check_irq(32'h0);
+    stripe_end_sweep();
     set_ctrl(3'b001);
     shift_mode_clock();
+  endtask
+
+  // STATUS and counters read so that the register port samples on and around the edges at which the
+  // counters settle and done is set, with done at a rising and at a falling s_axi_aclk edge; irq
+  // after each stripe. Offsets count from the edge at which stripe_ready falls.
+  static task stripe_end_sweep();
+    bit [7:0] addresses [$] = '{REG_SLOT_COUNT, REG_SLOT_COUNT, REG_DEAD_COUNT, REG_DEAD_COUNT, REG_UNREPAIRED_COUNT,
+                                REG_UNREPAIRED_COUNT, REG_STATUS, REG_STATUS, REG_STATUS, REG_STATUS, REG_STATUS, REG_STATUS};
+    int offsets [$] = '{1, 2, 15, 16, 18, 19, DRAIN_CYCLES - 2, DRAIN_CYCLES - 1, DRAIN_CYCLES, DRAIN_CYCLES + 1,
+                        DRAIN_CYCLES + 2, DRAIN_CYCLES + 3};
+    bit covered [$];
+    int irq_before [2];
+    int dense_row;
+    int dense_count = -1;
+    int count;
+    int length;
+    int fall;
+    int target;
+    int left;
+    bit reached;
+    bit [31:0] data;
+    bit [31:0] status;
+    int response;
+
+    note($sformatf("reads around the stripe end at cycle %0d", cycle));
+    foreach (rows_in_use[i]) begin
+      count = 0;
+      for (int k = 0; k < SLICES; k++)
+        count += $countones(scenario_mask[k][rows_in_use[i]]);
+      if (count > dense_count) begin
+        dense_count = count;
+        dense_row = rows_in_use[i];
+      end
+    end
+    foreach (offsets[i])
+      covered.push_back(0);
+    left = offsets.size();
+    irq_before = irq_phase_checks;
+    set_ctrl(3'b011);
+    first_slot_gap = 0;
+    for (int stripe = 0; stripe < 16 && (left > 0 || irq_phase_checks[0] == irq_before[0] || irq_phase_checks[1] == irq_before[1]); stripe++) begin
+      length = 24 + stripe % 2;
+      build_plan(length, 40, 40);
+      plan[length - 2] = slot_of(dense_row, random_pixels(0));
+      plan[length - 1] = slot_of(dense_row, random_pixels(0));
+      start_stripe(length);
+      fall = ready_rise_cycle + length;
+      fixed_timing = 1;
+      foreach (offsets[i]) begin
+        target = fall + offsets[i];
+        if (covered[i] || rise_after(target - 1) != target || target < cycle + 12)
+          continue;
+        wait_handshake(target, reached);
+        if (!reached)
+          continue;
+        axi_read(addresses[i], data, response);
+        if (read_handshake_edge != target)
+          fail($sformatf("read of %02h meant for stripe_ready fall + %0d had its handshake at + %0d",
+                         addresses[i], offsets[i], read_handshake_edge - fall));
+        else begin
+          covered[i] = 1;
+          left--;
+          note($sformatf("read of %02h at stripe_ready fall + %0d (s_axi_aclk %0s at done): %08h", addresses[i], offsets[i],
+                         (fall + DRAIN_CYCLES - target) % 2 == 0 ? "rises" : "falls", data));
+        end
+      end
+      fixed_timing = 0;
+      wait_stripe_done(status);
+      if (stripe_end_fall != fall)
+        fail($sformatf("stripe of %0d slots ended %0d cycles after stripe_ready rose", length, stripe_end_fall - ready_rise_cycle));
+      check_counters(status);
+    end
+    foreach (offsets[i])
+      if (!covered[i])
+        fail($sformatf("no read of %02h at stripe_ready fall + %0d", addresses[i], offsets[i]));
+    if (irq_phase_checks[0] == irq_before[0] || irq_phase_checks[1] == irq_before[1])
+      fail($sformatf("irq checked after done at %0d falling and %0d rising s_axi_aclk edges",
+                     irq_phase_checks[0] - irq_before[0], irq_phase_checks[1] - irq_before[1]));
   endtask
 
   // Shift mode bypasses the divider, so s_axi_aclk is clk. The functional checks stop first,
@@ -2436,6 +2837,7 @@ module dce_top_tb;
     make_scenario($urandom_range(16, 8), $urandom_range(1));
     load_scenario();
     stripes = $urandom_range(4, 3);
+    poll_counters = 1;
     for (int s = 0; s < stripes; s++) begin
       set_ctrl({1'($urandom_range(1)), 1'($urandom_range(1)), 1'($urandom_range(99) < 85)});
       first_slot_gap = $urandom_range(1);
@@ -2445,6 +2847,7 @@ module dce_top_tb;
       if ($urandom_range(1))
         load_row(rows_in_use[$urandom_range(rows_in_use.size() - 1)]);
     end
+    poll_counters = 0;
     set_ctrl(3'b001);
   endtask
 
@@ -2490,6 +2893,8 @@ module dce_top_tb;
     total = failures + model.model_errors();
     $display("note: %0d beam slots checked, %0d stripes, %0d core resets, %0d plan overruns, %0d repaired and %0d carried pixels",
              slots_checked, stripes_started, core_resets_done, plan_overruns, pixels_repaired, pixels_carried);
+    $display("note: exact reads: %0d STATUS in and after a stripe, %0d counters, %0d STATUS.core_reset and COMMAND responses after rst_n rose; irq after done at %0d falling and %0d rising s_axi_aclk edges",
+             exact_status_checks, exact_counter_checks, exact_release_checks, irq_phase_checks[0], irq_phase_checks[1]);
     if (total == 0)
       $display("BENCH PASS");
     else
