@@ -11,6 +11,7 @@ include flow/top_backend.mk
 include flow/top_gds.mk
 include flow/top_eco.mk
 include flow/checks_sim.mk
+include flow/checks_unit.mk
 include flow/checks_power.mk
 include flow/flat.mk
 
@@ -20,6 +21,7 @@ help:
 	@echo "make ci               checks that run at every landing"
 	@echo "make bench            sign-off bench runs at both levels"
 	@echo "make mutants          bench, then mutants, at the top level"
+	@echo "make unit-benches     unit benches of the loader, input stage and slice, with their mutants"
 	@echo "make slice-place      slice flow through detailed placement"
 	@echo "make top-place        top flow through detailed placement"
 	@echo "make early            constraint checks before routing, both levels"

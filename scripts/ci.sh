@@ -43,6 +43,7 @@ fi
 step lock signoff lock
 step top_bench signoff run signoff/dce_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/dce_top.function
 step slice_bench signoff run signoff/dce_slice.toml -j 8 --only lock,design,bench,coverage --out build/ci/dce_slice.function
+step unit_benches make unit-benches
 
 # slice flow through placement, with its own checks
 step slice_place make slice-place

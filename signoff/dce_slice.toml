@@ -128,3 +128,9 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no clock gate, divider or reset synchronizer of its own, so nothing in it depends on the test mode; the pin keeps the spine-edge port list that the interface specifies"
+
+# the slice alone against the reference model, with resets inside stripes
+[[extra_bench]]
+top = "dce_slice_tb"
+files = ["model/dce_model.sv", "tb/dce_slice_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=resets +seed=2", "+test=resets +seed=3", "+test=random +seed=4 +stripes=40"]
