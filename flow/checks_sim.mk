@@ -2,7 +2,7 @@ SIMCHECKS = $(CURDIR)/build/simchecks
 SLICE_NETLIST ?= build/slice/results/asap7/dce_slice/base/6_final.v
 TOP_NETLIST ?= build/top/orfs/results/asap7/dce_top/base/6_final.v
 
-.PHONY: scan-shift reset-four-state sim-checks-bad
+.PHONY: scan-shift reset-four-state reset-routed sim-checks-bad
 
 # scan shift of every chain, slice alone and chip with the slice linked into all eight instances
 scan-shift:
@@ -15,6 +15,10 @@ scan-shift:
 # power-up of the RTL with every register unknown
 reset-four-state:
 	bash scripts/reset_four_state.sh $(SIMCHECKS)/reset good
+
+# both resets at their minimum lengths on the routed chip, from random and all-ones register states
+reset-routed:
+	bash scripts/reset_routed.sh $(SIMCHECKS)/reset_routed good $(SLICE_NETLIST) $(TOP_NETLIST)
 
 # each of the above on inputs that must fail
 sim-checks-bad:

@@ -43,20 +43,29 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 start=$SECONDS
 
+# Two runs must never share an output folder, and the cell models are shared by every run, so they
+# are written once under a lock and renamed into place whole.
+exec 9> "$out/.lock"
+flock -n 9 || fail "another run is using $out"
+
 # cell models
 # The Liberty functions of every flavour give models that Verilator reads. Clock gates have no
 # function there, so the project's ICG model is used, and the SRAM model comes from tb/models.
 cells=$out/../cells/asap7_cells.v
+mkdir -p "$(dirname "$cells")"
+exec 8> "$cells.lock"
+flock 8
 if [ ! -s "$cells" ]; then
-  mkdir -p "$(dirname "$cells")"
   reads=""
   for lib in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}_{RVT,LVT,SLVT}_TT_*.lib*; do
     reads+="read_liberty -ignore_miss_func $lib; "
   done
-  yosys -q -l "$cells.log" -p "$reads write_verilog -noattr $cells.new" >/dev/null \
+  partial=$(mktemp "$cells.XXXXXX")
+  yosys -q -l "$cells.log" -p "$reads write_verilog -noattr $partial" >/dev/null \
     || fail "cell models from Liberty, see $cells.log"
-  mv "$cells.new" "$cells"
+  mv "$partial" "$cells"
 fi
+exec 8>&-
 cat > "$out/fakeram_stub.v" <<'EOF'
 (* blackbox *)
 module fakeram_256x64 (output [63:0] rd_out, input [7:0] addr_in, input we_in, input [63:0] wd_in,
@@ -89,11 +98,21 @@ fi
 [ $level = chip ] && printf '`verilator_config\nhier_block -module "dce_slice"\n' > "$out/hierarchy.vlt"
 build_start=$SECONDS
 rm -rf "$out/obj"
-verilator --binary --timing --threads 1 --top-module scan_shift_tb -Mdir "$out/obj" -j "$jobs" \
+
+# Verilator's --build runs its makefile for --hierarchical in parallel, where one rule names two
+# targets of the slice's verilation. Both run at once into one folder, and the slice's compile
+# starts when the first ends while the second rewrites its headers in place. Verilation alone
+# runs each block once, in order, and one make then compiles them.
+verilator --cc --exe --main --timing --threads 1 --top-module scan_shift_tb -Mdir "$out/obj" -j "$jobs" \
   --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   "${verilator_options[@]}" "$root/tb/scan_shift_tb.sv" "$cells" "$root/tb/models/ICGx4_ASAP7_75t_R.v" \
   "$root/tb/models/fakeram_256x64.v" "${netlists[@]}" > "$out/verilator.log" 2>&1 \
-  || fail "verilator build, see $out/verilator.log"
+  || fail "verilation, see $out/verilator.log"
+make -C "$out/obj" -f Vscan_shift_tb.mk -j "$jobs" > "$out/make.log" 2>&1 \
+  || fail "compile, see $out/make.log"
+if grep -q "__hierMkArgs.f" "$out/make.log"; then
+  fail "the compile verilated a block again, see $out/make.log"
+fi
 echo "build: $((SECONDS - build_start)) s"
 run_start=$SECONDS
 "$out/obj/Vscan_shift_tb" +lengths="$out/lengths.hex" +verilator+rand+reset+2 +verilator+seed+7 \

@@ -40,6 +40,7 @@ step floorplan_top env TOP_ROUTED=1 make top-check TOP_PLACED_ODB=build/top/orfs
 step flat_timing make flat-timing
 step scan_shift make scan-shift
 step reset_four_state make reset-four-state
+step reset_routed make reset-routed
 step vt_share make vt-share
 step idle_power make idle-power
 step ir_sum make ir-sum

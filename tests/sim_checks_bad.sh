@@ -6,6 +6,7 @@ top_netlist=$2
 out=$root/build/simchecks/bad
 scan_cases=$root/tests/cases/scan_shift_bad.txt
 reset_cases=$root/tests/cases/reset_four_state_bad.txt
+reset_routed_cases=$root/tests/cases/reset_routed_bad.txt
 wrong=()
 
 fail() {
@@ -13,7 +14,7 @@ fail() {
   exit 1
 }
 
-for input in "$slice_netlist" "$top_netlist" "$scan_cases" "$reset_cases"; do
+for input in "$slice_netlist" "$top_netlist" "$scan_cases" "$reset_cases" "$reset_routed_cases"; do
   [ -f "$input" ] || fail "missing $input"
 done
 rm -rf "$out"
@@ -143,6 +144,41 @@ while read -r plusargs reason; do
     wrong+=("reset-four-state passed with $plusargs ($reason)")
   fi
 done < "$reset_cases"
+
+# routed chip with a core reset too short to flush, or with a slice reset tied inactive
+index=0
+while read -r edit slice plusargs state message; do
+  case $edit in
+    ''|'#'*) continue ;;
+  esac
+  index=$((index + 1))
+  [ "$plusargs" = "-" ] && plusargs=""
+  folder=$root/build/simchecks/reset_routed
+  netlist=$top_netlist
+  if [ "$edit" = "tie-reset" ]; then
+    folder=$out/reset_routed_$index
+    netlist=$out/dce_top_reset_$index.v
+    python3 - "$top_netlist" "$netlist" "$slice" <<'EOF' || fail "netlist edit for case $index"
+import sys
+
+source, target, slice = sys.argv[1:]
+text = open(source).read()
+pin = f".rst_n(\\u_station_{slice}.slice_rst_n )"
+if text.count(pin) != 1:
+    sys.exit(f"{pin} found {text.count(pin)} times")
+open(target, "w").write(text.replace(pin, ".rst_n(1'b1)"))
+EOF
+  fi
+  bash "$root/scripts/reset_routed.sh" "$folder" bad_$index "$slice_netlist" "$netlist" $plusargs \
+    > "$out/reset_routed_$index.log" 2>&1 < /dev/null
+  status=$?
+  seen=$(grep -m 1 -F "$message" "$folder/bad_$index/$state.log" 2>/dev/null)
+  echo "reset-routed ($edit $slice $plusargs, $state): $seen"
+  grep -E '^FAIL reset-routed' "$out/reset_routed_$index.log" | sed 's/^/  /'
+  if [ $status -eq 0 ] || [ -z "$seen" ]; then
+    wrong+=("reset-routed ($edit $slice $plusargs) passed or did not report '$message' in run $state")
+  fi
+done < "$reset_routed_cases"
 
 if [ ${#wrong[@]} -gt 0 ]; then
   printf '%s\n' "${wrong[@]}"
