@@ -3,7 +3,7 @@
 SLICE_BACKEND = $(CURDIR)/flow/slice/backend.mk
 SLICE_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_BACKEND) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)' WORK_HOME=$(SLICE_WORK)
-SLICE_CTS_INPUTS = $(SLICE_CONFIG) $(SLICE_BACKEND) flow/slice/pre_cts.tcl flow/slice/post_cts.tcl \
+SLICE_CTS_INPUTS = $(SLICE_CONFIG) $(SLICE_BACKEND) flow/slice/pre_cts.tcl flow/slice/post_cts.tcl flow/slice/clock_leaves.tcl \
   flow/common/sram_clocks.tcl flow/common/set_rc.tcl flow/slice/flow.sdc constraints/dce_slice.sdc \
   constraints/dce_slice_budgets.tcl
 SLICE_FINAL_ODB = $(SLICE_RESULTS)/6_final.odb
