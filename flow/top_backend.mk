@@ -63,21 +63,29 @@ $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.done top-force
 TOP_HOLD_ECO = HOLD_ECO_ODB=$(TOP_RESULTS)/5_1_grt.odb HOLD_ECO_MARGIN=10 HOLD_ECO_SLEW_MARGIN=40 \
   SLICE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   PROJECT_DIR=$(CURDIR) DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)'
-# func at FF comes last, so that it sees the delay that the shift sessions put before s_axi_aclk
-TOP_HOLD_ECO_SESSIONS = func:slow shift:slow shift:fast func:fast
+# mode:corner:step. Hold in func is repaired with both corners loaded, so that no hold cell breaks
+# setup at SS; the sessions of one corner then repair the AXI clocks' paths, which that session
+# leaves out, func at FF after the shift sessions so that it sees the delay cells before
+# s_axi_aclk. Setup at SS is repaired after every hold cell, hold checked again at both corners
+# and at FF, and the last session reports setup at SS as detailed routing gets it (run r16:
+# +10.0 ps at SS, +10.0 ps hold at FF on r14's tree).
+TOP_HOLD_ECO_SESSIONS = func:slow:design func:both:hold shift:slow:hold shift:fast:hold func:fast:hold \
+  func:slow:setup func:both:hold func:fast:hold func:slow:report
 TOP_HOLD_ECO_SDC_func = $(CURDIR)/constraints/dce_top.sdc
 TOP_HOLD_ECO_SDC_shift = $(CURDIR)/constraints/dce_top_shift.sdc
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route*
 	cp $(TOP_RESULTS)/5_1_grt_flow.odb $(TOP_RESULTS)/5_1_grt.odb
+	index=0; \
 	for session in $(TOP_HOLD_ECO_SESSIONS); do \
-	  mode=$${session%:*}; corner=$${session#*:}; \
-	  log=$(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$${mode}_$$corner.log; \
+	  IFS=: read mode corner step <<< "$$session"; \
+	  index=$$((index + 1)); \
+	  log=$(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$${index}_$${mode}_$${corner}_$$step.log; \
 	  if [ $$mode = func ]; then sdc=$(TOP_HOLD_ECO_SDC_func); else sdc=$(TOP_HOLD_ECO_SDC_shift); fi; \
-	  $(TOP_HOLD_ECO) HOLD_ECO_MODE=$$mode HOLD_ECO_CORNER=$$corner HOLD_ECO_SDC=$$sdc \
+	  $(TOP_HOLD_ECO) HOLD_ECO_MODE=$$mode HOLD_ECO_CORNER=$$corner HOLD_ECO_STEP=$$step HOLD_ECO_SDC=$$sdc \
 	    openroad -no_init -no_splash -threads 12 -exit flow/top/hold_eco.tcl </dev/null > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; \
-	  grep -q "hold_eco $$mode $$corner: written" $$log || exit 1; \
+	  grep -q "hold_eco $$mode $$corner $$step: done" $$log || exit 1; \
 	  grep "^hold_eco" $$log; \
 	done
 	$(TOP_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -16,6 +16,10 @@ export HOLD_SLACK_MARGIN = 8
 export POST_CTS_TCL =
 
 # routing
+# The flow's own repair after global routing is left out. It loads both corners, took an hour
+# for hold alone in r14, and the repair sessions of flow/top/hold_eco.tcl, one mode and corner a
+# session as sign-off times them, take its place.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -2,7 +2,12 @@
 # The divider's register is an ordinary sink of the core tree, so the AXI registers receive their
 # clock one full insertion delay later than the core registers, plus the divider and the AXI
 # tree. The divider's clock pin is moved to the core tree net whose driver switches early enough
-# that the AXI registers' mean arrival meets the core registers' mean arrival.
+# that the AXI registers' mean arrival at SS lies halfway between the core registers' mean and
+# latest arrivals. The AXI path is mostly cells (the divider's clock-to-output, the bypass gate,
+# the output buffer and the AXI tree) and shrinks more at FF than the core trunk's wires do:
+# balanced to the core mean at SS, the AXI registers came 58 ps before the core mean at FF and
+# 22 ps before the earliest core register, which took the flat skew at FF to 102.5 ps (run r15).
+# Halfway to the latest arrival keeps them inside the core registers' spread at both corners.
 
 proc register_arrivals {} {
   set core {}
@@ -27,7 +32,7 @@ proc register_arrivals {} {
     error "clock balance: no core or no AXI registers found"
   }
   return [list [expr {[tcl::mathop::+ {*}$core] / [llength $core]}] \
-    [expr {[tcl::mathop::+ {*}$axi] / [llength $axi]}]]
+    [expr {[tcl::mathop::+ {*}$axi] / [llength $axi]}] [tcl::mathfunc::max {*}$core]]
 }
 
 proc balance_divided_clock {} {
@@ -37,11 +42,12 @@ proc balance_divided_clock {} {
     error "clock balance: no divider register"
   }
   set clock_pin [get_pins {u_clock_divider.divide_q$_DFF_P_/CLK}]
-  lassign [register_arrivals] core axi
+  lassign [register_arrivals] core axi core_latest
   set divider_arrival [get_property $clock_pin arrival_max_rise]
-  set target [expr {$divider_arrival - ($axi - $core)}]
-  puts [format "clock balance: core %.1f ps, AXI %.1f ps, divider clock %.1f ps, target %.1f ps" \
-    $core $axi $divider_arrival $target]
+  set axi_target [expr {($core + $core_latest) / 2}]
+  set target [expr {$divider_arrival + $axi_target - $axi}]
+  puts [format "clock balance: core %.1f ps (latest %.1f ps), AXI %.1f ps, AXI target %.1f ps, divider clock %.1f ps, target %.1f ps" \
+    $core $core_latest $axi $axi_target $divider_arrival $target]
 
   # ungated tree nets only, near the target arrival, the closest one
   # With the core clock trunk the core registers come some 170 ps earlier than the tree builder
@@ -93,8 +99,9 @@ proc balance_divided_clock {} {
     odb::dbNet_destroy $own_net
   }
   estimate_parasitics -placement
-  lassign [register_arrivals] core axi
-  puts [format "clock balance: divider on the net of %s, core %.1f ps, AXI %.1f ps" [$best getName] $core $axi]
+  lassign [register_arrivals] core axi core_latest
+  puts [format "clock balance: divider on the net of %s, core %.1f ps (latest %.1f ps), AXI %.1f ps" \
+    [$best getName] $core $core_latest $axi]
 }
 
 # divider bypass against the core clock

@@ -73,7 +73,6 @@ export GPL_TIMING_DRIVEN = 0
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -1,20 +1,23 @@
-# repair of the globally routed top, one mode and corner a session
-# The flow repairs in one session with the slow and fast corners loaded. There the divided AXI
-# clock gets a latency that mixes the two corners, so the core-to-AXI and AXI port paths were
-# left with hold misses (run record r08) that a session with one corner, as sign-off times them,
-# shows. This stage repairs them on 5_1_grt.odb before detailed routing, in this order:
-#   func slow   slew and capacitance with a margin for the routed wires (sign-off found 208 slew
-#               misses, the worst 546 ps where the global routes gave 405, run record r09),
-#               then setup, then hold at SS (hold last: a setup repair that ran after it undid
-#               some of its buffers on the stripe inputs, run record r11)
-#   func fast   hold at FF
-#   shift slow  hold at SS in shift mode, where the AXI registers take the core clock through the
-#               divider's bypass and the AXI clock leaves on s_axi_aclk as data
-#   shift fast  hold at FF in shift mode
-# Each session reads the sign-off constraints of its mode and writes the database back.
-# Margins are in ps, the Liberty's and the SDC's unit.
-foreach name {HOLD_ECO_ODB HOLD_ECO_SDC HOLD_ECO_MODE HOLD_ECO_CORNER HOLD_ECO_MARGIN HOLD_ECO_SLEW_MARGIN
-  SLICE_VIEWS PLATFORM_DIR} {
+# repair of the globally routed top, one mode a session
+# The flow's own repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR): it loads the
+# slow and fast corners, where the divided AXI clock gets a latency that mixes the two, so the
+# core-to-AXI and AXI port paths were left with hold misses (run record r08) that a session with
+# one corner, as sign-off times them, shows. This stage repairs 5_1_grt.odb before detailed
+# routing, one step a session (HOLD_ECO_STEP):
+#   design  slew and capacitance with a margin for the routed wires (sign-off found 208 slew
+#           misses, the worst 546 ps where the global routes gave 405, run record r09), then
+#           setup
+#   hold    hold, and in shift mode the delay cells before s_axi_aclk
+#   setup   setup without removing buffers, so that the hold cells stay, then hold
+#   report  slack only
+# A hold session with both corners (HOLD_ECO_CORNER both) inserts no cell that breaks setup at
+# either corner, which a session of the fast corner alone cannot see: in r14 such a session put
+# hold cells on the stripe control inputs that took setup at SS from +22.5 to -68.7 ps. The
+# sessions of one corner that follow repair what the mixed AXI latency hid. The order of the
+# sessions is flow/top_backend.mk's. Each session reads the sign-off constraints of its mode and
+# writes the database back. Margins are in ps, the Liberty's and the SDC's unit.
+foreach name {HOLD_ECO_ODB HOLD_ECO_SDC HOLD_ECO_MODE HOLD_ECO_CORNER HOLD_ECO_STEP HOLD_ECO_MARGIN
+  HOLD_ECO_SLEW_MARGIN SLICE_VIEWS PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "hold_eco: $name is not set"
     exit 1
@@ -27,39 +30,76 @@ if {$mode ni {func shift}} {
   exit 1
 }
 set tags {slow SS fast FF}
-if {![dict exists $tags $corner]} {
+if {$corner eq "both"} {
+  set corners {slow fast}
+} elseif {[dict exists $tags $corner]} {
+  set corners [list $corner]
+} else {
   puts "hold_eco: unknown corner $corner"
   exit 1
 }
-set tag [dict get $tags $corner]
+set step $::env(HOLD_ECO_STEP)
+if {$step ni {design hold setup report}} {
+  puts "hold_eco: unknown step $step"
+  exit 1
+}
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib.gz]] 0]
-  }
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_*.lib]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $::env(SLICE_VIEWS)/dce_slice_${corner}.lib
+foreach view $corners {
+  set tag [dict get $tags $view]
+  set files {}
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib.gz]] 0]
+    }
+    lappend files [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_*.lib]
+  }
+  lappend files $lib_dir/fakeram_256x64.lib $::env(SLICE_VIEWS)/dce_slice_${view}.lib
+  foreach file $files {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $view $file
+    } else {
+      read_liberty $file
+    }
+  }
+}
 read_db $::env(HOLD_ECO_ODB)
 if {![grt::have_routes]} {
   puts "hold_eco: $::env(HOLD_ECO_ODB) has no global routes"
   exit 1
 }
 
+# parasitics before the constraints
+# The port budgets count from the mean clock arrival at the port registers, which the SDC
+# measures when it is read. Sign-off reads its parasitics first; read the other way round, the
+# input stage's pixel registers read 5.4 ps less hold slack at FF on r14's global routes.
+source $::env(PROJECT_DIR)/flow/common/set_rc.tcl
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_ECO_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PROJECT_DIR)/flow/common/set_rc.tcl
+estimate_parasitics -global_routing
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-estimate_parasitics -global_routing
+
+# With both corners loaded the divided clock's latency mixes them, and the AXI registers' inputs
+# read up to 177 ps of hold misses that no session of one corner sees. Paths of the AXI clocks are
+# therefore left out of this session alone and repaired by the sessions of one corner after it.
+if {[llength $corners] > 1} {
+  set axi_clocks [get_clocks -quiet {axi_clk axi_clk_fwd}]
+  if {[llength $axi_clocks]} {
+    set_false_path -from $axi_clocks
+    set_false_path -to $axi_clocks
+  }
+}
 
 proc slack_line {label} {
-  puts [format "hold_eco %s %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-    $::mode $::corner $label [worst_slack -max] [total_negative_slack -max] \
+  puts [format "hold_eco %s %s %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+    $::mode $::corner $::step $label [worst_slack -max] [total_negative_slack -max] \
     [worst_slack -min] [total_negative_slack -min]]
 }
 slack_line before
@@ -71,7 +111,7 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 # routed (run record r11).
 set margin $::env(HOLD_ECO_MARGIN)
 set before [llength [[ord::get_db_block] getInsts]]
-if {$mode eq "func" && $corner eq "slow"} {
+if {$step eq "design"} {
   global_route -start_incremental
   repair_design -slew_margin $::env(HOLD_ECO_SLEW_MARGIN) -cap_margin $::env(HOLD_ECO_SLEW_MARGIN) -verbose
   if {[worst_slack -max] < $margin} {
@@ -82,10 +122,18 @@ if {$mode eq "func" && $corner eq "slow"} {
   estimate_parasitics -global_routing
   slack_line "after design and setup repair"
 }
+if {$step eq "setup" && [worst_slack -max] < $margin} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal -verbose
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  slack_line "after setup repair"
+}
 # Hold buffers that legalisation moved, and the routes of their new nets, left two stripe inputs
 # 14 and 18 ps short at FF after one round (run record r11), so the round repeats, three times at
 # most, while the rerouted database still misses hold.
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 3 && $step in {hold setup}} {incr round} {
   set count [llength [[ord::get_db_block] getInsts]]
   global_route -start_incremental
   repair_timing -hold -hold_margin $margin -verbose
@@ -112,7 +160,7 @@ proc port_hold_slack {port} {
   }
   return [get_property [lindex $paths 0] slack]
 }
-if {$mode eq "shift"} {
+if {$mode eq "shift" && $step eq "hold"} {
   set port s_axi_aclk
   set slack [port_hold_slack $port]
   set cells 0
@@ -148,10 +196,14 @@ if {$mode eq "shift"} {
   }
 }
 set after [llength [[ord::get_db_block] getInsts]]
-puts "hold_eco $mode $corner: [expr {$after - $before}] instances added"
+puts "hold_eco $mode $corner $step: [expr {$after - $before}] instances added"
 slack_line after
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
-write_db $::env(HOLD_ECO_ODB)
-puts "hold_eco $mode $corner: written $::env(HOLD_ECO_ODB)"
+if {$step eq "report"} {
+  puts "hold_eco $mode $corner $step: done"
+} else {
+  write_db $::env(HOLD_ECO_ODB)
+  puts "hold_eco $mode $corner $step: done, written $::env(HOLD_ECO_ODB)"
+}
