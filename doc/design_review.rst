@@ -116,7 +116,7 @@ Second review
    * - two dead rows on one spare row
      - Rows 10 and 20 mapped to spare row 30 at shifts 20 and 10. Row 30 has one T and reads only row 10's slot, and row 20's dead pixel was neither repaired nor counted.
      - minor
-     - DEAD counts every dead pixel and REPAIRED every grant, so the pixel is counted as unrepaired. Gathering several source rows into one spare row is not built and stays open, and the fault map must give each dead row its own receiving row.
+     - A contract of the fault map, not an open item. A slot reads one source slot (Organpipe-DCE specification, section Repair rules), so the fault-map computation gives each dead row its own receiving row at its own distance. A dead pixel that no row reads is counted, because DEAD counts every dead pixel and REPAIRED every grant, so it stays in UNREPAIRED.
      - ``test=collisions`` (rows 10 and 20 with dead columns 5 and 40 on spare row 30: DEAD 2, REPAIRED 1 and UNREPAIRED 1; random sharing of spare rows against the reference model).
    * - stripe start
      - The slice had no port marking a stripe start, so it could neither clear its carry register nor ignore the previous stripe's buffer positions, and a start inferred from ``in_valid`` would misread a valid gap.

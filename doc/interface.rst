@@ -70,16 +70,28 @@ All ports of ``dce_top`` are listed below. ``clk`` is ``core_clk`` in mode
    ``scan_out``       out  56     ``clk`` (shift)  south       same numbering as ``scan_in``
    =================  ===  =====  ===============  ==========  =============================
 
+Timing at the ports is counted in core edges, the rises of ``clk``, and
+``s_axi_aclk`` rises at every second one. A transfer takes place at the edge at
+which its valid and ready are both high. A register that changes at edge e holds
+the new value from e on, and edge e + 1 is the first to sample it.
+
 Stripe and beam ports
 ~~~~~~~~~~~~~~~~~~~~~
 
-``stripe_ready`` is 1 only while the sequencer is in RUN, and falls in the cycle
-after the stripe's last slot (the SLOTS-th accepted slot) is accepted.
-``stripe_row`` and ``stripe_pixels`` are ignored in a cycle
-in which no slot is accepted, and that cycle becomes an invalid slot. A slot
-accepted in cycle k appears on the beam ports in cycle k + 9, and a repaired
-pixel in cycle k + 9 + T, or k + 10 + T when it was carried. The eight bits of
+``stripe_ready`` is 1 only while the sequencer is in RUN. ``stripe_row`` and
+``stripe_pixels`` are ignored at an edge at which no slot is accepted, and that
+cycle becomes an invalid slot. A slot accepted at edge a is driven on the beam
+ports from edge a + 8, so a receiver samples it at a + 9, and a repaired pixel T
+edges later, or T + 1 edges later when it was carried. The eight bits of
 ``beam_valid`` are equal in every cycle, since every slice sees the same slots.
+
+The sequencer leaves IDLE at edge o. That is H + 5 for a START whose write
+handshake is at H (see AXI4-Lite transfers), or g + 16 when the START reached the
+core while a fault-map command whose access starts at g was pending or running
+(see Update timing). ``stripe_ready`` rises at o + 2, so for a START that did not
+wait it rises at H + 7, one edge before ``s_axi_bvalid`` of the START write rises
+at H + 8. It falls at edge L, the edge that accepts the stripe's last slot (the
+SLOTS-th).
 
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
@@ -95,10 +107,11 @@ read at a time.
    write     ``s_axi_awready`` and ``s_axi_wready`` are asserted together for one cycle, in
              the second cycle after ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high,
              when no write response is outstanding and no earlier command is still on its
-             way to the core. The write takes effect at the edge after the handshake.
-             ``s_axi_bvalid`` rises at that edge, or for a COMMAND write 3 cycles later,
-             once the core has taken the command, and holds with ``s_axi_bresp`` until
-             ``s_axi_bready``.
+             way to the core. The handshake is at core edge H. The write takes effect at
+             the next ``s_axi_aclk`` rise, H + 2, where ``s_axi_bvalid`` rises. A COMMAND
+             write reaches the core at H + 4, and its ``s_axi_bvalid`` rises at H + 8
+             unless a core reset cuts it. ``s_axi_bvalid`` holds with ``s_axi_bresp``
+             until ``s_axi_bready``.
    read      ``s_axi_arready`` is asserted for one cycle, in the second cycle after
              ``s_axi_arvalid`` is high, when no read response is outstanding and no write
              lies between its ready cycle and its response. The value is taken at the
@@ -152,21 +165,6 @@ drains. ERROR_COUNT adds one for every slice that reports an entry error in an
 output slot. ERROR_ROW holds the first entry error since the stripe left IDLE, and
 the lowest slice when several report one in the same cycle.
 
-The core domain's values reach the register port through hold registers that
-load at the core edges at which ``s_axi_aclk`` falls. A read whose value is taken
-at core edge r (the ``s_axi_aclk`` rise at which ``s_axi_rvalid`` rises) returns
-the values after core edge r - 2 for FM_RDATA_LO, FM_RDATA_HI, the counters,
-ERROR_ROW and SLOT_COUNT, and after core edge r - 4 for STATUS, which the register
-port samples one ``s_axi_aclk`` cycle earlier. Simulation and silicon give the
-same values.
-
-Every counter holds the stripe's final value from the cycle in which STATUS.done
-is set, so a counter read accepted after a STATUS read that returned done returns
-the final value. A counter read during a stripe returns a total of whole slots
-that lags the stripe: SLOT_COUNT by 3 core cycles behind the accepted slots,
-DEAD_COUNT and REPAIRED_COUNT final 16 core cycles after the last accepted slot,
-and UNREPAIRED_COUNT after 19.
-
 .. table:: CTRL, STATUS and COMMAND fields
 
    ========  ===  ================  ========================================================
@@ -195,13 +193,11 @@ and UNREPAIRED_COUNT after 19.
 
 ``irq`` is a register on ``s_axi_aclk``, updated one edge after the STATUS and
 CTRL values that it is formed from. The flags are set and cleared in the core
-domain, and a flag that changes at core edge e changes ``irq`` at core edge e + 4
-when ``s_axi_aclk`` rises at e and at e + 5 when it falls at e. A flag that is set
-and cleared in the same core cycle is set. COMMAND bits 31:4 are ignored, and a
-COMMAND write with no bit set has no effect and gets OKAY. The response to a
-COMMAND write waits until the core has taken the command. STATUS.busy, fm_busy and
-command_error, and the effect of a taken command, are visible to any read accepted
-after the command's write response has been accepted.
+domain, and a flag that is set and cleared in the same core cycle is set. COMMAND
+bits 31:4 are ignored, and a COMMAND write with no bit set has no effect and gets
+OKAY. STATUS.busy, fm_busy and command_error, and the effect of a taken command,
+are visible to any read accepted after the command's write response has been
+accepted.
 
 Commands and their refusal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,10 +216,66 @@ A refused COMMAND write gets SLVERR, has no effect and sets STATUS.command_error
    clear_flags        only in the case under any
    =================  ======================================================================
 
-A COMMAND write while STATUS.core_reset is 1 and a COMMAND write with a partial
-``s_axi_wstrb`` get SLVERR and have no effect, but do not set command_error. If the
-core domain enters reset while a COMMAND write waits for the core, the write gets
-SLVERR.
+A COMMAND write with a partial ``s_axi_wstrb`` gets SLVERR and has no effect, but
+does not set command_error. So does a COMMAND write that a core reset cuts. A
+core reset cuts the write whose handshake is at H when the core domain is in
+reset (the source of STATUS.core_reset is 1) after any core edge from H - 2 to
+H + 4, that is when ``rst_n`` is first sampled low at edge R no later than H + 2
+and the synchronizer releases at edge s after H - 6 (R and s as in the
+specification, section Resets). ``s_axi_bvalid`` of a cut write rises at H + 2
+when the core domain was in reset after H - 2, and otherwise at H + 4, H + 6,
+H + 8 or H + 12, because the reset also clears the command toggle. When R is
+H + 3 or later, the core has taken the command at H + 4, the write gets OKAY at
+H + 8, and the reset then cancels the command like any other that waits or runs.
+
+Update timing
+~~~~~~~~~~~~~
+
+The core domain's values reach the register port through hold registers that
+load at the core edges at which ``s_axi_aclk`` falls, and the register port
+samples them by the hold rule of the specification, section Clocks. A read whose
+value is taken at core edge r (the ``s_axi_aclk`` rise at which ``s_axi_rvalid``
+rises) returns the values after core edge r - 2 for FM_RDATA_LO, FM_RDATA_HI, the
+counters, ERROR_ROW and SLOT_COUNT, and after core edge r - 4 for STATUS, which
+the register port samples one ``s_axi_aclk`` cycle earlier. A flag that changes
+at core edge e changes ``irq`` at e + 4 when ``s_axi_aclk`` rises at e and at
+e + 5 when it falls at e. Simulation and silicon give the same values.
+
+The table gives the core edge at which each value changes in the core domain,
+counted from these events:
+
+- H, the handshake of a COMMAND write, whose command reaches the core at H + 4
+- a, the edge that accepts a slot, and L, the edge that accepts the stripe's
+  last slot
+- o, the edge at which the sequencer leaves IDLE (see Stripe and beam ports)
+- g, the start of a fault-map access, H + 5, or L + 20 when the command reached
+  the core while a stripe was running or draining
+
+.. table:: Update edges
+
+   =======================================  =========  ==================================================
+   value                                    edge       cause
+   =======================================  =========  ==================================================
+   STATUS.busy set                          H + 4      START taken
+   STATUS.fm_busy set                       H + 4      fault-map command taken
+   STATUS.command_error set                 H + 4      COMMAND write refused
+   STATUS.done, error, command_error clear  H + 4      clear_flags, except a flag set at the same edge
+   counters, ERROR_ROW, SLOT_COUNT clear    o          stripe leaves IDLE, UNREPAIRED_COUNT at o + 3
+   SLOT_COUNT                               a + 2      counts the slot accepted at a
+   STATUS.error set, ERROR_ROW              a + 13     the slot accepted at a has an entry error in a
+                                                       slice
+   DEAD_COUNT, REPAIRED_COUNT, ERROR_COUNT  a + 16     add the slice counts of the slot accepted at a
+   UNREPAIRED_COUNT                         a + 19     includes the slot accepted at a
+   STATUS.busy clear, STATUS.done set       L + 19     stripe drained
+   FM_RDATA_LO, FM_RDATA_HI                 g + 8 + k  read of slice k
+   STATUS.fm_busy clear                     g + 15     access complete
+   =======================================  =========  ==================================================
+
+Every counter therefore holds the stripe's final value from L + 19, the edge at
+which STATUS.done is set, so a counter read accepted after a STATUS read that
+returned done returns the final value. A counter read during a stripe returns a
+total of whole slots. The edges at which a core reset sets STATUS.core_reset and
+clears the other values are given in the specification, section Resets.
 
 Meeting requests
 ----------------
@@ -264,7 +316,7 @@ Meeting requests
      - returns the previous read's data until the new read completes, then the
        new data in both halves
    * - counter read during a stripe
-     - a total of whole slots, lagging as stated under Registers
+     - a total of whole slots, lagging as given under Update timing
 
 Resets at the ports
 -------------------
@@ -301,9 +353,9 @@ Resets at the ports
        cycles after ``rst_n`` rises, then normal. It is never accepted with
        OKAY and then lost.
    * - stripe in progress when the core reset asserts
-     - abandoned. ``stripe_ready`` falls within 6 core cycles of ``rst_n``
-       falling, the beam ports read 0 from the first edge of the slice reset
-       on, and STATUS.done is not set.
+     - abandoned. ``stripe_ready`` falls and the beam ports read 0 at the
+       edges given in the specification, section Resets, and STATUS.done is
+       not set.
    * - command waiting or running when the core reset asserts
      - cancelled, busy and fm_busy read 0. A fault-map write cut by the reset
        leaves the old or the new word.

@@ -366,11 +366,10 @@ Stripe sequencer
                                         then IDLE with STATUS.done set
    =====  ================  ==========  ====================================================
 
-With no fault-map command pending or running, ``stripe_ready`` rises 3 core
-cycles after the START reaches the core, 1 core cycle before ``s_axi_bvalid`` of
-the START write rises. Accepted slots are counted one cycle late, and a
-down-counter of the remaining slots detects the last one. ``stripe_ready`` falls
-in the cycle after the last slot is accepted.
+Accepted slots are counted one cycle late, and a down-counter of the remaining
+slots detects the last one. The edges of ``stripe_ready`` and of the state changes
+are given in Organpipe-DCE interface, sections Stripe and beam ports and Update
+timing.
 
 The gate enables are registered, so a gate opens two cycles after the state change
 that enables it. Root gate k is enabled in OPEN, RUN and DRAIN, while the loader
@@ -382,34 +381,38 @@ test enable.
 Fault-map loader
 ~~~~~~~~~~~~~~~~
 
-The loader takes the slice, word and row from FM_ADDR and the data from
-FM_WDATA_HI and FM_WDATA_LO when the command reaches the core. A write to slice k
-opens root gate k only. A read opens the root gates of slices 0 to k, because
-every station between slice k and the spine foot must be clocked to pass the data
-down. The strobe goes out through the station, and read data reach the loader
-6 + k cycles after the loader's strobe, to be copied into FM_RDATA_HI and
-FM_RDATA_LO. Every command takes 15 core cycles, set by a read of slice 7, and
-STATUS.fm_busy is high for about 16 cycles for a command that does not wait. A
-command taken while a stripe runs waits until the stripe has drained, and a START
-taken while a command is pending or running waits until it completes. The
-hardware computes no parity, so software writes P.
+The loader takes the slice, word and row from FM_ADDR and the data from FM_WDATA_HI
+and FM_WDATA_LO when the command reaches the core. Its access starts at the next
+edge when the sequencer is in IDLE, and otherwise at the edge after the sequencer
+returns to IDLE, so a command taken while a stripe runs or drains waits until the
+stripe has drained. Every access takes 15 core cycles, set by a read of slice 7. A
+write to slice k opens root gate k only. A read opens the root gates of slices 0 to
+k, because every station between slice k and the spine foot must be clocked to pass
+the data down. The strobe leaves the loader 2 cycles after the access starts and
+goes out through the station, and read data reach the loader 6 + k cycles after the
+strobe, to be copied into FM_RDATA_HI and FM_RDATA_LO. A START taken while a command
+is pending or running waits until the access has completed. The edges at which
+STATUS.fm_busy and FM_RDATA change are given in Organpipe-DCE interface, section
+Update timing. The hardware computes no parity, so software writes P.
 
 Register port and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register port holds CTRL, SLOTS and the FM registers in the AXI domain and
-reads status and counters from the core domain. A START takes SLOTS and
-CTRL.repair_enable when it reaches the core. The counters are cleared when a
-stripe enters OPEN and add the ``stat_`` values of all eight slices in RUN and
-DRAIN only. The accumulators are split into parts that take the carry one cycle
-later, so a read always returns a total of whole slots. DEAD and REPAIRED are
-final 16 cycles after the last accepted slot, UNREPAIRED, which follows them
-through a three-part subtraction, at 19, and SLOT_COUNT lags the accepted slots
-by 3 cycles. Every counter is therefore exact from the cycle in which STATUS.done
-is set, and the register port sees the same order, because status, counters and
-FM_RDATA reach it through the same hold registers (see Clocks). ERROR_COUNT
-counts slice slots with ``stat_error``, so one slot can add up to 8. The register
-map, every access rule and the read timing are given in Organpipe-DCE interface.
+The register port holds CTRL, SLOTS and the FM registers in the AXI domain and reads
+status and counters from the core domain. A START takes SLOTS and CTRL.repair_enable
+when it reaches the core. The counters are cleared when a stripe enters OPEN and add
+the ``stat_`` values of all eight slices in RUN and DRAIN only. A slot's status
+passes the inward station register and the counters' input register. Its counts then
+pass the pair, quad and slot sums to the accumulators, and its entry errors pass a
+pair stage and a first-error stage to the error flag and ERROR_ROW. The accumulators
+are split into three parts that take the carry one cycle later each, so a read
+always returns a total of whole slots, and UNREPAIRED follows DEAD and REPAIRED
+through a three-part subtraction. The register port sees status and counters in the
+order in which the core domain changes them, because status, counters and FM_RDATA
+reach it through the same hold registers (see Clocks). ERROR_COUNT counts slice
+slots with ``stat_error``, so one slot can add up to 8. The register map, every
+access rule, the read timing and the edge at which each register changes are given
+in Organpipe-DCE interface.
 
 Clocks
 ------
@@ -515,9 +518,27 @@ must be flushed with zeros while the gates are forced open.
 ``rst_n`` must therefore be low for at least 16 core cycles. The 6 cycles for
 which the gates stay open after the synchronizer releases are margin.
 
-``stripe_ready`` is 0 within 6 core cycles of ``rst_n`` falling. After ``rst_n``
-rises, the synchronizer releases at a core edge s, 2 to 3 cycles later, and the
-steps below follow.
+The core reset takes effect from edge R, the first core edge that samples
+``rst_n`` low, in the steps below.
+
+.. table:: Core reset assertion
+
+   =====  =========================================================================
+   edge   step
+   =====  =========================================================================
+   R      ``rst_n`` sampled low by the synchronizer
+   R + 1  synchronizer output low
+   R + 2  control reset asserted (STATUS.core_reset in the core domain), root gate
+          enables set
+   R + 3  sequencer, loader, counters and flags reset. ``stripe_ready`` falls,
+          STATUS bits 0 to 4, FM_RDATA, the counters, ERROR_ROW and SLOT_COUNT are
+          0, and the slice ``rst_n`` pins fall.
+   R + 4  slice reset staging register low
+   R + 5  slice output registers cleared, so the beam ports read 0
+   =====  =========================================================================
+
+After ``rst_n`` rises, the synchronizer releases at a core edge s, one edge after
+the first core edge that samples ``rst_n`` high, and the steps below follow.
 
 .. table:: Core reset release
 
