@@ -31,6 +31,10 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r14   dce_top    GDS, sign-off     -68.7     -1,122   -1.4 FF   0         0       47,451 instances, own trunk      r14_top_clock_trunk
    r15a  dce_top    timing ECO, GDS   +5.1      0        +3.4 FF   0         0       LVS: 2 M2 shapes lost, stopped   r15_top_vt_eco
    r15   dce_top    timing ECO, GDS   +5.1      0        +3.4 FF   0         0       r14 layout, 254 cells swapped    r15_top_vt_eco
+   r16a  dce_top    repair at GRT     -101.5    -1,258   +10.0 FF  0         n/a     6,264 cells added, r14's tree    r16_top_repair_sessions
+   r16b  dce_top    repair at GRT     -21.2     -606     n/a       0         n/a     two corners, stopped             r16_top_repair_sessions
+   r16c  dce_top    repair at GRT     +10.0     0        +10.0 FF  0         n/a     6,242 cells added, r14's tree    r16_top_repair_sessions
+   r17   dce_slice  global route      +3.7      0        +13.2 FF  0         n/a     tree skew 23.9 ps at SS          r17_slice_tree_skew
    ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.
@@ -44,7 +48,10 @@ trial on r12's tree database outside the flow, with placement parasitics. The
 slack of r14 is sign-off's; three attempts before it, stopped at the tree stage
 or at global routing, are in its record. r15 is r14's routed layout through the
 timing ECO stage, with sign-off's slack; its first attempt, r15a, wrote the
-database after the extraction and was stopped in sign-off at LVS.
+database after the extraction and was stopped in sign-off at LVS. r16a to r16c
+are trials of the repair after global routing on r14's tree, and r17 of the
+slice's tree on r06's placement, with the slack of their last session on the
+global routes; neither was routed in detail.
 
 Global routing was not run on the placements of r02 and r03. Earlier placements
 of the same floorplans (before W was set to 13 and before the counter change)
