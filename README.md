@@ -22,30 +22,33 @@ is in `doc/images/dce_slice_routed.png`.
 
 Figures are from the runs named in `runs/`: the top's layout of commit 2a48c8d
 (r15: r14's routed layout through the flow's timing ECO stage) and the slice's
-of commit 9dd9f8f (r06). Both levels are **signed off**: the slice with
+of commit 9dd9f8f (r06). Those layouts are **signed off**: the slice with
 `SIGNOFF PASS` (run r13, on the GDS that `make slice-final` builds under the
 frozen port budgets; that build gives r06's netlist and routed database again,
 r11), and the top with `SIGNOFF PASS` (run r15, 29 checks passed, DRC on
 its 480 windows, LVS, slack in both modes at every corner, IR and slew among
-them).
-
-r14 built the core clock's trunk by script (commit 9ac28dd): the flat
-insertion delay fell from 681.5 ps (r12) to 509.1 ps at SS against 595, and
-the hold misses from the stations to the counters of r12 went. Its sign-off
-left setup 68.7 ps short at SS on the stripe control inputs, through hold
-cells that the repair sessions at FF put there after the SS session, and hold
-1.4 ps short at FF on one scan input. The timing ECO stage after detailed
-routing (r15, commit 3098249 and its fix) swaps cells for their twins of the
-other threshold voltage, with no wire moved: 251 RVT cells on the stripe paths
-went to LVT, and one clock leaf of the sequencer and the launch registers of
-two scan paths to RVT; sign-off reads setup +5.1 ps at SS and hold +3.4 ps at
-FF. Every slack that touches an SRAM rests on the typical-only fakeram view
+them). Every slack that touches an SRAM rests on the typical-only fakeram view
 and is an estimate.
 
-Open, in `signoff/pending`: the core clock's skew through the hierarchy while
-the divider's register counts as a sink (427.1 ps at SS flat, 88.2 ps without
-it), which also fails the flat timing script although every instance and the
-top pass there, and the slice's tree skew (44.5 ps against 40).
+The RTL and the flow have changed since those layouts, so the present commit
+is not yet signed off. The top gained a hold stage between the core and the
+register port (RTL freeze table below). The slice's tree stage gives each SRAM
+and each lone register a buffer of its own (r17: 23.9 ps of skew at SS on
+global routes, against 44.5 ps routed in r06). The top's repair after global
+routing now repairs hold with both corners loaded and setup at SS after every
+hold cell (r16: +10.0 ps at SS and +10.0 ps hold at FF on r14's tree, where
+the earlier order left the ECO 68.7 ps to mend). The skew through the
+hierarchy is measured as the specification's Clock tree section now settles
+it, with the divider's register as a through pin and the AXI registers as
+sinks. A rebuild of both levels from an empty `build/` at commit a31158e
+(`make signoff`, run r18) is in progress; until it passes, the figures below
+are r15's and r13's.
+
+Open, in `signoff/pending`: on r15 the skew through the hierarchy is 88.2 ps
+at SS and 102.5 ps at FF against 100, since at FF the AXI registers come
+22 ps before the earliest core register (the divider's tap now aims them
+between the core registers' mean and latest arrival); the slice's tree skew is
+44.5 ps against 40 on r06's routed tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,14 +59,14 @@ top pass there, and the slice's tree skew (44.5 ps against 40).
 | hold at FF, slice | met | +7.2 ps | r13 |
 | setup at SS, top | met | +5.1 ps in func, +838.8 ps in shift (r14 before the timing ECO: -68.7 ps on 59 endpoints) | r15 |
 | hold, top | met | +3.4 ps at FF in both modes, +3.5 ps at SS, +8.4 ps at TT (r14: -1.4 ps at FF) | r15 |
-| flat timing, eight instances | met in both modes at SS and FF | every instance and the top pass (inside a slice +6.4 ps setup at SS, +7.2 ps hold at FF; slice to top at least +147.7 ps setup and +44.0 ps hold; the top +2.9 ps setup at SS and +0.7 ps hold at FF); the script fails on the skew below | r15 |
+| flat timing, eight instances | met in both modes at SS and FF | every instance and the top pass (inside a slice +6.4 ps setup at SS, +7.2 ps hold at FF; slice to top at least +147.7 ps setup and +44.0 ps hold; the top +2.9 ps setup at SS and +0.7 ps hold at FF); the script fails on the skew at FF below | r15 |
 | slice cells | about 24,000 | 23,819 synthesized, 22,459 logic cells routed | r01, r06 |
 | top cells | about 16,000 | 16,827 synthesized | r09a |
-| slice utilization | 53% | 55.6% routed (54.0% placed) | r06 |
+| slice utilization | 53% | 53.96% placed (cells, taps and SRAMs over the core), 55.6% routed | r06 |
 | plain channels | at most 12 um | 9.07 to 9.26 um (floorplan check of the routed top: 172,945 checks passed) | r15 |
-| slice clock tree | skew 40 ps, pin to sinks about 220 ps | 44.5 ps, 198 ps mean at SS | r06 |
-| core clock through the hierarchy | skew 100 ps, insertion 595 ps | insertion 509.1 ps at SS (335.2 at FF); skew 427.1 ps at SS and 288.0 at FF counting the divider's register, clocked early by design, 88.2 and 80.7 ps without it; flat | r15 |
-| SLVT share | at most 25% of cells | slice 12.7%, top 0% (33,788 cells: 24,746 RVT, 9,042 LVT) | r06, r15 |
+| slice clock tree | skew 40 ps, pin to sinks about 220 ps | 44.5 ps, 198 ps mean at SS (routed, r06); 23.9 ps on global routes with the present tree stage (r17) | r06, r17 |
+| core clock through the hierarchy | skew 100 ps, insertion 595 ps | insertion 509.1 ps at SS (335.2 at FF); skew 88.2 ps at SS and 102.5 ps at FF over every register and SRAM that the core clock reaches, the AXI registers included; flat | r15 |
+| SLVT share | at most 25% of cells, each level and as placed | slice 12.7%, top 0% (33,788 cells: 24,746 RVT, 9,042 LVT), 11.1% as placed (258,084 cells) | r06, r15 |
 | scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r15 |
 | idle power | at most 15% of full load | 1.93% (4.255 of 221.0 mW, standard cells, routed netlists with typical parasitics) | r15 |
 | static IR drop | 2.5% per rail over both levels | 0.880% (VDD) and 0.867% (VSS): slice 0.129% and 0.135%, top 0.751% and 0.732% | r13, r15 |
@@ -71,76 +74,66 @@ top pass there, and the slice's tree skew (44.5 ps against 40).
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
 What is open is listed in `signoff/pending`, each with its figure and cause:
-the core clock's skew through the hierarchy while the divider's register
-counts as a sink (427.1 ps at SS, flat; 88.2 ps without it), since whether a
-register that makes a generated clock is a sink of the core clock's skew is
-not settled in the specification; the slice's tree skew (44.5 ps against 40).
+the core clock's skew through the hierarchy at FF (102.5 ps on r15) and the
+slice's tree skew (44.5 ps on r06's routed tree). A slot reads one source
+slot, so two dead rows mapped to one spare row are a contract of the fault
+map (each dead row gets its own receiving row), not an open item; a dead pixel
+that no row reads is counted as unrepaired.
 
 Known weaknesses:
 
-- One mutant survives the bench (29 of 30 and 20 of 20 caught):
-  the `~active_q` term of the loader's access start stuck at 1. It changes
-  behaviour only when a fault-map command reaches the core while another is
-  pending or running, which the register port refuses (STATUS.fm_busy covers
-  both), so no test at the ports can reach it. At the slice level two mutants
-  survive (93.3%): a constant bit in the elapsed-count saturation and the
-  slice's reset stuck inactive.
-- In zero-delay simulation, registers of the AXI port that sample on an
-  `s_axi_aclk` edge see the core registers' values from after the coinciding core
-  edge, where timing analysis and silicon see the values from before it. Every
-  core-to-AXI signal is a level or a toggle, so the protocol holds either way,
-  but RTL and netlist simulation can be one AXI cycle early against silicon (for
-  example `irq` after a stripe), and the bench accepts both outcomes.
+- Three mutants survive the sign-off's own count: the loader's access start
+  (`~active_q` stuck at 1) at the top, which needs a second fault-map command
+  while one runs, which the register port refuses, and the input stage's
+  elapsed-count saturation at the slice, which no input can tell from 512.
+  `make unit-benches` (in CI) kills both on unit benches that drive those
+  blocks directly, with each mutant applied to a copy of the RTL; the
+  sign-off's mutant check builds the top or the slice alone and does not
+  count them. The third, the hold stage's load condition for STATUS.error,
+  came with the hold stage; the bench gains a check of the edge at which
+  STATUS.error is set.
 - The top's tree is the tree builder's below an own trunk (`flow/top/clock_trunk.tcl`,
   run r14): the trunk, the slices' clock pins on their root gates and the moves
   that balance the register trees are set by script from arrivals at SS on
   placement parasitics, in a session of their own. In the tree builder's own
   session the same tree read 80 to 90 ps later; the cause was not traced.
-  Below the trunk's first stage the register trees part at once, so 5% OCV
-  falls on nearly the whole clock path of any two registers: global routing of
-  r14 found 2,859 hold misses at FF (2,048 on the stripe pixel inputs, whose
-  minimum delay is 0 from the mean arrival), and the flow's hold repair put
-  two delay cells (HB4xp67) on 1,995 of those inputs and one on the other 53,
-  4,043 in the south strip. Clocking
-  the capture registers early was tried and moved the misses one stage on.
+  On placement parasitics the AXI registers read 67 ps after the core
+  registers' mean with the divider on its earliest tap, while routed (r15)
+  they came at about the mean, so the divider's tap rests on an estimate
+  that is off by about 60 ps.
+- Below the trunk's first stage the register trees part at once, so 5% OCV
+  falls on nearly the whole clock path of any two registers: the stripe pixel
+  inputs, whose minimum delay is 0 from the mean arrival, need delay cells at
+  both corners (about 4,800 cells in r16c's repair, most in the south strip).
+  Clocking the capture registers early was tried and moved the misses one
+  stage on.
 - The input stage is spread over the south strip by the placement hook's own
   rule (5 um bins below 45% cell area, nearest bin with room), not by the
   global placer, and the rule was not compared with other densities. With
   the delay cells above in the strip, r14's detailed routing took twelve
   passes and 1 hour 57 minutes (r12: eight passes, 65 minutes).
-- The repair sessions after global routing leave 10 ps of margin on the global
-  routes and run SS first, then the FF sessions, which check setup only at FF:
-  in r14 the SS session left setup at +22.5 ps, and after the FF sessions'
-  hold cells on the stripe control inputs sign-off found -68.7 ps at SS. The
-  timing ECO after detailed routing (`flow/top/eco_vt.tcl`, r15) mends such
-  misses, but only by swapping cells between RVT and LVT and clock leaves to
-  RVT: on r14 that took -68.7 ps to +5.1 ps with the one leaf move needed for
-  the last 6 ps, and a larger miss would need cells resized or removed and
-  the nets rerouted, which the flow has no stage for (the rerouting ECO of r09b
-  did not converge, and a test on r12 showed the router walking the whole die
-  in its first pass even for a few changed nets). Its margins are 5 ps for
-  setup and 3 ps for hold, on its own extraction, which read the same -68.7 ps
-  as sign-off on r14 before any swap.
-- The repair sessions after global routing read the constraints before the
-  parasitics, so they count the port budgets from another register than
-  sign-off does (on r14's global routes at FF the input stage's pixel
-  registers read 5.4 ps less hold slack than with the parasitics read first).
-  The change waits for the next run from global routing.
+- The timing ECO after detailed routing (`flow/top/eco_vt.tcl`, r15) only
+  swaps cells between RVT and LVT and clock leaves to RVT; a larger miss
+  would need cells resized or removed and the nets rerouted, which the flow
+  has no stage for (the rerouting ECO of r09b did not converge).
+- The two-corner hold session after global routing leaves the AXI clocks'
+  paths to the one-corner sessions after it (a false path in that session
+  alone): with both corners loaded the divided clock's latency mixes them.
+  In the flow's own constraints (not the sign-off's), the AXI ports count from
+  the AXI registers' mean arrival and `scan_en` has no setup check.
 - The delay cells that the shift sessions put before `s_axi_aclk` also delay
   the forwarded AXI clock in func mode; the func session at FF runs after them
   and repairs the AXI ports' hold, but their setup is left to sign-off.
-- In the flow's own constraints (not the sign-off's), the AXI ports count from
-  the AXI registers' mean arrival, `scan_en` has no setup check, and hold
-  between the core and AXI clocks is left to the one-corner repair, because
-  two-corner sessions mix the divided and forwarded clocks' latency (r07, r09).
 - The top's stitching script is a copy of the slice's with clock-domain groups;
   the two will be one script at the slice's next placement.
 - The scan shift simulation is two-state and holds `scan_en` and `test_mode`
   constant; hold during shift is left to timing sign-off.
-- The chip's scan shift simulation stopped once (r15a) in Verilator's build of
-  the chip model, on a slice header that the compiler read unfinished
-  (`unterminated #ifndef`; the file was complete on disk afterwards). Run again
-  unchanged it passed, as it did on r15; the cause was not traced.
+- The routed-chip reset check (`make reset-routed`) sees only the ports
+  (beam outputs, counters, FM_RDATA) after one joint reset at power-up and one
+  short stripe, with zero delays; state that no port shows is not checked.
+  Its bad case shows a 6-cycle core reset failing, so the specification's 16
+  cycles hold 9 cycles of margin on what it sees; no bad case shows that the
+  AXI reset needs its 4 cycles.
 
 ## RTL freeze
 
@@ -164,7 +157,7 @@ make and Python 3.
 ## Use
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the bench, the
-coverage check and the mutants through `signoff`, takes the slice through
+coverage check and the mutants through `signoff`, the unit benches, takes the slice through
 placement with its checks (constraints, macros, supplies, floorplan and scan
 targets), runs `signoff run --early` on the placed slice and the synthesized
 top, and ends with a line `N passed, N failed`.
@@ -183,6 +176,8 @@ sign-off does not measure. It ends with the same kind of line.
 | `make slice-check`, `make top-check` | floorplan, utilization and scan targets |
 | `make flat-timing` | the chip timed flat, each slice instance on its own parasitics, with skew and insertion delay |
 | `make scan-shift`, `make reset-four-state` | shift through every chain; power-up of the RTL from unknown registers |
+| `make reset-routed` | the routed chip from random, all-ones and all-zeros starts through both resets at their minimum lengths and one stripe, against the reference model |
+| `make unit-benches` | unit benches of the loader, the input stage and the slice, each also on the mutants that it must kill |
 | `make idle-power`, `make vt-share`, `make ir-sum` | idle against full-load power, SLVT share, IR drop over both levels |
 | `make sim-checks-bad`, `make power-checks-bad`, `make flat-timing-bad` | each own check on inputs that must fail |
 
