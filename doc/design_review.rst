@@ -29,17 +29,17 @@ Architecture review
      - The scan flops have no reset pin, so every reset is synchronous. A root gate whose enable powers up at 0 never opens, the slice never sees its reset, and ``beam_valid`` keeps its power-up value.
      - serious
      - The root gates are forced open from the start of a core reset until 6 cycles after the synchronizer releases. The slice reset is staged, and the minimum reset length covers synchronizer, staging and the flush of the registers without reset.
-     - ``test=resets`` (core reset alone in mid-stripe), ``test=transfer_resets`` (both resets at minimum length). Netlist runs from random and all-ones starts and the four-state reset simulation: not covered yet.
+     - ``test=resets`` (core reset alone in mid-stripe), ``test=transfer_resets`` (both resets at minimum length), ``make reset-routed`` (the routed chip from eight random starts, all ones and all zeros through both resets at their minimum lengths and one stripe, against the reference model; r15's netlists), ``make reset-four-state`` (the RTL from unknown registers), sign-off's gate-level runs of each level from random and all-ones starts.
    * - divider reset
      - Reset by ``rst_n`` the divide-by-2 flop stops ``axi_clk`` during a core reset. Reset by the AXI reset it stops the clock that must release that reset. Left without a reset it stays unknown in simulation.
      - serious
      - The divider runs from power-up and through every reset and is cleared for one core cycle when the core reset ends. Either reset alone leaves ``axi_clk`` running.
-     - ``test=resets`` (each reset alone in mid-stripe and during a loader write, with an access in the first cycle after each reset), ``test=transfer_resets``. The four-state reset simulation: not covered yet.
+     - ``test=resets`` (each reset alone in mid-stripe and during a loader write, with an access in the first cycle after each reset), ``test=transfer_resets``, ``make reset-four-state`` (no control output unknown after reset, with the divider unknown at power-up).
    * - scan chain count
      - Sixteen chains of at most 1,000 flops hold 16,000 flops, while the pixel path alone holds 18,432 and the chip about 32,000.
      - serious
      - Six chains per slice and eight in the top, 56 in all, each at most 1,000 flops and on its own south-edge pins, fixed at the first synthesis.
-     - the CI floorplan check of chain count and length. The scan shift simulation through every chain: not covered yet.
+     - the CI floorplan check of chain count and length, ``make scan-shift`` (every chain of the slice and of the chip flushed on the routed netlists, r15).
    * - AXI clock phase
      - ``axi_clk`` was divided inside with no pin carrying it. A master on ``clk`` cannot tell which edge is an AXI edge, and an input launched on the wrong edge has 154 ps instead of 1,043 ps.
      - serious
@@ -59,12 +59,12 @@ Architecture review
      - Top registers balanced to the slice's timing model pick up the clock port's driving cell (25 ps) and an early abstract's latency (40 ps), which misjudges hold on the station-to-slice bits.
      - minor
      - Balance to the routed slice's measured insertion delay, write the views one corner to a session without a driving cell, and check in flat timing.
-     - flat timing of every placed instance: not covered yet
+     - ``make flat-timing`` (each placed instance on its own sign-off parasitics in both modes at SS and FF, r15)
    * - root gate delay
      - The root gate was budgeted at 30 ps, but an ICG at SS takes 40 to 55 ps.
      - minor
      - The gate is budgeted at about 50 ps, and the insertion budget is 520 ps against the limit of 595.
-     - the insertion-delay and skew script across the hierarchy: not covered yet
+     - ``make flat-timing`` (insertion delay 509.1 ps at SS through the root gates, r15)
    * - parity error timing
      - A parity error cannot gate the stage-3 search, because SRAM data (240 ps), parity tree (about 300 ps) and search (about 400 ps) exceed the cycle.
      - minor
@@ -112,7 +112,7 @@ Second review
      - Clearing the divider while both resets were asserted stopped ``axi_clk``, so the AXI domain could not reset and a master counting ``s_axi_aclk`` cycles would hang.
      - serious
      - The divider runs through every reset and is cleared for one core cycle at the end of the core reset, which can only stretch one low phase.
-     - ``test=transfer_resets`` (both resets fall in one core cycle at their minimum lengths, at every offset of a START, fault-map write or fault-map read transfer, from random settings; ``s_axi_aclk`` edges are counted while both are low, and an access follows in the first cycle after each reset). Random register contents at the start and the four-state reset simulation: not covered yet.
+     - ``test=transfer_resets`` (both resets fall in one core cycle at their minimum lengths, at every offset of a START, fault-map write or fault-map read transfer, from random settings; ``s_axi_aclk`` edges are counted while both are low, and an access follows in the first cycle after each reset). ``make reset-routed`` (random, all-ones and all-zeros starts on the routed chip) and ``make reset-four-state``.
    * - two dead rows on one spare row
      - Rows 10 and 20 mapped to spare row 30 at shifts 20 and 10. Row 30 has one T and reads only row 10's slot, and row 20's dead pixel was neither repaired nor counted.
      - minor
