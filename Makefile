@@ -14,6 +14,7 @@ include flow/checks_sim.mk
 include flow/checks_unit.mk
 include flow/checks_power.mk
 include flow/flat.mk
+include flow/slice_handoff.mk
 
 .PHONY: help ci bench mutants early check-floorplan clean signoff
 
@@ -26,6 +27,7 @@ help:
 	@echo "make top-place        top flow through detailed placement"
 	@echo "make early            constraint checks before routing, both levels"
 	@echo "make check-floorplan  floorplan and scan targets of the placed levels"
+	@echo "make slice-handoff    slice views and constraints to commit, with HANDOFF_RUN=rNN"
 	@echo "make signoff          both levels to GDS, sign-off of each, then the own checks"
 
 ci:
