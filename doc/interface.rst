@@ -109,8 +109,9 @@ read at a time.
              when no write response is outstanding and no earlier command is still on its
              way to the core. The handshake is at core edge H. The write takes effect at
              the next ``s_axi_aclk`` rise, H + 2, where ``s_axi_bvalid`` rises. A COMMAND
-             write reaches the core at H + 4, and its ``s_axi_bvalid`` rises at H + 8
-             unless a core reset cuts it. ``s_axi_bvalid`` holds with ``s_axi_bresp``
+             write with all four strobes and a command bit set reaches the core at H + 4,
+             and its ``s_axi_bvalid`` rises at H + 8 unless a core reset cuts it; any other
+             COMMAND write is answered at H + 2. ``s_axi_bvalid`` holds with ``s_axi_bresp``
              until ``s_axi_bready``.
    read      ``s_axi_arready`` is asserted for one cycle, in the second cycle after
              ``s_axi_arvalid`` is high, when no read response is outstanding and no write

@@ -45,8 +45,6 @@ module dce_top_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int DRAIN_CYCLES = 19;
-  localparam int READY_RESET_BOUND = 6;
-  localparam int START_READY_BOUND = 1;
   localparam int AXI_TIMEOUT = 400;
   localparam int REPORT_LIMIT = 100;
 
@@ -194,21 +192,23 @@ module dce_top_tb;
   bit snap_aresetn;
   bit snap_aclk;
 
-  // s_axi_aclk after each core edge; a value that the core domain takes at edge e reaches the
-  // register port through a hold register that loads where s_axi_aclk falls, so a sample at an
-  // s_axi_aclk rise sees the core domain as it was after the edge before the last fall
+  // s_axi_aclk after each core edge and s_axi_aresetn as sampled there; a value that the core
+  // domain takes at edge e reaches the register port through a hold register that loads where
+  // s_axi_aclk falls, so a sample at an s_axi_aclk rise sees the core domain as it was after the
+  // edge before the last fall
   localparam int HISTORY = 256;
   bit aclk_history [HISTORY];
+  bit aresetn_history [HISTORY];
   int last_rise_cycle = 0;
 
-  // core reset control, owned by the core-cycle process
+  // core reset control, owned by the core-cycle process; R is the first core edge that samples
+  // rst_n low, s the synchronizer's release
   int core_reset_hold = 24;
-  int core_reset_age = 0;
   int core_resets_done = 0;
   int core_release_cycle = 0;
+  int reset_assert_edge = -1;
   bit reset_window = 1;
   bit checking = 0;
-  bit [SLICES-1:0] cut = '0;
 
   // stripe driver
   typedef struct {
@@ -238,6 +238,7 @@ module dce_top_tb;
   int start_tokens [$];
   int token_slots [int];
   bit token_repair [int];
+  int token_handshake [int];
   int consumed_tokens [$];
   int ready_fall_cycle = -1;
   bit drain_irq_armed = 0;
@@ -248,13 +249,14 @@ module dce_top_tb;
     int tag;
     int dead;
     int repaired;
+    int errors;
+    int error_slice;
+    bit [ROW_BITS-1:0] row;
   } slot_sum_t;
 
   slot_sum_t slot_sums [$];
   bit stripe_tracked = 0;
   int stripe_end_fall = -1;
-  bit stripe_done_clear = 0;
-  bit done_known_clear = 0;
   int last_start_issue_cycle = -1000;
   int last_clear_issue_cycle = -1000;
   int irq_phase_checks [2] = '{0, 0};
@@ -301,6 +303,7 @@ module dce_top_tb;
     core_reset_control();
     stripe_cycle();
     check_axi_clock();
+    timeline_cycle();
     drive_pins();
   end
 
@@ -414,6 +417,7 @@ module dce_top_tb;
   function automatic void track_axi_phase();
 
     aclk_history[cycle % HISTORY] = snap_aclk;
+    aresetn_history[cycle % HISTORY] = pin_aresetn;
     if (snap_aclk && !aclk_history[(cycle - 1) % HISTORY])
       last_rise_cycle = cycle;
   endfunction
@@ -481,26 +485,565 @@ module dce_top_tb;
     return rise;
   endfunction
 
+  // Core-domain flags, FM_RDATA and CTRL as events at the core edges that the specification gives
+  // for them. A STATUS or FM_RDATA read and irq are judged against these once every event up to the
+  // edge that they sample is known, that is once no COMMAND write before it awaits its response.
+  localparam int NEVER = 32'h3FFF_FFFF;
+  localparam int FLAGS = 5;
+  localparam int SETTLE_CYCLES = 48;
+  localparam int EVENT_CLEAR = 0;
+  localparam int EVENT_SET = 1;
+  localparam int EVENT_RESET = 2;
+  localparam int SEEN_STATUS = 0;
+  localparam int SEEN_RDATA = 1;
+  localparam int SEEN_IRQ = 2;
+
+  typedef struct {
+    int flag;
+    int at;
+    int kind;
+  } flag_event_t;
+
+  typedef struct {
+    int at;
+    int kind;
+    bit [63:0] value;
+    bit unknown;
+  } data_event_t;
+
+  typedef struct {
+    int from;
+    int to;
+  } span_t;
+
+  typedef struct {
+    int h;
+    int g;
+    bit read;
+    int slice;
+    bit word;
+    bit [7:0] row;
+    bit unknown;
+    bit recorded;
+  } fm_command_t;
+
+  typedef struct {
+    int kind;
+    int x;
+    int at;
+    int previous;
+    bit axi_reset;
+    bit [7:0] address;
+    bit [31:0] data;
+  } observation_t;
+
+  flag_event_t flag_events [$];
+  data_event_t rdata_events [$];
+  data_event_t ctrl_events [$];
+  span_t core_resets [$];
+  span_t unknown_spans [$];
+  fm_command_t fm_commands [$];
+  observation_t observations [$];
+  int flags_known_from = NEVER;
+  int write_inflight = NEVER;
+  int sequencer_leave = -1;
+  int sequencer_idle = NEVER;
+  bit [11:0] fm_address_shadow = '0;
+  bit fm_word_unknown = 0;
+  bit map_known [SLICES][2][256];
+  int exact_irq_checks = 0;
+  int exact_rdata_checks = 0;
+  int exact_edge_checks = 0;
+
+  // an event caused at cause and due at at is void when a core reset acts at R + 3 between them
+  function automatic bit reset_between(int cause, int at);
+
+    foreach (core_resets[i])
+      if (cause < core_resets[i].from + 3 && at >= core_resets[i].from + 3)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void flag_event(int flag, int at, int kind, int cause);
+
+    flag_event_t entry;
+    if (reset_between(cause, at))
+      return;
+    entry.flag = flag;
+    entry.at = at;
+    entry.kind = kind;
+    flag_events.push_back(entry);
+  endfunction
+
+  // the latest event at or before x holds; at one edge a reset beats a set, and a set a clear
+  function automatic bit flag_at(int flag, int x);
+
+    int latest = -NEVER;
+    int kind = EVENT_CLEAR;
+    foreach (flag_events[i])
+      if (flag_events[i].flag == flag && flag_events[i].at <= x
+          && (flag_events[i].at > latest || (flag_events[i].at == latest && flag_events[i].kind > kind))) begin
+        latest = flag_events[i].at;
+        kind = flag_events[i].kind;
+      end
+    return kind == EVENT_SET;
+  endfunction
+
+  // STATUS.core_reset is 1 in the core domain after the edges R + 2 to s + 3
+  function automatic bit core_reset_at(int x);
+
+    foreach (core_resets[i])
+      if (x >= core_resets[i].from + 2 && x <= core_resets[i].to + 3)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit [5:0] status_at(int x);
+
+    bit [5:0] value;
+    for (int flag = 0; flag < FLAGS; flag++)
+      value[flag] = flag_at(flag, x);
+    value[STATUS_CORE_RESET] = core_reset_at(x);
+    return value;
+  endfunction
+
+  function automatic bit flags_known(int x);
+
+    if (x < flags_known_from)
+      return 0;
+    foreach (unknown_spans[i])
+      if (x >= unknown_spans[i].from && x < unknown_spans[i].to)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void rdata_event(int at, int kind, bit [63:0] value, bit unknown, int cause);
+
+    data_event_t entry;
+    if (reset_between(cause, at))
+      return;
+    entry.at = at;
+    entry.kind = kind;
+    entry.value = value;
+    entry.unknown = unknown;
+    rdata_events.push_back(entry);
+  endfunction
+
+  function automatic data_event_t rdata_at(int x);
+
+    data_event_t result;
+    result.at = -NEVER;
+    result.kind = EVENT_CLEAR;
+    result.value = '0;
+    result.unknown = 1;
+    foreach (rdata_events[i])
+      if (rdata_events[i].at <= x
+          && (rdata_events[i].at > result.at || (rdata_events[i].at == result.at && rdata_events[i].kind > result.kind)))
+        result = rdata_events[i];
+    return result;
+  endfunction
+
+  function automatic void ctrl_event(int at, int kind, bit [2:0] value);
+
+    data_event_t entry;
+    entry.at = at;
+    entry.kind = kind;
+    entry.value = 64'(value);
+    entry.unknown = 0;
+    ctrl_events.push_back(entry);
+  endfunction
+
+  function automatic bit [2:0] ctrl_at(int x);
+
+    int latest = -NEVER;
+    int kind = EVENT_CLEAR;
+    bit [2:0] value = 3'b001;
+    foreach (ctrl_events[i])
+      if (ctrl_events[i].at <= x
+          && (ctrl_events[i].at > latest || (ctrl_events[i].at == latest && ctrl_events[i].kind > kind))) begin
+        latest = ctrl_events[i].at;
+        kind = ctrl_events[i].kind;
+        value = ctrl_events[i].value[2:0];
+      end
+    return value;
+  endfunction
+
+  // a COMMAND write with its handshake at h is cut when rst_n is first sampled low at R <= h + 2 and
+  // the synchronizer releases at s > h - 6
+  function automatic bit command_cut(int h);
+
+    foreach (core_resets[i])
+      if (core_resets[i].from <= h + 2 && core_resets[i].to > h - 6)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit sequencer_running(int x);
+
+    return sequencer_leave >= 0 && x >= sequencer_leave && x < sequencer_idle;
+  endfunction
+
+  // the count-th s_axi_aclk rise after an edge, -1 when not seen
+  function automatic int rise_number(int from_edge, int count);
+
+    int seen = 0;
+    for (int edge_cycle = from_edge + 1; edge_cycle <= from_edge + 3 * count + 1; edge_cycle++)
+      if (axi_rises_at(edge_cycle)) begin
+        seen++;
+        if (seen == count)
+          return edge_cycle;
+      end
+    return -1;
+  endfunction
+
+  // an edge counted from R of the latest core reset that began at or before it
+  function automatic int edge_from_reset(int at);
+
+    int from = 0;
+    foreach (core_resets[i])
+      if (core_resets[i].from >= 0 && core_resets[i].from <= at + 2)
+        from = core_resets[i].from;
+    return at - from;
+  endfunction
+
+  // what a COMMAND write with its handshake at h did in the core
+  function automatic void command_outcome(bit [3:0] bits, int response, int h);
+
+    fm_command_t entry;
+    write_inflight = NEVER;
+    if (!checking || command_cut(h))
+      return;
+    if (response == SLVERR) begin
+      flag_event(STATUS_COMMAND_ERROR, h + 4, EVENT_SET, h);
+      return;
+    end
+    case (bits)
+      COMMAND_START[3:0]: flag_event(STATUS_BUSY, h + 4, EVENT_SET, h);
+      COMMAND_FM_WRITE[3:0], COMMAND_FM_READ[3:0]: begin
+        entry.h = h;
+        entry.g = sequencer_running(h + 4) ? -1 : h + 5;
+        entry.read = bits == COMMAND_FM_READ[3:0];
+        entry.slice = int'(fm_address_shadow[11:9]);
+        entry.word = fm_address_shadow[8];
+        entry.row = fm_address_shadow[7:0];
+        entry.unknown = fm_word_unknown || !map_known[entry.slice][entry.word][entry.row];
+        entry.recorded = 0;
+        flag_event(STATUS_FM_BUSY, h + 4, EVENT_SET, h);
+        if (entry.g >= 0)
+          flag_event(STATUS_FM_BUSY, entry.g + 15, EVENT_CLEAR, h);
+        fm_commands.push_back(entry);
+      end
+      COMMAND_CLEAR[3:0]: begin
+        flag_event(STATUS_DONE, h + 4, EVENT_CLEAR, h);
+        flag_event(STATUS_ERROR, h + 4, EVENT_CLEAR, h);
+        flag_event(STATUS_COMMAND_ERROR, h + 4, EVENT_CLEAR, h);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // a COMMAND write whose response an AXI reset dropped: the flags are not judged until a core reset
+  function automatic void command_lost(int h);
+
+    span_t span;
+    write_inflight = NEVER;
+    if (!checking || command_cut(h))
+      return;
+    span.from = h + 4;
+    span.to = NEVER;
+    foreach (core_resets[i])
+      if (core_resets[i].from + 3 > h + 4 && core_resets[i].from + 3 < span.to)
+        span.to = core_resets[i].from + 3;
+    unknown_spans.push_back(span);
+    note($sformatf("COMMAND write with its handshake at cycle %0d lost its response, flags unjudged to a core reset", h));
+  endfunction
+
+  // bvalid at the first s_axi_aclk rise after the handshake (H + 2); for a COMMAND write that carries
+  // a command at the fourth (H + 8), or, when a core reset cuts it, with SLVERR at H + 2 if the core
+  // domain was in reset after H - 2 and otherwise at H + 4, H + 6, H + 8 or H + 12. A COMMAND write
+  // with a partial strobe or no command bit has no effect and is answered like any other write.
+  function automatic void check_write_response(bit [7:0] address, bit [31:0] data, bit [3:0] strobe, int response, int h);
+
+    int allowed [$];
+    if (!checking) begin
+      write_inflight = NEVER;
+      return;
+    end
+    exact_edge_checks++;
+    if (address != REG_COMMAND || strobe != 4'hF || data[3:0] == 4'h0) begin
+      write_inflight = NEVER;
+      if (bvalid_rise_cycle != rise_number(h, 1))
+        fail($sformatf("bvalid of a write of %08h to %02h (wstrb %h) rose %0d core edges after its handshake, expected 2",
+                       data, address, strobe, bvalid_rise_cycle - h));
+      return;
+    end
+    if (command_cut(h)) begin
+      if (response != SLVERR)
+        fail($sformatf("COMMAND write with its handshake at R + %0d of a core reset answered %0d, expected SLVERR",
+                       edge_from_reset(h), response));
+      if (core_reset_at(h - 2))
+        allowed = '{rise_number(h, 1)};
+      else
+        allowed = '{rise_number(h, 2), rise_number(h, 3), rise_number(h, 4), rise_number(h, 6)};
+      if (!(bvalid_rise_cycle inside {allowed}))
+        fail($sformatf("bvalid of a COMMAND write cut by a core reset (handshake at R + %0d) rose at H + %0d",
+                       edge_from_reset(h), bvalid_rise_cycle - h));
+    end else if (bvalid_rise_cycle != rise_number(h, 4))
+      fail($sformatf("bvalid of a COMMAND write of %08h (response %0d) rose at H + %0d, expected H + 8",
+                     data, response, bvalid_rise_cycle - h));
+    command_outcome(data[3:0], response, h);
+  endfunction
+
+  // stripe_ready rises at H + 7, or at g + 18 behind a fault-map command
+  function automatic int start_ready_edge(int h);
+
+    int leave = h + 5;
+    foreach (fm_commands[i])
+      if (fm_commands[i].h < h && (fm_commands[i].g < 0 || h + 4 < fm_commands[i].g + 15))
+        leave = fm_commands[i].g < 0 ? -NEVER : fm_commands[i].g + 16;
+    return leave + 2;
+  endfunction
+
+  // the stripe's last slot accepted at L: busy clear and done set at L + 19, waiting loader
+  // commands start at L + 20
+  function automatic void stripe_ended(int last_edge);
+
+    flag_event(STATUS_DONE, last_edge + 19, EVENT_SET, last_edge - 1);
+    flag_event(STATUS_BUSY, last_edge + 19, EVENT_CLEAR, last_edge - 1);
+    if (!reset_window)
+      sequencer_idle = last_edge + 19;
+    foreach (fm_commands[i])
+      if (fm_commands[i].g < 0) begin
+        fm_commands[i].g = last_edge + 20;
+        flag_event(STATUS_FM_BUSY, fm_commands[i].g + 15, EVENT_CLEAR, fm_commands[i].h);
+      end
+  endfunction
+
+  function automatic void reset_asserted(int r_edge);
+
+    span_t span;
+    flag_event_t kept [$];
+    data_event_t kept_data [$];
+    reset_assert_edge = r_edge;
+    span.from = r_edge;
+    span.to = NEVER;
+    core_resets.push_back(span);
+    foreach (flag_events[i])
+      if (flag_events[i].at < r_edge + 3)
+        kept.push_back(flag_events[i]);
+    flag_events = kept;
+    foreach (rdata_events[i])
+      if (rdata_events[i].at < r_edge + 3)
+        kept_data.push_back(rdata_events[i]);
+    rdata_events = kept_data;
+    for (int flag = 0; flag < FLAGS; flag++)
+      flag_event(flag, r_edge + 3, EVENT_RESET, r_edge + 3);
+    rdata_event(r_edge + 3, EVENT_RESET, '0, 0, r_edge + 3);
+    foreach (unknown_spans[i])
+      if (unknown_spans[i].to > r_edge + 3 && unknown_spans[i].from < r_edge + 3)
+        unknown_spans[i].to = r_edge + 3;
+    if (sequencer_idle > r_edge + 3)
+      sequencer_idle = r_edge + 3;
+  endfunction
+
+  function automatic void reset_released(int s_edge);
+
+    span_t span;
+    if (core_resets.size() == 0) begin
+      span.from = -1000;
+      span.to = s_edge;
+      core_resets.push_back(span);
+      for (int flag = 0; flag < FLAGS; flag++)
+        flag_event(flag, -1000, EVENT_RESET, -1000);
+      rdata_event(-1000, EVENT_RESET, '0, 0, -1000);
+      flags_known_from = s_edge;
+    end else
+      core_resets[$].to = s_edge;
+    fm_commands.delete();
+    sequencer_leave = -1;
+    sequencer_idle = NEVER;
+  endfunction
+
+  function automatic string event_story(int x);
+
+    string text = " flag events from there:";
+    foreach (flag_events[i])
+      if (flag_events[i].at >= x - 40 && flag_events[i].at <= x + 8)
+        text = {text, $sformatf(" %0s%0d@%0d", flag_events[i].kind == EVENT_SET ? "+" : flag_events[i].kind == EVENT_RESET ? "!" : "-",
+                                flag_events[i].flag, flag_events[i].at - x)};
+    return text;
+  endfunction
+
+  function automatic void judge(observation_t seen);
+
+    bit [5:0] status;
+    bit [2:0] control;
+    bit expected;
+    data_event_t rdata;
+    if (!flags_known(seen.x))
+      return;
+    case (seen.kind)
+      SEEN_STATUS: begin
+        status = status_at(seen.x);
+        exact_status_checks++;
+        if (seen.data != {26'b0, status})
+          fail($sformatf("STATUS %08h with the core domain after edge %0d (R + %0d), expected %02h;%0s",
+                         seen.data, seen.x, edge_from_reset(seen.x), status, event_story(seen.x)));
+      end
+      SEEN_RDATA: begin
+        rdata = rdata_at(seen.x);
+        if (rdata.unknown)
+          return;
+        exact_rdata_checks++;
+        if (seen.data != (seen.address == REG_FM_RDATA_LO ? rdata.value[31:0] : rdata.value[63:32]))
+          fail($sformatf("read of %02h %08h with the core domain after edge %0d, expected %016h from edge %0d",
+                         seen.address, seen.data, seen.x, rdata.value, rdata.at));
+      end
+      default: begin
+        if (seen.axi_reset)
+          return;
+        control = ctrl_at(seen.previous);
+        expected = (flag_at(STATUS_DONE, seen.x) && control[1]) || (flag_at(STATUS_ERROR, seen.x) && control[2]);
+        exact_irq_checks++;
+        if (seen.data[0] != expected)
+          fail($sformatf("irq %0b after the s_axi_aclk rise at cycle %0d, expected %0b from STATUS of edge %0d and CTRL %03b;%0s",
+                         seen.data[0], seen.at, expected, seen.x, control, event_story(seen.x)));
+      end
+    endcase
+  endfunction
+
+  function automatic void observe(int kind, int x, bit [7:0] address, bit [31:0] data);
+
+    observation_t seen;
+    if (x < 0)
+      return;
+    seen.kind = kind;
+    seen.x = x;
+    seen.at = cycle;
+    seen.previous = -1;
+    seen.axi_reset = 0;
+    seen.address = address;
+    seen.data = data;
+    observations.push_back(seen);
+  endfunction
+
+  function automatic bit settled(int x);
+
+    return write_inflight == NEVER || write_inflight + 4 > x;
+  endfunction
+
+  function automatic void judge_settled(bit final_call);
+
+    int index = 0;
+    while (index < observations.size()) begin
+      if ((final_call || cycle >= observations[index].at + SETTLE_CYCLES) && settled(observations[index].x)) begin
+        judge(observations[index]);
+        observations.delete(index);
+      end else
+        index++;
+    end
+  endfunction
+
+  // keep the latest event at or before the horizon and everything after it
+  function automatic void prune_events();
+
+    int horizon = cycle - 2000;
+    int base [FLAGS];
+    int data_base = -NEVER;
+    int ctrl_base = -NEVER;
+    flag_event_t kept [$];
+    data_event_t kept_data [$];
+    data_event_t kept_ctrl [$];
+    fm_command_t kept_commands [$];
+    for (int flag = 0; flag < FLAGS; flag++)
+      base[flag] = -NEVER;
+    foreach (flag_events[i])
+      if (flag_events[i].at <= horizon && flag_events[i].at > base[flag_events[i].flag])
+        base[flag_events[i].flag] = flag_events[i].at;
+    foreach (flag_events[i])
+      if (flag_events[i].at >= base[flag_events[i].flag])
+        kept.push_back(flag_events[i]);
+    flag_events = kept;
+    foreach (rdata_events[i])
+      if (rdata_events[i].at <= horizon && rdata_events[i].at > data_base)
+        data_base = rdata_events[i].at;
+    foreach (rdata_events[i])
+      if (rdata_events[i].at >= data_base)
+        kept_data.push_back(rdata_events[i]);
+    rdata_events = kept_data;
+    foreach (ctrl_events[i])
+      if (ctrl_events[i].at <= horizon && ctrl_events[i].at > ctrl_base)
+        ctrl_base = ctrl_events[i].at;
+    foreach (ctrl_events[i])
+      if (ctrl_events[i].at >= ctrl_base)
+        kept_ctrl.push_back(ctrl_events[i]);
+    ctrl_events = kept_ctrl;
+    foreach (fm_commands[i])
+      if (fm_commands[i].g < 0 || fm_commands[i].g + 100 > cycle)
+        kept_commands.push_back(fm_commands[i]);
+    fm_commands = kept_commands;
+  endfunction
+
+  function automatic void timeline_cycle();
+
+    observation_t seen;
+    if (!checking)
+      return;
+
+    // an AXI reset returns CTRL to its reset value
+    if (axi_rises_at(cycle) && !aresetn_history[cycle % HISTORY])
+      ctrl_event(cycle, EVENT_RESET, 3'b001);
+
+    // fault-map read data reach FM_RDATA at g + 8 + k
+    foreach (fm_commands[i])
+      if (fm_commands[i].read && !fm_commands[i].recorded && fm_commands[i].g >= 0 && cycle >= fm_commands[i].g) begin
+        fm_commands[i].recorded = 1;
+        rdata_event(fm_commands[i].g + 8 + fm_commands[i].slice, EVENT_SET,
+                    model.read_map(fm_commands[i].slice, fm_commands[i].word, fm_commands[i].row), fm_commands[i].unknown, fm_commands[i].h);
+      end
+
+    // irq after each s_axi_aclk rise, from the STATUS sample and CTRL of the rise before
+    if (axi_rises_at(cycle)) begin
+      seen.kind = SEEN_IRQ;
+      seen.at = cycle;
+      seen.previous = -1;
+      for (int edge_cycle = cycle - 2; edge_cycle >= cycle - 3 && seen.previous < 0; edge_cycle--)
+        if (axi_rises_at(edge_cycle))
+          seen.previous = edge_cycle;
+      seen.axi_reset = seen.previous < 2;
+      for (int edge_cycle = seen.previous - 2; edge_cycle <= cycle && !seen.axi_reset; edge_cycle++)
+        if (!aresetn_history[edge_cycle % HISTORY])
+          seen.axi_reset = 1;
+      seen.x = seen.previous >= 0 ? hold_load_before(seen.previous) - 1 : -2;
+      seen.address = '0;
+      seen.data = {31'b0, snap_irq};
+      if (seen.x >= 0)
+        observations.push_back(seen);
+    end
+
+    judge_settled(0);
+    if (cycle % 512 == 0)
+      prune_events();
+  endfunction
+
   function automatic void core_reset_control();
 
     if (core_reset_hold > 0) begin
       if (rst_n) begin
-        core_reset_age = 0;
         reset_window = 1;
-        cut = '0;
         stripe_tracked = 0;
         stripe_end_fall = -1;
+        reset_asserted(cycle + 1);
       end
       if (rst_n)
         note($sformatf("rst_n low at cycle %0d for %0d cycles", cycle, core_reset_hold));
       rst_n = 0;
       core_reset_hold--;
-      core_reset_age++;
     end else if (!rst_n) begin
       rst_n = 1;
       reset_window = 0;
       checking = 1;
-      cut = '0;
+      reset_released(cycle + 2);
       model.reset();
       ready_previous = 0;
       stripe_running = 0;
@@ -512,10 +1055,7 @@ module dce_top_tb;
       plan.delete();
       core_resets_done++;
       core_release_cycle = cycle;
-      done_known_clear = 1;
       slot_sums.delete();
-    end else if (reset_window) begin
-      core_reset_age++;
     end
   endfunction
 
@@ -540,13 +1080,11 @@ module dce_top_tb;
     ready = stripe_ready;
     start = ready && !ready_previous;
 
-    // ready protocol
+    // ready protocol; a core reset takes stripe_ready low at exactly R + 3
     if (checking) begin
-      if (reset_window && core_reset_age > READY_RESET_BOUND && ready)
-        fail("stripe_ready high during core reset");
+      if (reset_window && reset_assert_edge >= 0 && cycle >= reset_assert_edge + 3 && ready)
+        fail($sformatf("stripe_ready high at R + %0d of a core reset", cycle - reset_assert_edge));
       if (start) begin
-        if (reset_window && core_reset_age > READY_RESET_BOUND)
-          fail("stripe started during core reset");
         if (start_tokens.size() == 0)
           fail("stripe_ready rose without an accepted START");
         else begin
@@ -554,7 +1092,10 @@ module dce_top_tb;
           consumed_tokens.push_back(token);
           stripe_target = token_slots[token];
           model.repair_enable = token_repair[token];
+          check_start_edge(token);
         end
+        sequencer_leave = cycle - 2;
+        sequencer_idle = NEVER;
         stripe_running = 1;
         stripes_started++;
         accepted = 0;
@@ -565,7 +1106,6 @@ module dce_top_tb;
         drain_left = 0;
         stripe_tracked = !reset_window;
         stripe_end_fall = -1;
-        stripe_done_clear = done_known_clear;
         slot_sums.delete();
       end
       if (ready && !start && stripe_running && accepted >= stripe_target)
@@ -573,14 +1113,16 @@ module dce_top_tb;
       if (!ready && ready_previous) begin
         if (accepted != stripe_target && !reset_window)
           fail($sformatf("stripe_ready fell after %0d of %0d slots", accepted, stripe_target));
+        if (accepted != stripe_target && reset_window && reset_assert_edge >= 0 && cycle != reset_assert_edge + 3)
+          fail($sformatf("stripe_ready fell at R + %0d of a core reset, expected R + 3", cycle - reset_assert_edge));
+        if (accepted == stripe_target)
+          stripe_ended(cycle);
         stripe_running = 0;
         drain_left = DRAIN_CYCLES;
         ready_fall_cycle = cycle;
         drain_irq_armed = ctrl_register[1] && !snap_irq && !reset_window;
-        if (stripe_tracked && !reset_window) begin
+        if (stripe_tracked && !reset_window)
           stripe_end_fall = cycle;
-          done_known_clear = 0;
-        end
       end
       check_drain_irq();
     end
@@ -642,7 +1184,7 @@ module dce_top_tb;
     int expected;
     if (!drain_irq_armed)
       return;
-    if (reset_window || !ctrl_register[1] || (ctrl_register[2] && model.error_slice_slots > 0)) begin
+    if (reset_window || !ctrl_register[1] || (ctrl_register[2] && model.error_slice_slots > 0) || last_clear_issue_cycle > ready_fall_cycle) begin
       drain_irq_armed = 0;
       return;
     end
@@ -670,41 +1212,86 @@ module dce_top_tb;
     sum.tag = 0;
     sum.dead = 0;
     sum.repaired = 0;
+    sum.errors = 0;
+    sum.error_slice = -1;
+    sum.row = '0;
     for (int k = 0; k < SLICES; k++)
       if (model.outputs[k].valid) begin
         any = 1;
         sum.tag = model.outputs[k].tag;
+        sum.row = model.outputs[k].row;
         sum.dead += model.outputs[k].dead;
         sum.repaired += model.outputs[k].repaired;
+        if (model.outputs[k].error) begin
+          sum.errors++;
+          if (sum.error_slice < 0)
+            sum.error_slice = k;
+        end
       end
+
+    // STATUS.error is set at a + 13 for the slot accepted at a = tag + 1
+    if (any && checking && sum.errors > 0)
+      flag_event(STATUS_ERROR, sum.tag + 14, EVENT_SET, sum.tag + 1);
     if (any && stripe_tracked)
       slot_sums.push_back(sum);
   endfunction
 
-  // counters after core edge x: SLOT_COUNT lags the cycles of the accepted slots by 3, DEAD and
-  // REPAIRED take a slot 16 edges after the edge that accepts it and UNREPAIRED 19
+  // counters after core edge x, for slots accepted at a = tag + 1: SLOT_COUNT from a + 2 (the
+  // accepted cycles are a - 1), ERROR_ROW from a + 13, DEAD, REPAIRED and ERROR_COUNT from a + 16,
+  // UNREPAIRED from a + 19
   function automatic bit [31:0] counter_after(bit [7:0] address, int x);
 
     longint dead = 0;
     longint repaired = 0;
+    longint errors = 0;
     int lag = address == REG_UNREPAIRED_COUNT ? 19 : 16;
     int slots = 0;
+    bit [31:0] row_value = '0;
     if (address == REG_SLOT_COUNT) begin
       foreach (accepted_cycles[i])
         if (accepted_cycles[i] <= x - 3)
           slots++;
       return 32'(slots);
     end
+    if (address == REG_ERROR_ROW) begin
+      foreach (slot_sums[i])
+        if (slot_sums[i].errors > 0) begin
+          if (slot_sums[i].tag + 1 + 13 <= x) begin
+            row_value[31] = 1;
+            row_value[10:8] = 3'(slot_sums[i].error_slice);
+            row_value[7:0] = slot_sums[i].row;
+          end
+          return row_value;
+        end
+      return row_value;
+    end
     foreach (slot_sums[i])
       if (slot_sums[i].tag + 1 <= x - lag) begin
         dead += slot_sums[i].dead;
         repaired += slot_sums[i].repaired;
+        errors += slot_sums[i].errors;
       end
     case (address)
       REG_DEAD_COUNT: return 32'(dead);
       REG_REPAIRED_COUNT: return 32'(repaired);
+      REG_ERROR_COUNT: return 32'(errors);
       default: return 32'(dead - repaired);
     endcase
+  endfunction
+
+  // stripe_ready of a START with its handshake at h
+  function automatic void check_start_edge(int token);
+
+    int expected;
+    if (reset_window || !token_handshake.exists(token))
+      return;
+    expected = start_ready_edge(token_handshake[token]);
+    if (expected < 0)
+      return;
+    exact_edge_checks++;
+    if (cycle != expected)
+      fail($sformatf("stripe_ready rose %0d core edges after the START's handshake, expected %0d",
+                     cycle - token_handshake[token], expected - token_handshake[token]));
   endfunction
 
   // a read's STATUS value is the sample taken at its handshake edge, a counter's the hold register
@@ -717,35 +1304,43 @@ module dce_top_tb;
 
   function automatic void check_read_exact(bit [7:0] address, bit [31:0] data, read_context_t context_at, int data_edge);
 
-    bit seen_end;
     bit expected;
     int source;
     bit [31:0] value;
-    if (!checking || reset_window)
+    if (!checking)
       return;
-    if (address == REG_STATUS) begin
-      if (context_at.release_cycle >= 0 && context_at.release_cycle == core_release_cycle) begin
-        expected = context_at.handshake < core_release_cycle + 8;
-        exact_release_checks++;
-        if (data[STATUS_CORE_RESET] != expected)
-          fail($sformatf("STATUS.core_reset %0b in a sample %0d core edges after s, expected %0b (0 from s + 6)",
-                         data[STATUS_CORE_RESET], context_at.handshake - core_release_cycle - 2, expected));
-      end
-      if (stripe_tracked && context_at.stripes == stripes_started && context_at.handshake >= ready_rise_cycle
-          && last_start_issue_cycle < ready_rise_cycle) begin
-        seen_end = stripe_end_fall >= 0 && sample_sees(context_at.handshake, stripe_end_fall + DRAIN_CYCLES);
-        exact_status_checks++;
-        if (data[STATUS_BUSY] == seen_end
-            || (!seen_end && stripe_done_clear && data[STATUS_DONE])
-            || (seen_end && last_clear_issue_cycle < ready_rise_cycle && !data[STATUS_DONE]))
-          fail($sformatf("STATUS %08h sampled %0d core edges after done, expected busy %0b and done %0b",
-                         data, stripe_end_fall < 0 ? -1 : context_at.handshake - stripe_end_fall - DRAIN_CYCLES, !seen_end, seen_end));
-      end
+
+    // STATUS is judged from the sample taken at the handshake, FM_RDATA from the hold register
+    // at the edge at which rvalid rises
+    source = hold_load_before(data_edge) - 1;
+    if (address == REG_STATUS)
+      observe(SEEN_STATUS, hold_load_before(context_at.handshake) - 1, address, data);
+    if (address inside {REG_FM_RDATA_LO, REG_FM_RDATA_HI} && source >= 0)
+      observe(SEEN_RDATA, source, address, data);
+
+    // counters, ERROR_ROW and SLOT_COUNT are 0 from R + 3 of a core reset to the next stripe
+    if (address inside {REG_SLOT_COUNT, REG_DEAD_COUNT, REG_REPAIRED_COUNT, REG_UNREPAIRED_COUNT, REG_ERROR_COUNT, REG_ERROR_ROW}
+        && reset_assert_edge >= 0 && source >= reset_assert_edge + 3 && ready_rise_cycle < reset_assert_edge + 3) begin
+      exact_counter_checks++;
+      if (data != 0)
+        fail($sformatf("read of %02h %08h with the core domain at R + %0d of a core reset, expected 0",
+                       address, data, source - reset_assert_edge));
+      return;
     end
-    if (address inside {REG_SLOT_COUNT, REG_DEAD_COUNT, REG_REPAIRED_COUNT, REG_UNREPAIRED_COUNT}
+    if (reset_window)
+      return;
+    if (address == REG_STATUS && context_at.release_cycle >= 0 && context_at.release_cycle == core_release_cycle) begin
+      expected = context_at.handshake < core_release_cycle + 8;
+      exact_release_checks++;
+      if (data[STATUS_CORE_RESET] != expected)
+        fail($sformatf("STATUS.core_reset %0b in a sample %0d core edges after s, expected %0b (0 from s + 6)",
+                       data[STATUS_CORE_RESET], context_at.handshake - core_release_cycle - 2, expected));
+    end
+
+    // UNREPAIRED_COUNT is cleared 3 edges after the others, at o + 3
+    if (address inside {REG_SLOT_COUNT, REG_DEAD_COUNT, REG_REPAIRED_COUNT, REG_UNREPAIRED_COUNT, REG_ERROR_COUNT, REG_ERROR_ROW}
         && stripe_tracked && context_at.stripes == stripes_started && last_start_issue_cycle < ready_rise_cycle) begin
-      source = hold_load_before(data_edge) - 1;
-      if (source >= ready_rise_cycle && hold_load_before(data_edge) >= 0) begin
+      if (source >= ready_rise_cycle + (address == REG_UNREPAIRED_COUNT ? 1 : 0) && source >= 0) begin
         value = counter_after(address, source);
         exact_counter_checks++;
         if (data != value)
@@ -787,12 +1382,12 @@ module dce_top_tb;
       if (!valid && (row != 0 || pixels != 0))
         fail($sformatf("slice %0d beam_row/beam_pixels not 0 while beam_valid is 0: row %0h pixels %0h", k, row, pixels));
       match = valid == expected.valid && row == expected.row && pixels == expected.pixels;
-      if (reset_window) begin
-        if (!valid && row == 0 && pixels == 0) begin
-          if (!match)
-            cut[k] = 1;
-        end else if (cut[k] || !match)
-          fail($sformatf("slice %0d output during core reset: expected the model slot or 0, seen valid %0b row %0h", k, valid, row));
+
+      // a core reset clears the slice outputs at R + 5 and not before
+      if (reset_window && cycle >= reset_assert_edge + 5) begin
+        if (valid || row != 0 || pixels != 0)
+          fail($sformatf("slice %0d beam output at R + %0d of a core reset: valid %0b row %0h, expected 0",
+                         k, cycle - reset_assert_edge, valid, row));
         continue;
       end
       if (!match) begin
@@ -1038,7 +1633,16 @@ module dce_top_tb;
       start_tokens.push_back(token);
       token_slots[token] = slots_register;
       token_repair[token] = ctrl_register[0];
+      token_handshake[token] = write_handshake_edge;
     end
+
+    // CTRL acts at H + 2, FM_ADDR is taken by the next loader command, a COMMAND reaches the core at H + 4
+    if (strobe == 4'hF && address == REG_CTRL)
+      ctrl_event(write_handshake_edge + 2, EVENT_SET, data[2:0]);
+    if (strobe == 4'hF && address == REG_FM_ADDR)
+      fm_address_shadow = data[11:0];
+    if (strobe == 4'hF && address == REG_COMMAND)
+      write_inflight = write_handshake_edge;
 
     guard = 0;
     forever begin
@@ -1048,6 +1652,8 @@ module dce_top_tb;
         b_wait--;
       axi_edge();
       if (!s_axi_aresetn || axi_abort) begin
+        if (strobe == 4'hF && address == REG_COMMAND)
+          command_lost(write_handshake_edge);
         axi_drop();
         return;
       end
@@ -1059,10 +1665,13 @@ module dce_top_tb;
       end
       if (++guard > AXI_TIMEOUT) begin
         fail($sformatf("AXI write to %02h got no response", address));
+        if (strobe == 4'hF && address == REG_COMMAND)
+          command_lost(write_handshake_edge);
         axi_drop();
         return;
       end
     end
+    check_write_response(address, data, strobe, response, write_handshake_edge);
 
     // STATUS.core_reset reads 0 from s + 6, and a COMMAND write is refused until then
     if (address == REG_COMMAND && checking && !reset_window && release_cycle >= 0 && release_cycle == core_release_cycle
@@ -1156,6 +1765,9 @@ module dce_top_tb;
     end
     if (response != OKAY && data != 0)
       fail($sformatf("AXI read of %02h answered %0d with data %08h, expected 0", address, response, data));
+    if (checking && rvalid_rise_cycle != rise_number(context_at.handshake, 1))
+      fail($sformatf("rvalid of a read of %02h rose %0d core edges after its handshake, expected 2",
+                     address, rvalid_rise_cycle - context_at.handshake));
     if (response == OKAY)
       check_read_exact(address, data, context_at, rvalid_rise_cycle);
   endtask
@@ -1359,6 +1971,7 @@ module dce_top_tb;
     entry.row = row;
     entry.data = data;
     map_writes.push_back(entry);
+    map_known[slice][word][row] = 1;
   endfunction
 
   static task fm_write(int slice, bit word, bit [7:0] row, bit [63:0] data);
@@ -1520,39 +2133,29 @@ module dce_top_tb;
     write_expect(REG_COMMAND, COMMAND_CLEAR);
     for (int poll = 0; poll < 40; poll++) begin
       status_read(status);
-      if (status[4:2] == 3'b000) begin
-        done_known_clear = 1;
+      if (status[4:2] == 3'b000)
         return;
-      end
     end
     fail($sformatf("clear_flags left STATUS %08h", status));
   endtask
 
   static task start_stripe(int slots);
     int started;
-    bit loader_idle;
 
     if (slots_register != slots)
       write_expect(REG_SLOTS, slots);
     clear_flags();
-    loader_idle = !last_status[STATUS_FM_BUSY];
     started = stripes_started;
     fixed_timing = 1;
     write_expect(REG_COMMAND, COMMAND_START);
     fixed_timing = 0;
 
-    // the core took START before its response, and OPEN lasts 2 cycles
+    // stripe_ready rises at H + 7, one edge before bvalid (judged where it rises)
     if (stripes_started == started) begin
       wait_cycles(4);
       if (stripes_started == started)
         fail("stripe_ready not high 4 core cycles after the START response");
     end
-
-    // stripe_ready rises at most 3 edges after the core takes START (IDLE ends one cycle later and OPEN
-    // lasts two), and bvalid no earlier than the register port's first sample of it, 2 edges after
-    if (loader_idle && stripes_started != started && ready_rise_cycle - bvalid_rise_cycle > START_READY_BOUND)
-      fail($sformatf("stripe_ready rose %0d core cycles after bvalid of the START, expected at most %0d",
-                     ready_rise_cycle - bvalid_rise_cycle, START_READY_BOUND));
   endtask
 
   static task wait_stripe_done(output bit [31:0] status);
@@ -1653,6 +2256,7 @@ module dce_top_tb;
       axi_edge();
     s_axi_aresetn = 1;
     fm_cache_valid = 0;
+    fm_address_shadow = '0;
     slots_register = 0;
     ctrl_register = 3'b001;
   endtask
@@ -1913,6 +2517,175 @@ module dce_top_tb;
     run_plan(0);
   endtask
 
+  // rows that no scenario uses
+  static function void free_rows(int count, ref int rows [$]);
+    rows.delete();
+    for (int row = 255; row >= 0 && rows.size() < count; row--)
+      if (!(row inside {rows_in_use}))
+        rows.push_back(row);
+  endfunction
+
+  // a read with its handshake at target, when fixed timing reaches it
+  static task read_at(bit [7:0] address, int target, output bit hit);
+    bit reached;
+    bit [31:0] data;
+    int response;
+    hit = 0;
+    fixed_timing = 1;
+    wait_handshake(target, reached);
+    if (reached) begin
+      axi_read(address, data, response);
+      hit = read_handshake_edge == target && response == OKAY;
+      if (!hit)
+        fail($sformatf("read of %02h meant for cycle %0d had its handshake at %0d", address, target, read_handshake_edge));
+    end
+    fixed_timing = 0;
+  endtask
+
+  // STATUS and ERROR_ROW read on either side of a + 13, where the first entry error of a stripe
+  // reaches them, and ERROR_COUNT on either side of a + 16 for a later one, with those edges at a
+  // rising and at a falling s_axi_aclk edge; irq follows STATUS.error. Offsets are of the handshake,
+  // whose STATUS sample is the core domain after h - 2 and whose other reads after h.
+  static task error_edge_sweep();
+    bit [7:0] addresses [$] = '{REG_STATUS, REG_STATUS, REG_STATUS, REG_STATUS, REG_ERROR_ROW, REG_ERROR_ROW,
+                                REG_ERROR_ROW, REG_ERROR_ROW, REG_ERROR_COUNT, REG_ERROR_COUNT, REG_ERROR_COUNT, REG_ERROR_COUNT};
+    int offsets [$] = '{0, 1, 2, 3, -2, -1, 0, 1, -2, -1, 0, 1};
+    int error_slices [$] = '{3, 5, 1};
+    bit covered [$];
+    int rows [$];
+    int slice;
+    int row;
+    int length = 40;
+    int position;
+    int first_edge;
+    int count_edge;
+    int target;
+    int left;
+    bit hit;
+    bit [31:0] status;
+
+    note($sformatf("reads around the edges at which an entry error arrives, cycle %0d", cycle));
+    free_rows(3, rows);
+    set_entry(rows[0], '0, '0, 0, rows[0]);
+    set_entry(rows[1], '0, '0, 0, rows[1]);
+    set_entry(rows[2], '0, '0, 0, rows[2]);
+    foreach (offsets[i])
+      covered.push_back(0);
+    left = offsets.size();
+
+    // rows[1] has entry errors in slices 3 and 5, rows[2] in slice 1
+    foreach (error_slices[i]) begin
+      slice = error_slices[i];
+      row = i < 2 ? rows[1] : rows[2];
+      scenario_field[slice][row] = corrupt(scenario_mask[slice][row], scenario_field[slice][row], slice % 4);
+      fm_write(slice, 1, row, scenario_field[slice][row]);
+    end
+    set_ctrl(3'b101);
+    first_slot_gap = 0;
+    gap_percent = 0;
+    for (int stripe = 0; stripe < 24 && left > 0; stripe++) begin
+      position = 12 + stripe % 2;
+      plan.delete();
+      for (int i = 0; i < length; i++)
+        plan.push_back(slot_of(rows[0], random_pixels(40)));
+      plan[position] = slot_of(rows[1], random_pixels(40));
+      plan[position + 24] = slot_of(rows[2], random_pixels(40));
+      start_stripe(length);
+      first_edge = ready_rise_cycle + 1 + position + 13;
+      count_edge = ready_rise_cycle + 1 + position + 24 + 16;
+      foreach (offsets[i]) begin
+        target = (i < 8 ? first_edge : count_edge) + offsets[i];
+        if (covered[i] || rise_after(target - 1) != target || target < cycle + 12)
+          continue;
+        read_at(addresses[i], target, hit);
+        if (hit) begin
+          covered[i] = 1;
+          left--;
+        end
+      end
+      wait_stripe_done(status);
+      check_counters(status);
+    end
+    foreach (offsets[i])
+      if (!covered[i])
+        fail($sformatf("no read of %02h at offset %0d from the entry error's edge", addresses[i], offsets[i]));
+    set_ctrl(3'b001);
+  endtask
+
+  // a fault-map read taken while a stripe runs starts at g = L + 20 and reaches FM_RDATA at g + 8 + k
+  // for slice k: a half read on either side of that edge for every slice, at both s_axi_aclk phases
+  // over the slices, and STATUS on either side of g + 15, where fm_busy clears
+  static task loader_edge_sweep();
+    int slices [$] = '{0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7, -1, -1, -1, -1};
+    int offsets [$] = '{-2, 1, -1, 0, -2, 1, -1, 0, -2, 1, -1, 0, -2, 1, -1, 0, 0, 1, 2, 3};
+    bit covered [$];
+    int rows [$];
+    int left;
+    int slice;
+    int chosen;
+    int length;
+    int extra = 0;
+    int last_edge;
+    int access;
+    int target;
+    bit hit;
+    bit [31:0] status;
+
+    note($sformatf("reads around the edges at which a waiting loader read completes, cycle %0d", cycle));
+    free_rows(2, rows);
+    for (int k = 0; k < SLICES; k++) begin
+      fm_write(k, 0, rows[0], {$urandom, $urandom});
+      fm_write(k, 0, rows[1], {$urandom, $urandom});
+    end
+    foreach (offsets[i])
+      covered.push_back(0);
+    left = offsets.size();
+    first_slot_gap = 0;
+    gap_percent = 0;
+    for (int stripe = 0; stripe < 48 && left > 0; stripe++) begin
+      chosen = -1;
+      foreach (offsets[i])
+        if (chosen < 0 && !covered[i])
+          chosen = i;
+      slice = slices[chosen] >= 0 ? slices[chosen] : stripe % SLICES;
+      write_expect(REG_FM_ADDR, {20'b0, 3'(slice), 1'b0, 8'(rows[stripe % 2])});
+      fm_cache_valid = 0;
+      length = 30 + extra;
+      build_plan(length, 40, 40);
+      start_stripe(length);
+      fixed_timing = 1;
+      write_expect(REG_COMMAND, COMMAND_FM_READ);
+      fixed_timing = 0;
+      last_edge = ready_rise_cycle + length;
+      access = write_handshake_edge + 4 < last_edge + DRAIN_CYCLES ? last_edge + 20 : write_handshake_edge + 5;
+
+      // the first uncovered target of this slice, or of fm_busy, that is a rise
+      chosen = -1;
+      foreach (offsets[i]) begin
+        target = slices[i] >= 0 ? access + 8 + slices[i] + offsets[i] : access + 15 + offsets[i];
+        if (chosen < 0 && !covered[i] && (slices[i] == slice || slices[i] < 0)
+            && rise_after(target - 1) == target && target >= cycle + 12)
+          chosen = i;
+      end
+      if (chosen >= 0) begin
+        target = slices[chosen] >= 0 ? access + 8 + slices[chosen] + offsets[chosen] : access + 15 + offsets[chosen];
+        read_at(slices[chosen] < 0 ? REG_STATUS : chosen % 4 < 2 ? REG_FM_RDATA_LO : REG_FM_RDATA_HI, target, hit);
+        if (hit) begin
+          covered[chosen] = 1;
+          left--;
+        end
+      end else
+        extra = 1 - extra;
+      wait_stripe_done(status);
+      check_counters(status);
+      wait_fm_idle();
+    end
+    foreach (offsets[i])
+      if (!covered[i])
+        fail($sformatf("no read at offset %0d from the %0s edge of a loader read of slice %0d", offsets[i],
+                       slices[i] < 0 ? "fm_busy" : "FM_RDATA", slices[i]));
+  endtask
+
   // sustained full-rate stripe
   static task test_workload();
     int sources [$];
@@ -2044,6 +2817,7 @@ module dce_top_tb;
     run_plan(0);
     if (model.error_slice_slots < 16384)
       fail("long error stripe below 2^14 slice slots");
+    error_edge_sweep();
   endtask
 
   // loader writes and readback, and loader commands against stripes
@@ -2166,6 +2940,7 @@ module dce_top_tb;
     queue_map_write(1, 1, 8'(free_b), 64'h0000_FFFF_FFFF_0000);
     wait_fm_idle();
     fm_check(1, 1, 8'(free_b), 64'h0000_FFFF_FFFF_0000);
+    loader_edge_sweep();
   endtask
 
   // each reset alone in mid-traffic, and the first cycle after each
@@ -2299,7 +3074,9 @@ module dce_top_tb;
         wait_core_released();
       wait_cycles(4);
       wait_fm_idle();
+      fm_word_unknown = 1;
       fm_access(0, 3, 0, row, 0, seen);
+      fm_word_unknown = 0;
       if (seen != old_word && seen != new_word)
         fail($sformatf("loader write cut by a reset left %016h, neither %016h nor %016h", seen, old_word, new_word));
       model.write_map(3, 0, row, seen);
@@ -2311,50 +3088,126 @@ module dce_top_tb;
     end
     command_meets_core_reset();
     release_probes();
+    reset_status_probes();
     set_ctrl(3'b001);
     run_stripe(80, 40, 40);
   endtask
 
-  // a STATUS read and a COMMAND write with the handshake on each s_axi_aclk rise from s + 2 to s + 8;
-  // STATUS.core_reset reads 0 from s + 6 and a COMMAND write is refused before
+  // a STATUS read and a COMMAND write with the handshake on each s_axi_aclk rise from s + 2 to s + 8,
+  // once with s_axi_aclk falling at s, where the divider's clear stretches the low phase, and once
+  // rising; STATUS.core_reset reads 0 from s + 6, a COMMAND write is refused before, and with both
+  // interrupt enables set no flag and no irq may show
   static task release_probes();
     int release_edge;
     int target;
     int response;
+    int extra = 0;
     bit reached;
     bit [31:0] data;
 
     note($sformatf("STATUS reads and COMMAND writes around the core reset release at cycle %0d", cycle));
+    set_ctrl(3'b111);
     for (int kind = 0; kind < 2; kind++)
-      for (int step = 1; step <= 4; step++) begin
-        core_reset(CORE_RESET_CYCLES);
-        release_edge = cycle + core_reset_hold + 3;
-        target = release_edge + 2 * step;
-        fixed_timing = 1;
-        wait_handshake(target, reached);
-        if (!reached)
-          fail($sformatf("no handshake at s + %0d after the core reset", 2 * step));
-        if (kind == 0) begin
-          axi_read(REG_STATUS, data, response);
-          if (read_handshake_edge != target)
-            fail($sformatf("STATUS read meant for s + %0d had its handshake at s + %0d", 2 * step, read_handshake_edge - release_edge));
-          else if (response != OKAY || data[STATUS_CORE_RESET] != (step < 3))
-            fail($sformatf("STATUS read at s + %0d: response %0d, STATUS %08h", 2 * step, response, data));
-        end else begin
-          axi_write(REG_COMMAND, COMMAND_CLEAR, 4'hF, response);
-          if (write_handshake_edge != target)
-            fail($sformatf("COMMAND write meant for s + %0d had its handshake at s + %0d", 2 * step, write_handshake_edge - release_edge));
-          else if (response != (step < 3 ? SLVERR : OKAY))
-            fail($sformatf("COMMAND write at s + %0d answered %0d", 2 * step, response));
-        end
-        fixed_timing = 0;
-        wait_core_released();
-      end
+      for (int step = 1; step <= 4; step++)
+        for (int phase = 0; phase < 2; phase++)
+          for (int attempt = 0; attempt < 3; attempt++) begin
+            core_reset(CORE_RESET_CYCLES + extra);
+            release_edge = cycle + core_reset_hold + 3;
+            target = release_edge + 2 * step;
+            fixed_timing = 1;
+            wait_handshake(target, reached);
+            if (!reached)
+              fail($sformatf("no handshake at s + %0d after the core reset", 2 * step));
+            if (kind == 0) begin
+              axi_read(REG_STATUS, data, response);
+              if (read_handshake_edge != target)
+                fail($sformatf("STATUS read meant for s + %0d had its handshake at s + %0d", 2 * step, read_handshake_edge - release_edge));
+              else if (response != OKAY || data != (step < 3 ? 32'h20 : 32'h0))
+                fail($sformatf("STATUS read at s + %0d: response %0d, STATUS %08h", 2 * step, response, data));
+            end else begin
+              axi_write(REG_COMMAND, COMMAND_CLEAR, 4'hF, response);
+              if (write_handshake_edge != target)
+                fail($sformatf("COMMAND write meant for s + %0d had its handshake at s + %0d", 2 * step, write_handshake_edge - release_edge));
+              else if (response != (step < 3 ? SLVERR : OKAY))
+                fail($sformatf("COMMAND write at s + %0d answered %0d", 2 * step, response));
+            end
+            fixed_timing = 0;
+            wait_core_released();
+            wait_cycles(8);
+            if (axi_falls_at(release_edge) == phase)
+              break;
+            extra = 1 - extra;
+            if (attempt == 2)
+              fail($sformatf("no core reset released with s_axi_aclk %0s at s", phase ? "falling" : "rising"));
+          end
     read_expect(REG_STATUS, 32'h0, 32'h3F);
   endtask
 
-  // rst_n falls at each offset of a loader read's COMMAND write; the write ends OKAY or SLVERR and
-  // the core comes out of reset with nothing running and no flag set
+  // rst_n first sampled low at reset_edge
+  static task core_reset_at(int reset_edge);
+
+    while (cycle + 2 < reset_edge)
+      core_edge();
+    core_releases_before = core_resets_done;
+    core_reset_hold = CORE_RESET_CYCLES;
+    wait (rst_n == 0);
+  endtask
+
+  // a core reset in a running stripe, with STATUS read so that its sample falls on either side of
+  // R + 3, where busy falls, with R + 3 at a rising and at a falling s_axi_aclk edge; core_reset
+  // shows from R + 2
+  static task reset_status_probes();
+    int offsets [$] = '{4, 6, 3, 5};
+    bit [31:0] expected [$] = '{32'h21, 32'h20, 32'h01, 32'h20};
+    bit covered [$] = '{0, 0, 0, 0};
+    int left = 4;
+    int reset_edge;
+    int chosen;
+    int response;
+    bit reached;
+    bit [31:0] data;
+
+    note($sformatf("STATUS reads around the assertion of a core reset at cycle %0d", cycle));
+    for (int attempt = 0; attempt < 12 && left > 0; attempt++) begin
+      build_plan(300, 40, 40);
+      start_stripe(300);
+      reset_edge = cycle + 30 + attempt % 2;
+      chosen = -1;
+      foreach (offsets[i])
+        if (chosen < 0 && !covered[i] && rise_after(reset_edge + offsets[i] - 1) == reset_edge + offsets[i])
+          chosen = i;
+      if (chosen < 0)
+        chosen = 0;
+      fixed_timing = 1;
+      response = ABORTED;
+      fork
+        core_reset_at(reset_edge);
+        begin
+          wait_handshake(reset_edge + offsets[chosen], reached);
+          if (reached)
+            axi_read(REG_STATUS, data, response);
+        end
+      join
+      fixed_timing = 0;
+      if (reset_assert_edge != reset_edge)
+        fail($sformatf("core reset meant for edge %0d first sampled at %0d", reset_edge, reset_assert_edge));
+      else if (response == OKAY && read_handshake_edge == reset_edge + offsets[chosen]) begin
+        if (data != expected[chosen])
+          fail($sformatf("STATUS read with its handshake at R + %0d: %08h, expected %08h", offsets[chosen], data, expected[chosen]));
+        if (!covered[chosen])
+          left--;
+        covered[chosen] = 1;
+      end
+      wait_core_released();
+      wait_cycles(10);
+    end
+    foreach (covered[i])
+      if (!covered[i])
+        fail($sformatf("no STATUS read with its handshake at R + %0d", offsets[i]));
+  endtask
+
+  // rst_n falls at each offset of a loader read's COMMAND write; the write gets SLVERR when R <= H + 2
+  // and OKAY from R = H + 3, and the core comes out of reset with nothing running and no flag set
   static task command_meets_core_reset();
     bit [31:0] status;
     int response;
@@ -2381,8 +3234,9 @@ module dce_top_tb;
         answers[0]++;
       else if (response == SLVERR)
         answers[1]++;
-      else
-        fail($sformatf("loader read cut by a core reset at offset %0d answered %0d", offset, response));
+      if (response != (command_cut(write_handshake_edge) ? SLVERR : OKAY))
+        fail($sformatf("loader read with its handshake at R - %0d of a core reset answered %0d",
+                       reset_assert_edge - write_handshake_edge, response));
       wait_core_released();
       for (int poll = 0; poll < 40; poll++) begin
         status_read(status);
@@ -2438,6 +3292,7 @@ module dce_top_tb;
     #(skew_ps * 1ps);
     s_axi_aresetn = 1;
     fm_cache_valid = 0;
+    fm_address_shadow = '0;
     slots_register = 0;
     ctrl_register = 3'b001;
     if (joint_axi_edges - axi_before < AXI_RESET_CYCLES
@@ -2515,6 +3370,7 @@ module dce_top_tb;
 
         // first cycle after the core reset: a loader read is refused or carried out, never lost
         wait (rst_n == 1);
+        fm_word_unknown = kind == 1;
         axi_write(REG_COMMAND, COMMAND_FM_READ, 4'hF, response, 0);
         for (int attempt = 0; attempt < 30 && response != OKAY; attempt++) begin
           if (response != SLVERR)
@@ -2526,6 +3382,7 @@ module dce_top_tb;
           fail("loader read refused long after the core reset");
         fixed_timing = 0;
         wait_fm_idle();
+        fm_word_unknown = 0;
         read_expect(REG_STATUS, 32'h0, 32'h3F);
         read_expect(REG_SLOTS, 32'h0);
         read_expect(REG_FM_ADDR, 32'h0);
@@ -2727,8 +3584,60 @@ module dce_top_tb;
     clear_flags();
     check_irq(32'h0);
     stripe_end_sweep();
+    clear_meets_done();
     set_ctrl(3'b001);
     shift_mode_clock();
+  endtask
+
+  // clear_flags reaching the core (H + 4) on the edge before, at and after the one at which done is
+  // set (L + 19): a flag set in the cycle of a clear stays set
+  static task clear_meets_done();
+    int offsets [$] = '{14, 15, 16};
+    bit covered [$] = '{0, 0, 0};
+    int left = 3;
+    int length;
+    int last_edge;
+    int chosen;
+    int response;
+    bit reached;
+    bit [31:0] status;
+
+    note($sformatf("clear_flags against done at cycle %0d", cycle));
+    first_slot_gap = 0;
+    for (int stripe = 0; stripe < 12 && left > 0; stripe++) begin
+      length = 24 + stripe % 2;
+      build_plan(length, 40, 40);
+      start_stripe(length);
+      last_edge = ready_rise_cycle + length;
+      chosen = -1;
+      foreach (offsets[i])
+        if (chosen < 0 && !covered[i] && rise_after(last_edge + offsets[i] - 1) == last_edge + offsets[i])
+          chosen = i;
+      if (chosen >= 0) begin
+        fixed_timing = 1;
+        wait_handshake(last_edge + offsets[chosen], reached);
+        axi_write(REG_COMMAND, COMMAND_CLEAR, 4'hF, response);
+        fixed_timing = 0;
+        if (write_handshake_edge != last_edge + offsets[chosen] || response != OKAY)
+          fail($sformatf("clear_flags meant for L + %0d had its handshake at L + %0d, response %0d",
+                         offsets[chosen], write_handshake_edge - last_edge, response));
+        else begin
+          covered[chosen] = 1;
+          left--;
+        end
+      end
+      for (int poll = 0; poll < 100; poll++) begin
+        status_read(status);
+        if (!status[STATUS_BUSY])
+          break;
+      end
+      if (chosen >= 0 && covered[chosen] && status[STATUS_DONE] != (offsets[chosen] < 16))
+        fail($sformatf("STATUS %08h after clear_flags reached the core at L + %0d", status, offsets[chosen] + 4));
+      clear_flags();
+    end
+    foreach (covered[i])
+      if (!covered[i])
+        fail($sformatf("no clear_flags reaching the core at L + %0d", offsets[i] + 4));
   endtask
 
   // STATUS and counters read so that the register port samples on and around the edges at which the
@@ -2890,11 +3799,14 @@ module dce_top_tb;
   function automatic void finish_bench();
 
     int total;
+    judge_settled(1);
     total = failures + model.model_errors();
     $display("note: %0d beam slots checked, %0d stripes, %0d core resets, %0d plan overruns, %0d repaired and %0d carried pixels",
              slots_checked, stripes_started, core_resets_done, plan_overruns, pixels_repaired, pixels_carried);
-    $display("note: exact reads: %0d STATUS in and after a stripe, %0d counters, %0d STATUS.core_reset and COMMAND responses after rst_n rose; irq after done at %0d falling and %0d rising s_axi_aclk edges",
-             exact_status_checks, exact_counter_checks, exact_release_checks, irq_phase_checks[0], irq_phase_checks[1]);
+    $display("note: exact reads: %0d STATUS, %0d FM_RDATA, %0d counters, %0d STATUS.core_reset and COMMAND responses after rst_n rose; irq after done at %0d falling and %0d rising s_axi_aclk edges",
+             exact_status_checks, exact_rdata_checks, exact_counter_checks, exact_release_checks, irq_phase_checks[0], irq_phase_checks[1]);
+    $display("note: exact edges: %0d irq samples, %0d responses and stripe_ready rises, %0d observations left unjudged",
+             exact_irq_checks, exact_edge_checks, observations.size());
     if (total == 0)
       $display("BENCH PASS");
     else
