@@ -82,16 +82,14 @@ that no row reads is counted as unrepaired.
 
 Known weaknesses:
 
-- Three mutants survive the sign-off's own count: the loader's access start
-  (`~active_q` stuck at 1) at the top, which needs a second fault-map command
-  while one runs, which the register port refuses, and the input stage's
-  elapsed-count saturation at the slice, which no input can tell from 512.
-  `make unit-benches` (in CI) kills both on unit benches that drive those
-  blocks directly, with each mutant applied to a copy of the RTL; the
-  sign-off's mutant check builds the top or the slice alone and does not
-  count them. The third, the hold stage's load condition for STATUS.error,
-  came with the hold stage; the bench gains a check of the edge at which
-  STATUS.error is set.
+- Two mutants survive the sign-off's own count (top 29 of 30 and 20 of 20,
+  slice 29 of 30): the loader's access start (`~active_q` stuck at 1), which
+  needs a second fault-map command while one runs, which the register port
+  refuses, and the input stage's elapsed-count saturation at the slice, which
+  no input can tell from 512. `make unit-benches` (in CI) kills both on unit
+  benches that drive those blocks directly, with each mutant applied to a copy
+  of the RTL; the sign-off's mutant check builds the top or the slice alone
+  and does not count them.
 - The top's tree is the tree builder's below an own trunk (`flow/top/clock_trunk.tcl`,
   run r14): the trunk, the slices' clock pins on their root gates and the moves
   that balance the register trees are set by script from arrivals at SS on
@@ -172,6 +170,7 @@ sign-off does not measure. It ends with the same kind of line.
 | `make slice-final`, `make top-final` | one level through clock tree, routing and GDS (the slice with its slew ECO; the top with its own clock trunk and balance after the tree builder, its repairs before detailed routing and its timing ECO after it) |
 | `make top-eco` | the top's timing ECO on the routed database (threshold-voltage swaps, no wire moved), which `make top-final` runs before finishing |
 | `make slice-views` | the slice's LEF and its Liberty at SS, TT and FF, each corner in its own session |
+| `make slice-handoff` | the slice's hand-off views in `build/handoff/dce_slice/`: LEF, Liberty at SS, TT and FF, and one SDC per mode with the budgets resolved against a named register, readable alone (`HANDOFF_RUN` names the run in each header) |
 | `make slice-stage-report`, `make top-stage-report` | slack and clock arrivals of a stage at SS and FF |
 | `make slice-check`, `make top-check` | floorplan, utilization and scan targets |
 | `make flat-timing` | the chip timed flat, each slice instance on its own parasitics, with skew and insertion delay |
