@@ -34,13 +34,13 @@ slice-route: $(SLICE_STAMPS)/route.done
 # once ended with status 1 after the script had written every file, so completion is judged by
 # the script's last line.
 $(SLICE_STAMPS)/final.hash: $(SLICE_STAMPS)/route.done slice-force
-	$(call slice_hash,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SLICE_BACKEND) flow/common/eco_slew.tcl \
+	$(call slice_hash,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SLICE_BACKEND) flow/slice_backend.mk flow/common/eco_slew.tcl \
 	  constraints/dce_slice.sdc constraints/dce_slice_budgets.tcl)
 
 $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/final.hash
 	rm -f $(SLICE_RESULTS)/6_*
 	$(SLICE_ORFS_BACKEND) do-finish
-	ECO_RESULTS=$(SLICE_RESULTS) ECO_SDC=constraints/dce_slice.sdc \
+	ECO_RESULTS=$(SLICE_RESULTS) ECO_SDC=constraints/dce_slice.sdc ECO_SETUP_MARGIN=5 \
 	  ECO_EXTRA_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
 	  openroad -no_init -no_splash -threads 4 -exit flow/common/eco_slew.tcl \
 	  -log $(SLICE_WORK)/logs/asap7/dce_slice/base/6_eco.log </dev/null > /dev/null \
