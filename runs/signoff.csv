@@ -1,23 +1,23 @@
 name,figure,value
-dce_slice,bench_idle_end_ns,18920
-dce_slice,bench_idle_start_ns,18564
+dce_slice,bench_idle_end_ns,19384
+dce_slice,bench_idle_start_ns,19028
 dce_slice,bench_latency_cycles,9
 dce_slice,bench_pixels_per_cycle,512
 dce_slice,bench_slice_latency_cycles,7
-dce_slice,bench_workload_end_ns,18475
-dce_slice,bench_workload_start_ns,17836
-dce_slice,cell_area_um2,3884.99
+dce_slice,bench_workload_end_ns,18926
+dce_slice,bench_workload_start_ns,18287
+dce_slice,cell_area_um2,3856.99
 dce_slice,core_area_um2,19830.7
 dce_slice,die_area_um2,20481.1
 dce_slice,excepted_endpoints,0
 dce_slice,exceptions,4
-dce_slice,hold_slack_ns,0.007214
+dce_slice,hold_slack_ns,0.003175
 dce_slice,period_ns,0.889
-dce_slice,power_mw,24.249
-dce_slice,setup_slack_ns,0.006352
+dce_slice,power_mw,24.1696
+dce_slice,setup_slack_ns,0.010761
 dce_slice,synth_cells,23819
 dce_slice,timed_endpoints,19966
-dce_slice,wire_length_um,286587
+dce_slice,wire_length_um,285452
 dce_top,bench_idle_end_ns,18920
 dce_top,bench_idle_start_ns,18564
 dce_top,bench_latency_cycles,9

@@ -30,41 +30,48 @@ its 480 windows, LVS, slack in both modes at every corner, IR and slew among
 them). Every slack that touches an SRAM rests on the typical-only fakeram view
 and is an estimate.
 
-The RTL and the flow have changed since those layouts, so the present commit
-is not yet signed off. The top gained a hold stage between the core and the
-register port (RTL freeze table below). The slice's tree stage gives each SRAM
-and each lone register a buffer of its own (r17: 23.9 ps of skew at SS on
-global routes, against 44.5 ps routed in r06). The top's repair after global
-routing now repairs hold with both corners loaded and setup at SS after every
-hold cell (r16: +10.0 ps at SS and +10.0 ps hold at FF on r14's tree, where
-the earlier order left the ECO 68.7 ps to mend). The skew through the
-hierarchy is measured as the specification's Clock tree section now settles
-it, with the divider's register as a through pin and the AXI registers as
-sinks. A rebuild of both levels from an empty `build/` at commit a31158e
-(`make signoff`, run r18) is in progress; until it passes, the figures below
-are r15's and r13's.
+The RTL and the flow have changed since those layouts. The top gained a hold
+stage between the core and the register port (RTL freeze table below). The
+slice's tree stage gives each SRAM and each lone register a buffer of its own,
+and the slice's ECO on the routed database repairs setup as well as slew. The
+top's repair after global routing now repairs hold with both corners loaded
+and setup at SS after every hold cell (r16: +10.0 ps at SS and +10.0 ps hold
+at FF on r14's tree, where the earlier order left the ECO 68.7 ps to mend).
+The skew through the hierarchy is measured as the specification's Clock tree
+section now settles it, with the divider's register as a through pin and the
+AXI registers as sinks.
+
+A rebuild of both levels from an empty `build/` (`make signoff`, run r18) was
+started at commit a31158e. Its slice missed setup by 4.3 ps at sign-off, so
+the checkout moved to commit 8e8234b, whose slice ECO repairs setup, and the
+slice's final stage ran again; its views came out identical, so the top's
+stages were not affected. The slice of r18 is **signed off** with
+`SIGNOFF PASS` (28 checks passed): setup +10.8 ps at SS, hold +3.2 ps at FF
+(on an SRAM input, an estimate), tree skew 23.0 ps at SS against 40, latency
+203.9 ps, utilization 55.5% routed, IR drop 0.135%. The top of r18 is still
+being built at the end of this commit's session; until it is signed off, the
+top's figures below are r15's.
 
 Open, in `signoff/pending`: on r15 the skew through the hierarchy is 88.2 ps
 at SS and 102.5 ps at FF against 100, since at FF the AXI registers come
 22 ps before the earliest core register (the divider's tap now aims them
-between the core registers' mean and latest arrival); the slice's tree skew is
-44.5 ps against 40 on r06's routed tree.
+between the core registers' mean and latest arrival).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 512 pixels per cycle | 512 | bench `test=workload` |
 | chip latency, plus shift | at most 9 cycles | 9 | bench `test=workload` |
 | slice latency, plus shift | at most 7 cycles | 7 | bench `test=workload` |
-| setup at SS, slice | met with extracted parasitics | +6.4 ps (estimate) | r13 |
-| hold at FF, slice | met | +7.2 ps | r13 |
+| setup at SS, slice | met with extracted parasitics | +10.8 ps (estimate; r13 on r06: +6.4 ps) | r18 |
+| hold at FF, slice | met | +3.2 ps on an SRAM input (estimate; r13: +7.2 ps) | r18 |
 | setup at SS, top | met | +5.1 ps in func, +838.8 ps in shift (r14 before the timing ECO: -68.7 ps on 59 endpoints) | r15 |
 | hold, top | met | +3.4 ps at FF in both modes, +3.5 ps at SS, +8.4 ps at TT (r14: -1.4 ps at FF) | r15 |
 | flat timing, eight instances | met in both modes at SS and FF | every instance and the top pass (inside a slice +6.4 ps setup at SS, +7.2 ps hold at FF; slice to top at least +147.7 ps setup and +44.0 ps hold; the top +2.9 ps setup at SS and +0.7 ps hold at FF); the script fails on the skew at FF below | r15 |
 | slice cells | about 24,000 | 23,819 synthesized, 22,459 logic cells routed | r01, r06 |
 | top cells | about 16,000 | 16,827 synthesized | r09a |
-| slice utilization | 53% | 53.96% placed (cells, taps and SRAMs over the core), 55.6% routed | r06 |
+| slice utilization | 53% | 53.96% placed (cells, taps and SRAMs over the core), 55.5% routed | r06, r18 |
 | plain channels | at most 12 um | 9.07 to 9.26 um (floorplan check of the routed top: 172,945 checks passed) | r15 |
-| slice clock tree | skew 40 ps, pin to sinks about 220 ps | 44.5 ps, 198 ps mean at SS (routed, r06); 23.9 ps on global routes with the present tree stage (r17) | r06, r17 |
+| slice clock tree | skew 40 ps, pin to sinks about 220 ps | 23.0 ps, 203.9 ps mean at SS (r06: 44.5 ps) | r18 |
 | core clock through the hierarchy | skew 100 ps, insertion 595 ps | insertion 509.1 ps at SS (335.2 at FF); skew 88.2 ps at SS and 102.5 ps at FF over every register and SRAM that the core clock reaches, the AXI registers included; flat | r15 |
 | SLVT share | at most 25% of cells, each level and as placed | slice 12.7%, top 0% (33,788 cells: 24,746 RVT, 9,042 LVT), 11.1% as placed (258,084 cells) | r06, r15 |
 | scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r15 |
@@ -73,9 +80,8 @@ between the core registers' mean and latest arrival); the slice's tree skew is
 | slew, top | 320 ps at SS | met (sign-off's electrical check passes) | r15 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
-What is open is listed in `signoff/pending`, each with its figure and cause:
-the core clock's skew through the hierarchy at FF (102.5 ps on r15) and the
-slice's tree skew (44.5 ps on r06's routed tree). A slot reads one source
+What is open is listed in `signoff/pending`, with its figure and cause: the
+core clock's skew through the hierarchy at FF (102.5 ps on r15). A slot reads one source
 slot, so two dead rows mapped to one spare row are a contract of the fault
 map (each dead row gets its own receiving row), not an open item; a dead pixel
 that no row reads is counted as unrepaired.
