@@ -30,6 +30,9 @@ step() {
 step slice_layout make slice-final
 step top_layout make top-final
 
+# the slice's hand-off views, which the slice's sign-off compares with the committed ones (run r18)
+step slice_handoff make slice-handoff HANDOFF_RUN=r18
+
 # sign-off, slice first: the top's check of levels reads the slice's report
 step slice_signoff signoff run signoff/dce_slice.toml -j "$jobs" --out build/signoff/dce_slice
 step top_signoff signoff run signoff/dce_top.toml -j "$jobs" --out build/signoff/dce_top

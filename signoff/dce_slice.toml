@@ -134,3 +134,16 @@ reason = "the slice has no clock gate, divider or reset synchronizer of its own,
 top = "dce_slice_tb"
 files = ["model/dce_model.sv", "tb/dce_slice_tb.sv"]
 plusargs = ["+test=random +seed=1", "+test=resets +seed=2", "+test=resets +seed=3", "+test=random +seed=4 +stripes=40"]
+
+# hand-off views of run r18, as make slice-handoff writes them
+[[rebuilt]]
+committed = "views/dce_slice/*.lef"
+built = "build/handoff/dce_slice/*.lef"
+
+[[rebuilt]]
+committed = "views/dce_slice/*.lib"
+built = "build/handoff/dce_slice/*.lib"
+
+[[rebuilt]]
+committed = "views/dce_slice/*.sdc"
+built = "build/handoff/dce_slice/*.sdc"

@@ -196,6 +196,7 @@ when the content of their inputs changes.
 | `rtl/` | SystemVerilog, one module per file: `slice/`, `top/`, and `common/` wrappers for the SRAM, clock gate, reset synchronizer and divider |
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
+| `views/dce_slice/` | the slice's hand-off views of run r18 (LEF, Liberty at SS, TT and FF, one SDC per mode), written by `make slice-handoff` and compared by the slice's sign-off with the ones it builds |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `scripts/` | the project's own checks and reports |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the specification's limits |
