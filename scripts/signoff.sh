@@ -1,12 +1,15 @@
 #!/bin/bash
+# make signoff: both levels to GDS, sign-off of both, then the project's own checks.
+# Steps that do not read each other's results run side by side in two lanes: the slice's
+# hand-off views, sign-off and floorplan check beside the top's layout, and the simulations
+# and floorplan check of the routed chip beside the top's sign-off. The checks that read the
+# top's sign-off (its parasitics and report) run after it. Each step writes its own log.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 jobs=${JOBS:-8}
-
-passed=0
-failed=0
-failures=()
+results=build/signoff/steps.txt
+: > "$results"
 
 step() {
   local name=$1
@@ -15,41 +18,63 @@ step() {
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name" >> "$results"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 15 "$log"
+    echo "FAIL $name" >> "$results"
   fi
   grep -E '^SIGNOFF|^(PASS|FAIL) ' "$log" | sed 's/^/   /' | tail -n 40 || true
 }
 
-# layouts
+# A lane's output is held until the lane ends, so that the two lanes do not interleave.
+lane() {
+  local name=$1
+  shift
+  "$@" > "build/signoff/lane_$name.out" 2>&1
+}
+
+slice_lane() {
+  # the slice's hand-off views, which the slice's sign-off compares with the committed ones (run r18)
+  step slice_handoff make slice-handoff HANDOFF_RUN=r18
+  # slice first: the top's check of levels reads the slice's report
+  step slice_signoff signoff run signoff/dce_slice.toml -j "$((jobs / 2))" --out build/signoff/dce_slice
+  step floorplan_slice make slice-check SLICE_PLACED_ODB=build/slice/results/asap7/dce_slice/base/6_final.odb
+}
+
+chip_lane() {
+  step floorplan_top env TOP_ROUTED=1 make top-check TOP_PLACED_ODB=build/top/orfs/results/asap7/dce_top/base/6_final.odb
+  step scan_shift make scan-shift
+  step reset_four_state make reset-four-state
+  step reset_routed make reset-routed
+  step vt_share make vt-share
+}
+
+# layouts: the slice's first, since the top reads its views
 step slice_layout make slice-final
+lane slice slice_lane &
+slice_pid=$!
 step top_layout make top-final
+wait "$slice_pid"
+cat build/signoff/lane_slice.out
 
-# the slice's hand-off views, which the slice's sign-off compares with the committed ones (run r18)
-step slice_handoff make slice-handoff HANDOFF_RUN=r18
-
-# sign-off, slice first: the top's check of levels reads the slice's report
-step slice_signoff signoff run signoff/dce_slice.toml -j "$jobs" --out build/signoff/dce_slice
+# the top's sign-off beside the checks that read only the routed netlists
+lane chip chip_lane &
+chip_pid=$!
 step top_signoff signoff run signoff/dce_top.toml -j "$jobs" --out build/signoff/dce_top
+wait "$chip_pid"
+cat build/signoff/lane_chip.out
 
-# targets that the sign-off does not measure
-step floorplan_slice make slice-check SLICE_PLACED_ODB=build/slice/results/asap7/dce_slice/base/6_final.odb
-step floorplan_top env TOP_ROUTED=1 make top-check TOP_PLACED_ODB=build/top/orfs/results/asap7/dce_top/base/6_final.odb
+# targets that the sign-off does not measure, on the sign-off's parasitics and reports
 step flat_timing make flat-timing
-step scan_shift make scan-shift
-step reset_four_state make reset-four-state
-step reset_routed make reset-routed
-step vt_share make vt-share
 step idle_power make idle-power
 step ir_sum make ir-sum
 
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failures[*]}"
+  echo "failed: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]

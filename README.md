@@ -168,7 +168,10 @@ top, and ends with a line `N passed, N failed`.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on the slice and
 then on the top, and then the project's own checks for the targets that the
-sign-off does not measure. It ends with the same kind of line.
+sign-off does not measure. Steps that do not read each other's results run side
+by side: the slice's views, sign-off and floorplan check beside the top's layout,
+and the routed chip's simulations and floorplan check beside the top's sign-off.
+It ends with the same kind of line (14 steps).
 
 | target | what it does |
 |---|---|
