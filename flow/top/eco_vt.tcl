@@ -7,6 +7,9 @@
 #   extract      the wires, with the platform's rules, to ECO_SPEF; this session writes no database,
 #                since the extraction orders every net's wire afresh, and a database written after
 #                it lost two M2 shapes that sign-off's LVS found missing from the GDS (run record r15)
+#   axi_measure_slow, axi_measure_fast, clock_axi, axi_check_slow, axi_check_fast
+#                the AXI registers' clock among the core clock's sinks at SS and FF, by swaps on the
+#                clock path that all AXI registers share (flow/top/eco_clock_axi.tcl)
 #   setup        (func, SS) in rounds swaps each RVT cell on the data
 #                path of every endpoint under the setup margin for LVT; an endpoint still under it
 #                afterwards gets its register's clock leaf buffer in RVT, later by a few ps, where
@@ -34,14 +37,15 @@ if {$step eq "extract"} {
   puts "eco_vt extract: written $::env(ECO_SPEF)"
   exit
 }
-set steps {setup {func slow} hold_func {func fast} hold_shift {shift fast} check_func {func slow}
-  check_shift {shift slow}}
+set steps {axi_measure_slow {func slow} axi_measure_fast {func fast} clock_axi {func fast}
+  setup {func slow} hold_func {func fast} hold_shift {shift fast} check_func {func slow}
+  check_shift {shift slow} axi_check_slow {func slow} axi_check_fast {func fast}}
 if {![dict exists $steps $step]} {
   puts "eco_vt: unknown step $step"
   exit 1
 }
 lassign [dict get $steps $step] mode corner
-set writes [expr {![string match check_* $step]}]
+set writes [expr {$step in {clock_axi setup hold_func hold_shift}}]
 if {$writes && (![info exists ::env(ECO_OUT)] || $::env(ECO_OUT) eq "")} {
   puts "eco_vt: ECO_OUT is not set"
   exit 1
@@ -209,6 +213,14 @@ if {$step eq "setup"} {
         $leaf_name [get_full_name $end] $before $after $worst_start]
     }
   }
+} elseif {$step eq "clock_axi" || [string match axi_* $step]} {
+  foreach name {ECO_SLICE_CLOCK ECO_AXI_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      puts "eco_vt: $name is not set"
+      exit 1
+    }
+  }
+  source [file join [file dirname [info script]] eco_clock_axi.tcl]
 } elseif {[string match hold_* $step]} {
   # data paths, LVT to RVT, the cell nearest the endpoint, launch register included
   for {set round 1} {$round <= 6} {incr round} {
