@@ -8,6 +8,9 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 jobs=${JOBS:-8}
+# SIGNOFF_FLAGS='--release --record' makes this the release run: the release bars at both levels,
+# and each level's figures written to runs/signoff.csv
+read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
 results=build/signoff/steps.txt
 : > "$results"
 
@@ -39,7 +42,7 @@ slice_lane() {
   # the slice's hand-off views, which the slice's sign-off compares with the committed ones (run r18)
   step slice_handoff make slice-handoff HANDOFF_RUN=r18
   # slice first: the top's check of levels reads the slice's report
-  step slice_signoff signoff run signoff/dce_slice.toml -j "$((jobs / 2))" --out build/signoff/dce_slice
+  step slice_signoff signoff run signoff/dce_slice.toml -j "$((jobs / 2))" --out build/signoff/dce_slice "${flags[@]}"
   step floorplan_slice make slice-check SLICE_PLACED_ODB=build/slice/results/asap7/dce_slice/base/6_final.odb
 }
 
@@ -62,7 +65,7 @@ cat build/signoff/lane_slice.out
 # the top's sign-off beside the checks that read only the routed netlists
 lane chip chip_lane &
 chip_pid=$!
-step top_signoff signoff run signoff/dce_top.toml -j "$jobs" --out build/signoff/dce_top
+step top_signoff signoff run signoff/dce_top.toml -j "$jobs" --out build/signoff/dce_top "${flags[@]}"
 wait "$chip_pid"
 cat build/signoff/lane_chip.out
 
