@@ -751,7 +751,13 @@ to the AXI registers, like a clock gate's, and is not a sink. It is clocked from
 a tree net chosen so that the AXI registers' mean arrival at SS lies halfway
 between the mean and the latest arrival of the core registers. The AXI path is
 mostly cells and shrinks more at FF than the core trunk's wires do, so AXI
-registers set to the core mean at SS come before every core register at FF. The
+registers set to the core mean at SS come before every core register at FF.
+After detailed routing the top's ECO stage therefore measures, at SS and at FF
+apart, how far each LVT cell on the clock path that all AXI registers share
+would move them as RVT, and swaps those cells, in order from the divider, while
+each swap lowers the larger of the two corners' spans. An RVT cell is later by
+about 2.8 times as much at SS as at FF, so the swaps stop where the AXI
+registers would pass the latest core register at SS. The
 AXI registers are sinks, because they capture core data, and
 their arrival includes the path through the divider. Skew is the spread of the
 arrivals over all sinks, taken for the late and for the early arrivals at SS and
