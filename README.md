@@ -179,7 +179,7 @@ write their figures to `runs/signoff.csv`, which is then committed.
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-final`, `make top-final` | one level through clock tree, routing and GDS (the slice with its slew ECO; the top with its own clock trunk and balance after the tree builder, its repairs before detailed routing and its timing ECO after it) |
-| `make top-eco` | the top's timing ECO on the routed database (threshold-voltage swaps, no wire moved), which `make top-final` runs before finishing |
+| `make top-eco` | the top's timing ECO on the routed database (threshold-voltage swaps, no wire moved): first the AXI registers' clock among the core clock's sinks, judged at SS and FF with the routed slice's own arrivals, then setup and hold; `make top-final` runs it before finishing |
 | `make slice-views` | the slice's LEF and its Liberty at SS, TT and FF, each corner in its own session |
 | `make slice-handoff` | the slice's hand-off views in `build/handoff/dce_slice/`: LEF, Liberty at SS, TT and FF, and one SDC per mode with the budgets resolved against a named register, readable alone (`HANDOFF_RUN` names the run in each header) |
 | `make slice-stage-report`, `make top-stage-report` | slack and clock arrivals of a stage at SS and FF |
