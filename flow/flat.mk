@@ -20,7 +20,7 @@ FLAT_SDC_shift = constraints/dce_top_shift.sdc
 FLAT_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_ESTIMATE = $(FLAT_BUILD)/estimate
 
-.PHONY: flat-timing flat-timing-bad flat-estimate $(FLAT_SESSIONS:%=flat-session-%)
+.PHONY: flat-timing flat-timing-bad flat-estimate handoff-contexts $(FLAT_SESSIONS:%=flat-session-%)
 
 # liberty
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, and test_mode holds every
@@ -130,3 +130,10 @@ flat-timing-bad: $(FLAT_SEQ_FILES) $(if $(flat_routed),,flat-estimate)
 	  --skew-limit $(FLAT_SKEW_LIMIT) > /dev/null
 	grep -F 'FAIL clock skew SS: ' $(FLAT_BAD)/sink/summary.txt | grep -F '$(FLAT_LATE_SINK)'
 	@echo "flat-timing-bad: every bad input failed as it must"
+
+# the eight placed contexts with their flat slack, as the hand-off notes give them
+HANDOFF_TOP_ODB ?= build/top/orfs/results/asap7/dce_top/base/6_final.odb
+handoff-contexts:
+	TOP_ODB=$(HANDOFF_TOP_ODB) openroad -no_init -no_splash -exit scripts/slice_contexts.tcl </dev/null \
+	  > $(FLAT_BUILD)/contexts.log 2>&1 || { cat $(FLAT_BUILD)/contexts.log; exit 1; }
+	python3 scripts/handoff_contexts.py $(FLAT_BUILD)/contexts.log $(FLAT_OUT)/summary.txt

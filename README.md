@@ -185,6 +185,7 @@ write their figures to `runs/signoff.csv`, which is then committed.
 | `make slice-stage-report`, `make top-stage-report` | slack and clock arrivals of a stage at SS and FF |
 | `make slice-check`, `make top-check` | floorplan, utilization and scan targets |
 | `make flat-timing` | the chip timed flat, each slice instance on its own parasitics, with skew and insertion delay |
+| `make handoff-contexts` | the eight placed contexts of the slice (origin, orientation) with each one's flat setup and hold slack in both modes at SS and FF, as the hand-off notes give them |
 | `make scan-shift`, `make reset-four-state` | shift through every chain; power-up of the RTL from unknown registers |
 | `make reset-routed` | the routed chip from random, all-ones and all-zeros starts through both resets at their minimum lengths and one stripe, against the reference model |
 | `make unit-benches` | unit benches of the loader, the input stage and the slice, each also on the mutants that it must kill |
