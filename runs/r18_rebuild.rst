@@ -1,0 +1,140 @@
+Rebuild of both levels
+======================
+
+Run r18 is ``make signoff`` in a clone of the repository with an empty
+``build/`` of its own, 8 jobs, as the release will be run. It is recorded here
+as far as it went: the slice is routed and signed off, the top is not routed.
+Beside it, r15e takes r15's routed top through the ECO stage of commit ca6cffd
+to judge the new step for the AXI registers' clock.
+
+Course of the run
+-----------------
+
+The clone's checkout moved while the run went on; each move is stated with
+what it changed in the stages' inputs. Stages rerun when the content of their
+inputs changes, so a move that touches no input of a finished stage leaves it
+standing.
+
+.. table:: Checkouts and stages
+
+   =========================  ========  ===============================================================================
+   time (UTC, 2026-12-26)     commit    what happened
+   =========================  ========  ===============================================================================
+   14:06                      a31158e   ``make signoff`` started; slice layout done in 4,866 s (synthesis to GDS)
+   about 15:30                a31158e   slice sign-off missed setup by 4.3 ps at SS on one path (``u_select.select_link[21]``
+                                        to ``u_scoreboard.grant_repaired_groups[2]``)
+   15:48                      8e8234b   the slice's ECO also repairs setup; the slice's final stage ran again (13 swaps,
+                                        +10.8 ps); its views came out byte-identical, so no top stage was affected
+   16:46, 17:00               31e78df,  figures recorded, hand-off views committed: no stage input changed
+                              a41d079
+   15:27 to 17:35             \-        top: synthesis, floorplan, placement, clock tree (the divider on the trunk's
+                                        earliest tap), global routing, repair sessions (setup +10.2 ps at SS, hold
+                                        +24.2 ps at SS and about +9.7 ps at FF, 5,095 cells in the two-corner session),
+                                        detailed routing from about 16:30; stopped at the session's end in its third pass
+   18:03 to 18:05             476a697   resumed; ``make signoff`` in two lanes; the repair sessions and detailed routing
+                                        ran again (one stage)
+   18:05 to 18:30             476a697   slice lane: ``make slice-handoff`` (up to date), slice sign-off SIGNOFF PASS
+                                        (30 checks, 1,500 s), slice floorplan check
+   18:30 to 21:31             476a697   top detailed routing, stopped after its ninth pass (below)
+   =========================  ========  ===============================================================================
+
+Slice
+-----
+
+Signed off twice on the same layout: SIGNOFF PASS with 28 checks and
+``--record`` (session of 2026-12-26, before the views' ``[[rebuilt]]``
+entries), and SIGNOFF PASS with 30 checks in the run's slice lane (the views
+compared with the committed ones among them). Setup +10.8 ps at SS, hold
++3.2 ps at FF on an SRAM input (estimate), tree skew 23.0 ps against 40,
+203.9 ps from the clock pin, 55.5% routed, IR drop 0.129% (VDD) and 0.135%
+(VSS), scan chains of 743, 743, 743, 743, 743 and 740 flops. SLVT share of the
+routed netlist 12.94% (``make vt-share`` on it).
+
+Top detailed routing
+--------------------
+
+Markers after each pass, with r14's routing (the layout of r15) beside it:
+
+.. table:: Detailed routing markers by pass
+
+   =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   run    0       1       2       3       4       5       6       7       8
+   =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   r18    21,591  7,683   6,424   3,138   2,704   2,453   2,315   2,267   2,250
+   r14    15,395  3,503   2,378   264     105     59      6       6       1
+   =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Passes 5 to 8 took 14 to 24 minutes each on about 1.5 cores: the markers sat in
+a few tiles. It was stopped. The router's report after pass 5 places 2,450 of
+2,453 markers in two windows at the foot of the spine, within 10 um of its
+edges where the south strip meets the two lowest slices: x 214 to 222 um beside
+``u_slice_0`` (east edge at 211.68 um) and x 287 to 295 um beside ``u_slice_1``
+(west edge at 298.08 um), y 26 to 38 um (the slices start at 29.95 um). By type
+909 end-of-line keep-outs, 905 shorts, 239 cut spacings and 180 metal spacings;
+by layer mostly M3, M4 and M5; 1,111 of the west window's net entries are the
+stripe bus ``slot_pixels`` from the input stage to the stations, 135
+``slice_in_pixels``, and a clock leaf of ``u_root_gate_0`` among the rest. This
+is where r11's routing stalled too.
+
+What does not differ from r14 there (scripts in a scratch folder on r18's
+repaired database and r14's):
+
+- cell area in a window of 32 x 24 um at each corner: 50.0% and 50.4% of the
+  free area in r18, 50.3% and 49.9% in r14, with 30 and 36 um2 of delay cells
+  against 29 and 28;
+- cells, pins and nets in 19 x 10 um at each corner: 426 and 501 cells, 1,472
+  and 1,575 pins, 194 and 236 ``slot_pixels`` nets in r18 against 445 and 487,
+  1,521 and 1,580, 208 and 235 in r14; 20 slice pins each;
+- a fresh global route of each repaired database with the platform's settings
+  (25% off every layer): no overflow on any layer in either, 15.24% and 15.19%
+  usage.
+
+So the global router sees room at the two corners that the detailed router
+cannot use, at the same density as a layout that routed. @@TRIAL@@
+
+AXI clock ECO on r15 (r15e)
+---------------------------
+
+r15's routed top (``5_route.odb``) through the ECO stage of commit ca6cffd, run
+by its recipe with the paths set to a scratch folder. The routed slice alone
+(r06's, as r15 used it) reads 114.4 to 147.7 ps late and 99.5 to 129.2 ps
+early from its clock port at FF with 10 ps at the port, 162.5 to 212.2 ps and
+140.3 to 184.7 ps at SS. The stage's estimate of the spans before the swaps,
+against flat timing of r15:
+
+.. table:: Spans over every core and AXI sink, ps
+
+   ==========================  =====  =====
+   figure                      SS     FF
+   ==========================  =====  =====
+   ECO estimate, before        92.8   102.7
+   flat timing of r15          88.2   102.5
+   ECO estimate, after         92.8   87.0
+   ECO as timed, after         92.8   86.9
+   flat timing of r15e         89.6   86.7
+   ==========================  =====  =====
+
+The moves of each LVT cell on the AXI registers' shared clock path, measured
+alone at each corner:
+
+.. table:: Moves of the AXI registers, late / early, ps
+
+   ========================================  ===========  ===========  =======
+   cell                                      SS           FF           taken
+   ========================================  ===========  ===========  =======
+   ``trunk_divider`` (BUFx4)                 15.9 / 13.9  6.6 / 5.8    yes
+   ``u_clock_divider.divide_q`` (SDFHx1)     27.0 / 23.9  9.0 / 7.9    yes
+   ``clkbuf_regs_9_axi_clk`` (BUFx8)         8.9 / 7.9    2.9 / 2.6    no, SS would reach 98.4
+   ``clkbuf_0_net4295_regs`` (BUFx8)         8.3 / 7.4    2.6 / 2.3    no, SS would reach 97.8
+   ========================================  ===========  ===========  =======
+
+After the two swaps the setup step swapped 252 cells (-68.7 to +5.0 ps at SS,
+as on r15), hold in func 2 cells (+3.4 ps at FF), hold in shift none; check
+sessions: +5.1 ps setup at SS, +3.5 ps hold at SS in func, +838.8 ps setup and
++3.8 ps hold in shift. Flat timing of r15e (the top's netlist written from the
+ECO's database, its extraction for SS and FF, r13's sign-off SPEF of the slice)
+passes every group in both modes at SS and FF, with insertion 510.5 ps at SS
+and 335.2 ps at FF, and skew 89.6 ps at SS and 86.7 ps at FF. The AXI
+registers now reach 510.5 ps at SS, against the latest core sink at 513.7 ps
+in the ECO's estimate. r15e was not finished or signed off: it is a layout of
+the RTL before the hold stage.
