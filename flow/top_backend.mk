@@ -56,7 +56,7 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash
 
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.done top-force
 	$(call top_hash,$(TOP_RESULTS)/5_1_grt_flow.odb $(TOP_CONFIG) $(TOP_BACKEND) flow/top/hold_eco.tcl \
-	  constraints/dce_top.sdc constraints/dce_top_shift.sdc flow/top_backend.mk)
+	  flow/top/global_reroute.tcl constraints/dce_top.sdc constraints/dce_top_shift.sdc flow/top_backend.mk)
 
 # the repairs one mode and corner a session (flow/top/hold_eco.tcl), then detailed routing; margins
 # in ps, the slew and capacitance margin in percent
@@ -73,6 +73,11 @@ TOP_HOLD_ECO_SESSIONS = func:slow:design func:both:hold shift:slow:hold shift:fa
   func:slow:setup func:both:hold func:fast:hold func:slow:report
 TOP_HOLD_ECO_SDC_func = $(CURDIR)/constraints/dce_top.sdc
 TOP_HOLD_ECO_SDC_shift = $(CURDIR)/constraints/dce_top_shift.sdc
+# After the repairs every net is routed afresh (flow/top/global_reroute.tcl): detailed routing on
+# the sessions' incremental guides stalled at the spine's south corners (run record r18). The
+# routing layers are the top configuration's.
+TOP_GRT_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
+  $(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/top/config.mk flow/top/backend.mk))
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route*
 	cp $(TOP_RESULTS)/5_1_grt_flow.odb $(TOP_RESULTS)/5_1_grt.odb
@@ -88,6 +93,11 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 	  grep -q "hold_eco $$mode $$corner $$step: done" $$log || exit 1; \
 	  grep "^hold_eco" $$log; \
 	done
+	log=$(TOP_WORK)/logs/asap7/dce_top/base/5_1_global_reroute.log; \
+	GRT_ODB=$(TOP_RESULTS)/5_1_grt.odb FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl \
+	  $(TOP_GRT_LAYERS) openroad -no_init -no_splash -threads 12 -exit flow/top/global_reroute.tcl \
+	  </dev/null > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	grep -q "global_reroute: written" $$log || { tail -20 $$log; exit 1; }
 	$(TOP_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

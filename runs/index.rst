@@ -35,7 +35,9 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r16b  dce_top    repair at GRT     -21.2     -606     n/a       0         n/a     two corners, stopped             r16_top_repair_sessions
    r16c  dce_top    repair at GRT     +10.0     0        +10.0 FF  0         n/a     6,242 cells added, r14's tree    r16_top_repair_sessions
    r17   dce_slice  global route      +3.7      0        +13.2 FF  0         n/a     tree skew 23.9 ps at SS          r17_slice_tree_skew
-   r18   dce_slice  GDS, sign-off     +10.8     0        +3.2 FF   0         0       55.5% util., skew 23.0 ps        (record with the top)
+   r18   dce_slice  GDS, sign-off     +10.8     0        +3.2 FF   0         0       55.5% util., skew 23.0 ps        r18_rebuild
+   r18   dce_top    detailed route    +10.2     0        +10.0 FF  0         2,250   stopped after nine passes        r18_rebuild
+   r15e  dce_top    timing ECO        +5.1      0        +3.4 FF   n/a       n/a     flat skew 89.6 SS, 86.7 FF       r18_rebuild
    ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.
@@ -53,8 +55,11 @@ database after the extraction and was stopped in sign-off at LVS. r16a to r16c
 are trials of the repair after global routing on r14's tree, and r17 of the
 slice's tree on r06's placement, with the slack of their last session on the
 global routes; neither was routed in detail. r18 is the rebuild of both levels
-from an empty build folder; its slice row is sign-off's, and its record is
-written when the top is signed off.
+from an empty build folder: its slice row is sign-off's, its top row the last
+repair session's slack on the global routes and the router's markers after its
+ninth pass, where it was stopped. r15e is r15's routed top through the ECO
+stage of commit ca6cffd, with the ECO's own check sessions' slack; it was not
+finished or signed off.
 
 Global routing was not run on the placements of r02 and r03. Earlier placements
 of the same floorplans (before W was set to 13 and before the counter change)

@@ -29,7 +29,7 @@ standing.
                               a41d079
    15:27 to 17:35             \-        top: synthesis, floorplan, placement, clock tree (the divider on the trunk's
                                         earliest tap), global routing, repair sessions (setup +10.2 ps at SS, hold
-                                        +24.2 ps at SS and about +9.7 ps at FF, 5,095 cells in the two-corner session),
+                                        +24.2 ps at SS and +10.0 ps at FF, 5,095 cells in the two-corner session),
                                         detailed routing from about 16:30; stopped at the session's end in its third pass
    18:03 to 18:05             476a697   resumed; ``make signoff`` in two lanes; the repair sessions and detailed routing
                                         ran again (one stage)

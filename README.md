@@ -42,20 +42,29 @@ section now settles it, with the divider's register as a through pin and the
 AXI registers as sinks.
 
 A rebuild of both levels from an empty `build/` (`make signoff`, run r18) was
-started at commit a31158e. Its slice missed setup by 4.3 ps at sign-off, so
-the checkout moved to commit 8e8234b, whose slice ECO repairs setup, and the
-slice's final stage ran again; its views came out identical, so the top's
-stages were not affected. The slice of r18 is **signed off** with
-`SIGNOFF PASS` (28 checks passed): setup +10.8 ps at SS, hold +3.2 ps at FF
-(on an SRAM input, an estimate), tree skew 23.0 ps at SS against 40, latency
-203.9 ps, utilization 55.5% routed, IR drop 0.135%. The top of r18 is still
-being built at the end of this commit's session; until it is signed off, the
-top's figures below are r15's.
+started at commit a31158e; the run record r18 gives each move of its checkout
+and what it changed. Its slice is **signed off** with `SIGNOFF PASS` (30
+checks in the run, the committed views compared with the built ones): setup
++10.8 ps at SS, hold +3.2 ps at FF (on an SRAM input, an estimate), tree skew
+23.0 ps at SS against 40, latency 203.9 ps, utilization 55.5% routed, IR drop
+0.129% and 0.135%. Its top did not route: detailed routing stalled at about
+2,250 markers after nine passes, nearly all within 10 um of the spine's edges
+where the south strip meets the two lowest slices, and was stopped. A fresh
+global route of the same repaired database cut the first pass's markers to
+about a third, so the flow now routes every net afresh after the repair
+sessions (`flow/top/global_reroute.tcl`); the top is to be rebuilt from there.
+Until then the top's figures below are r15's.
 
-Open, in `signoff/pending`: on r15 the skew through the hierarchy is 88.2 ps
-at SS and 102.5 ps at FF against 100, since at FF the AXI registers come
-22 ps before the earliest core register (the divider's tap now aims them
-between the core registers' mean and latest arrival).
+The top's ECO stage now also places the AXI registers among the core clock's
+sinks at both corners (`flow/top/eco_clock_axi.tcl`). On r15's routed top
+(r15e) it swapped the divider's clock buffer and register to RVT, and flat
+timing then reads a skew of 89.6 ps at SS and 86.7 ps at FF (r15: 88.2 and
+102.5 ps), every group passing in both modes.
+
+Open, in `signoff/pending`: the skew through the hierarchy at FF on a
+signed-off layout (102.5 ps on r15 against 100; 86.7 ps on r15e, which is not
+signed off). The hand-off notes are in `doc/handoff.rst`, with the figures of
+r18's slice and of r15 and r15e for the top and the chip.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,8 +81,8 @@ between the core registers' mean and latest arrival).
 | slice utilization | 53% | 53.96% placed (cells, taps and SRAMs over the core), 55.5% routed | r06, r18 |
 | plain channels | at most 12 um | 9.07 to 9.26 um (floorplan check of the routed top: 172,945 checks passed) | r15 |
 | slice clock tree | skew 40 ps, pin to sinks about 220 ps | 23.0 ps, 203.9 ps mean at SS (r06: 44.5 ps) | r18 |
-| core clock through the hierarchy | skew 100 ps, insertion 595 ps | insertion 509.1 ps at SS (335.2 at FF); skew 88.2 ps at SS and 102.5 ps at FF over every register and SRAM that the core clock reaches, the AXI registers included; flat | r15 |
-| SLVT share | at most 25% of cells, each level and as placed | slice 12.7%, top 0% (33,788 cells: 24,746 RVT, 9,042 LVT), 11.1% as placed (258,084 cells) | r06, r15 |
+| core clock through the hierarchy | skew 100 ps, insertion 595 ps | insertion 509.1 ps at SS (335.2 at FF); skew 88.2 ps at SS and 102.5 ps at FF over every register and SRAM that the core clock reaches, the AXI registers included; flat. Through the ECO stage's AXI clock step, 89.6 and 86.7 ps (not signed off) | r15, r15e |
+| SLVT share | at most 25% of cells, each level and as placed | slice 12.94% (r06: 12.7%), top 0% (33,788 cells: 24,746 RVT, 9,042 LVT), 11.1% as placed (258,084 cells) | r18, r15 |
 | scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r15 |
 | idle power | at most 15% of full load | 1.93% (4.255 of 221.0 mW, standard cells, routed netlists with typical parasitics) | r15 |
 | static IR drop | 2.5% per rail over both levels | 0.880% (VDD) and 0.867% (VSS): slice 0.129% and 0.135%, top 0.751% and 0.732% | r13, r15 |
