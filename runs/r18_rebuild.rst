@@ -90,7 +90,40 @@ repaired database and r14's):
   usage.
 
 So the global router sees room at the two corners that the detailed router
-cannot use, at the same density as a layout that routed. @@TRIAL@@
+cannot use, at the same density as a layout that routed. The
+difference lies in the guides that detailed routing reads.
+
+Two trials ran on a copy of r18's repaired ``5_1_grt.odb`` in a scratch folder,
+each a fresh ``global_route`` with the platform's settings (25% off every
+layer, 30 congestion iterations) and then ``detailed_route`` with the flow's
+arguments:
+
+- Without any other change the global route ends with no overflow, and the
+  router's first pass gave 1,462 markers at 20%, 3,068 at 40% and 5,368 at 80%,
+  against 4,100, 8,724 and 15,245 for r18's own first pass on the guides that
+  the repair sessions left. Those guides number 1,561,147 boxes on 39,093
+  nets; the fresh route's 391,490. The repair sessions reroute the nets that
+  they change incrementally, round by round, nine sessions in all. The first pass ended with 10,121
+  markers (r18: 21,591; r14: 15,395).
+- With the global router's capacity also lowered by 60% on M2 to M5 in the
+  two windows, the router warned of capacity underflow and ran 48 overflow
+  iterations without clearing the overflow that the lower capacity made; it
+  was stopped.
+
+The flow therefore routes every net afresh after the repair sessions, with
+the platform's settings, and stops on any overflow
+(``flow/top/global_reroute.tcl``, commit 2a71c58). The run went on from the
+route stage at that commit (section Restart).
+
+Restart
+-------
+
+At 22:28 the clone's checkout moved to commit 2a71c58 and
+``SIGNOFF_FLAGS='--release --record' make signoff`` started again, so that the
+route stage (repair sessions, the fresh global route, detailed routing) and
+every later stage run from the committed flow, and both sign-offs apply the
+release bars. When this record was written the slice lane and the repair sessions
+were running.
 
 AXI clock ECO on r15 (r15e)
 ---------------------------

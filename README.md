@@ -50,8 +50,9 @@ checks in the run, the committed views compared with the built ones): setup
 0.129% and 0.135%. Its top did not route: detailed routing stalled at about
 2,250 markers after nine passes, nearly all within 10 um of the spine's edges
 where the south strip meets the two lowest slices, and was stopped. A fresh
-global route of the same repaired database cut the first pass's markers to
-about a third, so the flow now routes every net afresh after the repair
+global route of the same repaired database left fewer than half the markers
+after the router's first pass (10,121 against 21,591; about a third of r18's
+at 20%, 40% and 80% of that pass), so the flow now routes every net afresh after the repair
 sessions (`flow/top/global_reroute.tcl`); the top is to be rebuilt from there.
 Until then the top's figures below are r15's.
 
