@@ -8,8 +8,9 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 jobs=${JOBS:-8}
-# SIGNOFF_FLAGS='--release --record' makes this the release run: the release bars at both levels,
-# and each level's figures written to runs/signoff.csv
+# SIGNOFF_FLAGS=--release makes this the release run: the release bars at both levels. A release
+# compares the figures with runs/signoff.csv and cannot write them, so where they moved they are
+# recorded first, in a sign-off run of their own (--record).
 read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
 results=build/signoff/steps.txt
 : > "$results"
@@ -43,7 +44,8 @@ slice_lane() {
   step slice_handoff make slice-handoff HANDOFF_RUN=r18
   # slice first: the top's check of levels reads the slice's report
   step slice_signoff signoff run signoff/dce_slice.toml -j "$((jobs / 2))" --out build/signoff/dce_slice "${flags[@]}"
-  step floorplan_slice make slice-check SLICE_PLACED_ODB=build/slice/results/asap7/dce_slice/base/6_final.odb
+  # utilization is judged at placement (3_place.odb); the check prints the routed figure beside it
+  step floorplan_slice make slice-check
 }
 
 chip_lane() {

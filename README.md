@@ -181,9 +181,10 @@ then on the top, and then the project's own checks for the targets that the
 sign-off does not measure. Steps that do not read each other's results run side
 by side: the slice's views, sign-off and floorplan check beside the top's layout,
 and the routed chip's simulations and floorplan check beside the top's sign-off.
-It ends with the same kind of line (14 steps). `SIGNOFF_FLAGS='--release --record'
-make signoff` is the release run: both sign-offs apply the release bars and
-write their figures to `runs/signoff.csv`, which is then committed.
+It ends with the same kind of line (14 steps). `SIGNOFF_FLAGS=--release make signoff`
+is the release run: both sign-offs apply the release bars. A release compares
+the figures with `runs/signoff.csv` and cannot write them, so figures that
+moved are recorded first with `signoff run ... --record` and committed.
 
 | target | what it does |
 |---|---|
