@@ -34,7 +34,9 @@ standing.
    18:03 to 18:05             476a697   resumed; ``make signoff`` in two lanes; the repair sessions and detailed routing
                                         ran again (one stage)
    18:05 to 18:30             476a697   slice lane: ``make slice-handoff`` (up to date), slice sign-off SIGNOFF PASS
-                                        (30 checks, 1,500 s), slice floorplan check
+                                        (30 checks, 1,500 s); the slice's floorplan check failed on
+                                        utilization, since the step judged the routed database (55.49%) against
+                                        placement's band (fixed in f0abfa8; 53.95% on the placed database)
    18:30 to 21:31             476a697   top detailed routing, stopped after its ninth pass (below)
    =========================  ========  ===============================================================================
 
@@ -122,8 +124,12 @@ At 22:28 the clone's checkout moved to commit 2a71c58 and
 ``SIGNOFF_FLAGS='--release --record' make signoff`` started again, so that the
 route stage (repair sessions, the fresh global route, detailed routing) and
 every later stage run from the committed flow, and both sign-offs apply the
-release bars. When this record was written the slice lane and the repair sessions
-were running.
+release bars. signoff refused the slice's sign-off at once, since a release
+compares figures with the record and cannot write it (SIGNOFF ERROR), and the
+slice's floorplan check failed as above; both are fixed in the flow at commit
+f0abfa8, which runs the release with ``--release`` alone. The top's repair
+sessions and the fresh global route ran (no overflow), and detailed routing
+started at about 23:00 on 391,490 guide boxes.
 
 AXI clock ECO on r15 (r15e)
 ---------------------------
