@@ -53,8 +53,10 @@ where the south strip meets the two lowest slices, and was stopped. A fresh
 global route of the same repaired database left fewer than half the markers
 after the router's first pass (10,121 against 21,591; about a third of r18's
 at 20%, 40% and 80% of that pass), so the flow now routes every net afresh after the repair
-sessions (`flow/top/global_reroute.tcl`); the top is to be rebuilt from there.
-Until then the top's figures below are r15's.
+sessions (`flow/top/global_reroute.tcl`). The run went on from the top's
+route stage at commit 2a71c58, and its detailed routing was running when this
+was written. Until the rebuilt top is signed off, the top's figures below are
+r15's.
 
 The top's ECO stage now also places the AXI registers among the core clock's
 sinks at both corners (`flow/top/eco_clock_axi.tcl`). On r15's routed top
@@ -62,7 +64,8 @@ sinks at both corners (`flow/top/eco_clock_axi.tcl`). On r15's routed top
 timing then reads a skew of 89.6 ps at SS and 86.7 ps at FF (r15: 88.2 and
 102.5 ps), every group passing in both modes.
 
-Open, in `signoff/pending`: the skew through the hierarchy at FF on a
+Open: the rebuilt top (routing, ECO, sign-off, flat timing and the own checks
+of r18), and, in `signoff/pending`, the skew through the hierarchy at FF on a
 signed-off layout (102.5 ps on r15 against 100; 86.7 ps on r15e, which is not
 signed off). The hand-off notes are in `doc/handoff.rst`, with the figures of
 r18's slice and of r15 and r15e for the top and the chip.
