@@ -244,6 +244,10 @@ Open items (``signoff/pending`` and the README):
   with the same cell density and the same global-route usage there, converged
   in twelve passes. So the top's sign-off, flat timing and own checks still
   rest on r15, a layout of the RTL before the hold stage.
+- On r18's top as routed with the flow's fresh global route (eight passes to
+  no marker), the ECO stage's estimate puts the top's counter registers at
+  606.4 ps at SS, past the insertion limit of 595 ps, and the core registers'
+  spread at 161 ps at SS: a late tail of the top's tree, not yet traced.
 - Skew through the hierarchy at FF: 102.5 ps on r15 against 100. The ECO step
   for the AXI clock gives 86.7 ps on r15e; it counts as met only on a rebuilt,
   signed-off top.

@@ -129,7 +129,31 @@ compares figures with the record and cannot write it (SIGNOFF ERROR), and the
 slice's floorplan check failed as above; both are fixed in the flow at commit
 f0abfa8, which runs the release with ``--release`` alone. The top's repair
 sessions and the fresh global route ran (no overflow), and detailed routing
-started at about 23:00 on 391,490 guide boxes.
+started at about 23:00 on 391,490 guide boxes. It converged: 10,121, 1,734,
+1,005, 46, 11, 10, 10 and 0 markers after eight passes, 1 hour 9 minutes.
+
+The ECO stage then ran. Its measure of the clock's sinks on the routed top
+(the top's extraction and the routed slice's own arrivals):
+
+.. table:: The core clock's sinks on r18's routed top, ECO estimate, ps
+
+   ======  ==============  ==============  ==============  ==============  =====
+   corner  core late       core early      AXI late        AXI early       span
+   ======  ==============  ==============  ==============  ==============  =====
+   SS      445.6 to 606.4  387.6 to 532.3  474.2 to 481.6  408.3 to 414.7  160.9
+   FF      269.9 to 401.4  234.7 to 352.7  247.0 to 254.3  213.1 to 218.9  154.4
+   ======  ==============  ==============  ==============  ==============  =====
+
+No swap on the AXI clock's path could lower the larger span, so none was
+taken. The core registers alone spread 161 ps at SS, and the latest, 606.4 ps,
+passes the insertion limit of 595 ps: the latest sinks are the top's counter
+registers (``u_counters.row_q``, ``repaired_q``, ``dead_q``, ``error_q``) at
+604 to 606 ps, where the top's registers lie at 455 ps (5%), 475 ps (median)
+and 527 ps (95%) and the slices' clock pins at 283 to 298 ps. The clock stage's
+placement estimate had shown the same tail (core registers up to 698 ps with a
+mean of 552 ps, against 592 and 547 ps in r14). The cause is not yet traced. The
+ECO's setup step found nothing under 5 ps (+11.1 ps at SS). The run was left
+in the ECO stage at the end of the session.
 
 AXI clock ECO on r15 (r15e)
 ---------------------------

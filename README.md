@@ -54,9 +54,14 @@ global route of the same repaired database left fewer than half the markers
 after the router's first pass (10,121 against 21,591; about a third of r18's
 at 20%, 40% and 80% of that pass), so the flow now routes every net afresh after the repair
 sessions (`flow/top/global_reroute.tcl`). The run went on from the top's
-route stage at commit 2a71c58, and its detailed routing was running when this
-was written. Until the rebuilt top is signed off, the top's figures below are
-r15's.
+route stage at commit 2a71c58, and detailed routing converged in eight passes
+(1 hour 9 minutes). On that routed top the ECO stage's estimate puts the latest
+sink, a group of the top's counter registers (`u_counters`), at 606.4 ps at SS,
+past the insertion limit of 595 ps, and the core registers' spread at 161 ps at
+SS and 154 ps at FF: the top's tree has a late tail at the counters that the
+clock stage's placement estimate showed too (up to 698 ps against a mean of
+552 ps) and whose cause is not yet traced. The run was left in its ECO stage.
+Until a rebuilt top is signed off, the top's figures below are r15's.
 
 The top's ECO stage now also places the AXI registers among the core clock's
 sinks at both corners (`flow/top/eco_clock_axi.tcl`). On r15's routed top
