@@ -8,7 +8,7 @@ TOP_BACKEND_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* I*xp*
 TOP_ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND) \
   WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(SLICE_VIEWS) TOP_RTL='$(TOP_RTL)' TOP_SCAN_STITCH=$(TOP_SCAN_STITCH) \
   DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)'
-TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_BACKEND) flow/top/clock_stage.tcl flow/top/clock_sdc.tcl flow/top/clock_balance.tcl flow/top/clock_trunk.tcl flow/common/set_rc.tcl \
+TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_BACKEND) flow/top/clock_stage.tcl flow/top/clock_sdc.tcl flow/top/clock_balance.tcl flow/top/clock_trunk.tcl flow/top/clock_gates.tcl flow/common/set_rc.tcl \
   flow/top/flow.sdc constraints/dce_top.sdc
 TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 

@@ -65,6 +65,7 @@ proc balance_divided_clock {} {
   $own_net setSigType CLOCK
   [$own findITerm Y] connect $own_net
   estimate_parasitics -placement
+  set ::trunk_ungated_cache [dict create]
   set best ""
   set best_cost ""
   foreach inst [$block getInsts] {
@@ -72,7 +73,7 @@ proc balance_divided_clock {} {
     if {![regexp {^(clkbuf|delaybuf|trunk)_} $name]} {
       continue
     }
-    if {[regexp {gate|input_clk|capture_clk|net[0-9]} $name]} {
+    if {[regexp {gate|input_clk|capture_clk|net[0-9]} $name] || ![trunk_ungated $inst]} {
       continue
     }
     set output [get_pins -quiet $name/Y]
@@ -162,6 +163,7 @@ proc balance_bypass_clock {} {
     $functional_arrival $core $axi $target]
 
   # ungated core-tree nets, the one nearest the target arrival and the gate
+  set ::trunk_ungated_cache [dict create]
   lassign [$gate getLocation] gate_x gate_y
   set dbu [$block getDbUnitsPerMicron]
   set old_net [$bypass getNet]
@@ -170,6 +172,7 @@ proc balance_bypass_clock {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^(clkbuf|delaybuf)_} $name] || [regexp {gate|input_clk|capture_clk|axi_clk|net[0-9]} $name]} continue
+    if {![trunk_ungated $inst]} continue
     set output [get_pins -quiet $name/Y]
     if {$output eq ""} continue
     if {[[$inst findITerm Y] getNet] eq $old_net} continue

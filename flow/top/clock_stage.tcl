@@ -33,6 +33,8 @@ set_propagated_clock [all_clocks]
 source $::env(PROJECT_DIR)/flow/common/set_rc.tcl
 estimate_parasitics -placement
 
+source $::env(PROJECT_DIR)/flow/top/clock_gates.tcl
+set gates_before [clock_gates_map]
 source $::env(PROJECT_DIR)/flow/top/clock_trunk.tcl
 source $::env(PROJECT_DIR)/flow/top/clock_balance.tcl
 set target [balance_core_trunk BUFx16f_ASAP7_75t_L 125 $::env(SLICE_VIEWS)/dce_slice_slow.lib]
@@ -57,6 +59,11 @@ foreach inst [[ord::get_db_block] getInsts] {
       puts "clock_stage: [$net getName] into [$inst getName] keeps the default rule"
     }
   }
+}
+# every clock pin behind the same gate as in the tree builder's result
+if {[clock_gates_compare $gates_before [clock_gates_map]] > 0} {
+  puts "clock_stage: the balance changed the clock gating of some clock pins"
+  exit 1
 }
 write_db $::env(CLOCK_STAGE_OUT)
 puts "clock_stage: written $::env(CLOCK_STAGE_OUT)"

@@ -26,6 +26,38 @@ proc trunk_net_loads {net} {
   return $loads
 }
 
+# 1 when the instance's output net reaches the clk port through buffers only, that is when it is
+# a net of the ungated tree. The leaf and chain moves below take only such nets: the tree
+# builder names the delay buffers behind the root gates delaybuf_N_core_clk and clkbuf_regs_N_core_clk
+# as it names the ungated tree's, and a trial of the local taps (below) moved the counters' leaf
+# buffers onto them, behind a slice's root gate (flow/top/clock_gates.tcl found 35 registers).
+# Memoised in ::trunk_ungated_cache, which each caller empties first: the moves change only the
+# inputs of leaf buffers and clock gates, never the path above a candidate net.
+proc trunk_ungated {inst} {
+  set name [$inst getName]
+  if {[dict exists $::trunk_ungated_cache $name]} {
+    return [dict get $::trunk_ungated_cache $name]
+  }
+  set result 0
+  set in [$inst findITerm A]
+  if {$in ne "NULL" && [regexp {^BUFx} [[$inst getMaster] getName]]} {
+    set net [$in getNet]
+    if {$net ne "NULL"} {
+      if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] eq "clk"} {
+        set result 1
+      } else {
+        set driver [trunk_net_driver $net]
+        if {$driver ne ""} {
+          set result [trunk_ungated $driver]
+        }
+      }
+    }
+  }
+  dict set ::trunk_ungated_cache $name $result
+  return $result
+}
+set ::trunk_ungated_cache [dict create]
+
 # one trunk buffer at (x, y) in database units, on the row grid, driven by in_net; returns its
 # output net, a clock net with the rule of the clock pin's net
 proc trunk_buffer {block master name x y in_net rule} {
@@ -252,14 +284,17 @@ proc trunk_rebalance_chains {target} {
 
 # Each named driver (clock gate or leaf buffer) whose registers' mean arrival lies more than the
 # tolerance off the target moves its clock input to the ungated tree net, near it, whose arrival
-# puts them on the target (cost: 1 ps per ps off, 0.2 ps per um of distance). The trunk's own
-# nets are left out: the capture gate's wire on a pair's net slowed that pair's slices by 10 ps.
+# puts them on the target (cost: 1 ps per ps off, 0.2 ps per um of distance, and no net more
+# than 100 um away: a wire's delay grows with the square of its length, and leaves moved 133 to
+# 241 um had their inputs 35 to 122 ps after their taps in run r18, where the cost had counted
+# 27 to 48 ps). The trunk's own nets are left out: the capture gate's wire on a pair's net slowed that pair's slices by 10 ps.
 # A driver moves at most twice: between two nets some 20 ps either side of the target the
 # capture gate went to and fro (run record r14). A net takes at most
 # three moved inputs a round, and a move must at least halve its registers' error: the arrivals
 # are estimated again only between rounds, and a trial without these limits hung 60 leaf buffers
 # on one net and put its registers at 1,398 ps (run record r14).
 proc trunk_balance_drivers {names target tolerance} {
+  set ::trunk_ungated_cache [dict create]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
@@ -305,9 +340,16 @@ proc trunk_balance_drivers {names target tolerance} {
       if {[dict exists $taken $other] && [dict get $taken $other] >= 3} {
         continue
       }
-      set here [get_property [get_pins $other/Y] arrival_max_rise]
+      if {![trunk_ungated $inst]} {
+        continue
+      }
       lassign [$inst getLocation] x y
-      set cost [expr {abs($here - $want) + 0.2 * (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance > 100} {
+        continue
+      }
+      set here [get_property [get_pins $other/Y] arrival_max_rise]
+      set cost [expr {abs($here - $want) + 0.2 * $distance}]
       if {$best_cost eq "" || $cost < $best_cost} {
         set best $inst
         set best_name $other
@@ -356,6 +398,146 @@ proc trunk_report {tag} {
     [expr {[tcl::mathop::+ {*}$arrivals] / $n}] [lindex $arrivals [expr {$n * 19 / 20}]] [lindex $arrivals end]]
 }
 
+# Local taps for stranded leaf buffers
+# The tree builder may build the upper levels of the ungated register tree (clk_regs) on one side
+# of the spine only: in run r18 its sixteen taps of the fourth level stood between y = 73 and
+# 218 um, and the leaf buffers of the registers between y = 240 and 411 um (the counters among
+# them) hung on repeated wires 30 to 170 um long, at 632 to 748 ps. The leaf balance below can
+# only move a leaf onto an existing net; it moved those leaves onto taps 133 to 241 um away,
+# whose wires its cost (0.2 ps a um) underestimates: the leaves' inputs came 35 to 122 ps after
+# their taps, and the counters' registers stayed at 698 ps on placement parasitics and 606 ps
+# routed, past the 595 ps insertion limit. A leaf is stranded when it lies more than the
+# tolerance after the target and no tree net within 60 um arrives near its wanted input. The
+# stranded leaves, in groups of at most four within 40 um of each other, get a chain of delay
+# buffers each, from one buffer beside the trunk's nearest pair buffer (287 ps) to the group's
+# centre, longer than needed; the chain balance that follows moves each group's leaves to the
+# net in its chain that brings their registers to the target, and removes the rest.
+proc trunk_local_taps {target tolerance} {
+  set ::trunk_ungated_cache [dict create]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set near [expr {60 * $dbu}]
+  # candidate nets: the ungated tree's buffers, as the leaf balance takes them
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(clkbuf|delaybuf)_} $name] || [regexp {gate|input_clk|capture_clk|axi_clk|net[0-9]|leaf} $name]} {
+      continue
+    }
+    if {[$inst findITerm Y] eq "NULL" || ![trunk_ungated $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend candidates [list $x $y [get_property [get_pins $name/Y] arrival_max_rise]]
+  }
+  set stranded {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clkbuf_leaf_[0-9]+_clk_regs$} $name]} {
+      continue
+    }
+    set sinks [trunk_sinks_below [[$inst findITerm Y] getNet]]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set mean [trunk_mean_arrival $sinks]
+    if {$mean - $target <= $tolerance} {
+      continue
+    }
+    set want [expr {[get_property [get_pins $name/A] arrival_max_rise] - ($mean - $target)}]
+    lassign [$inst getLocation] x y
+    set served 0
+    foreach candidate $candidates {
+      lassign $candidate cx cy here
+      if {abs($cx - $x) + abs($cy - $y) <= $near && abs($here - $want) <= $tolerance} {
+        set served 1
+        break
+      }
+    }
+    if {!$served} {
+      lappend stranded [list $y $x $name $want]
+    }
+  }
+  if {[llength $stranded] == 0} {
+    puts "clock trunk: no stranded leaf buffers"
+    return 0
+  }
+  # groups along the spine, south to north
+  set groups {}
+  set group {}
+  foreach leaf [lsort -integer -index 0 $stranded] {
+    lassign $leaf y x
+    if {[llength $group] > 0} {
+      lassign [lindex $group 0] y0 x0
+      if {[llength $group] >= 4 || abs($y - $y0) + abs($x - $x0) > 40 * $dbu} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $leaf
+  }
+  lappend groups $group
+  # one root buffer beside each pair buffer that serves a group
+  set pairs {}
+  for {set p 0} {$p < 4} {incr p} {
+    lappend pairs [$block findInst trunk_pair_$p]
+  }
+  set roots [dict create]
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    set want 0.0
+    foreach leaf $group {
+      lassign $leaf y x - leaf_want
+      incr sum_x $x
+      incr sum_y $y
+      set want [expr {$want + $leaf_want / [llength $group]}]
+    }
+    set gx [expr {$sum_x / [llength $group]}]
+    set gy [expr {$sum_y / [llength $group]}]
+    set best ""
+    foreach pair $pairs {
+      lassign [$pair getLocation] px py
+      set d [expr {abs($px - $gx) + abs($py - $gy)}]
+      if {$best eq "" || $d < $best_d} {
+        set best $pair
+        set best_d $d
+      }
+    }
+    lassign [$best getLocation] px py
+    set p [string range [$best getName] end end]
+    if {![dict exists $roots $p]} {
+      set root_net [trunk_buffer $block $master delaybuf_tap_${p}_core_clk $px [expr {$py + [$master getHeight]}] \
+        [[$best findITerm Y] getNet] NULL]
+      dict set roots $p $root_net
+    }
+    set net [dict get $roots $p]
+    set start [get_property [get_pins trunk_pair_$p/Y] arrival_max_rise]
+    # some 30 ps a stage; two more than the estimate, twelve at most
+    set stages [expr {min(12, max(2, int(ceil(($want - $start) / 30.0)) + 2))}]
+    for {set i 1} {$i <= $stages} {incr i} {
+      set x [expr {$px + ($gx - $px) * $i / $stages}]
+      set y [expr {$py + ($gy - $py) * $i / $stages}]
+      set net [trunk_buffer $block $master delaybuf_tap_${p}_${index}_${i}_core_clk $x $y $net NULL]
+    }
+    set removed 0
+    foreach leaf $group {
+      set iterm [[$block findInst [lindex $leaf 2]] findITerm A]
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      incr removed [trunk_remove_unloaded $old]
+    }
+    puts [format "clock trunk: %d stranded leaf buffers (%s) at %.0f, %.0f um, input wanted %.1f ps, on a chain of %d from trunk_pair_%s (%d removed)" \
+      [llength $group] [join [lmap leaf $group {lindex $leaf 2}] " "] [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] \
+      $want $stages $p $removed]
+    incr index
+  }
+  return [llength $stranded]
+}
+
 proc balance_core_trunk {master step_um lib_file} {
   trunk_report "as built"
   build_core_trunk $master $step_um
@@ -367,6 +549,10 @@ proc balance_core_trunk {master step_um lib_file} {
   }
   set target [expr {$sum / 8 + $path}]
   trunk_report [format "trunk (target %.1f ps)" $target]
+  if {[trunk_local_taps $target 25] > 0} {
+    estimate_parasitics -placement
+    trunk_report "local taps"
+  }
   for {set round 0} {$round < 3} {incr round} {
     set moved [trunk_rebalance_chains $target]
     estimate_parasitics -placement
@@ -383,10 +569,13 @@ proc balance_core_trunk {master step_um lib_file} {
 
 # the leaf buffers of the ungated register tree and the two clock gates of the input stage, in
 # rounds
+# Only the ungated tree's leaves (clkbuf_leaf_N_clk_regs): the candidate nets are ungated, and a
+# leaf of a root gate's register tree (clkbuf_leaf_N_u_root_gate_K.gated_clk_regs, which the
+# earlier pattern clkbuf_leaf_*_clk_regs also matched) moved onto one would lose its gate.
 proc trunk_balance_leaves {target rounds} {
   set leaves {u_capture_gate.u_cell u_input_gate.u_cell}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
+    if {[regexp {^clkbuf_leaf_[0-9]+_clk_regs$} [$inst getName]]} {
       lappend leaves [$inst getName]
     }
   }
