@@ -15,6 +15,8 @@ include flow/checks_unit.mk
 include flow/checks_power.mk
 include flow/flat.mk
 include flow/slice_handoff.mk
+# last: the stamp recipes that replace the earlier files' (flow/stamps.mk)
+include flow/stamps.mk
 
 .PHONY: help ci bench mutants early check-floorplan clean signoff
 
