@@ -54,13 +54,19 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb
 	touch $@
 
-$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.done top-force
-	$(call top_hash,$(TOP_RESULTS)/5_1_grt_flow.odb $(TOP_CONFIG) $(TOP_BACKEND) flow/top/hold_eco.tcl \
+# The sessions read the SEQ Liberty copies of flat timing (flow/flat.mk), as the ECO does: with the
+# kit's files the shift sessions left the gated registers untimed (run record r18).
+TOP_HOLD_ECO_SEQ_DIR = $(CURDIR)/build/flat/liberty
+TOP_HOLD_ECO_SEQ = $(foreach flavour,RVT LVT SLVT,$(foreach corner,SS FF,\
+  $(TOP_HOLD_ECO_SEQ_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.done $(TOP_HOLD_ECO_SEQ) top-force
+	$(call top_hash,$(TOP_RESULTS)/5_1_grt_flow.odb $(TOP_HOLD_ECO_SEQ) $(TOP_CONFIG) $(TOP_BACKEND) flow/top/hold_eco.tcl \
 	  flow/top/global_reroute.tcl constraints/dce_top.sdc constraints/dce_top_shift.sdc flow/top_backend.mk)
 
 # the repairs one mode and corner a session (flow/top/hold_eco.tcl), then detailed routing; margins
 # in ps, the slew and capacitance margin in percent
 TOP_HOLD_ECO = HOLD_ECO_ODB=$(TOP_RESULTS)/5_1_grt.odb HOLD_ECO_MARGIN=10 HOLD_ECO_SLEW_MARGIN=40 \
+  HOLD_ECO_SEQ_LIBERTY=$(TOP_HOLD_ECO_SEQ_DIR) \
   SLICE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   PROJECT_DIR=$(CURDIR) DONT_USE_CELLS='$(TOP_BACKEND_DONT_USE)'
 # mode:corner:step. Hold in func is repaired with both corners loaded, so that no hold cell breaks

@@ -16,8 +16,14 @@
 # sessions of one corner that follow repair what the mixed AXI latency hid. The order of the
 # sessions is flow/top_backend.mk's. Each session reads the sign-off constraints of its mode and
 # writes the database back. Margins are in ps, the Liberty's and the SDC's unit.
+# The SEQ Liberty is the run-time copy of flat timing (HOLD_ECO_SEQ_LIBERTY, flow/flat.mk), without
+# the condition on the clock gate's enabled clock arc: OpenSTA passes no rising edge through an ICG
+# whose SE is held at 1, and in shift mode test_mode holds every clock gate so. With the kit's own
+# files the shift sessions left every register behind a gate untimed, and r18's routed top missed
+# hold by 34.6 ps at FF in shift on the capture registers' scan enables (from scan_en), which those
+# sessions had not seen: timed with the copies on the same global routes, -39.2 ps.
 foreach name {HOLD_ECO_ODB HOLD_ECO_SDC HOLD_ECO_MODE HOLD_ECO_CORNER HOLD_ECO_STEP HOLD_ECO_MARGIN
-  HOLD_ECO_SLEW_MARGIN SLICE_VIEWS PLATFORM_DIR} {
+  HOLD_ECO_SLEW_MARGIN HOLD_ECO_SEQ_LIBERTY SLICE_VIEWS PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "hold_eco: $name is not set"
     exit 1
@@ -55,7 +61,12 @@ foreach view $corners {
     foreach group {AO INVBUF OA SIMPLE} {
       lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib.gz]] 0]
     }
-    lappend files [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_*.lib]
+    set seq $::env(HOLD_ECO_SEQ_LIBERTY)/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+    if {![file exists $seq]} {
+      puts "hold_eco: no $seq"
+      exit 1
+    }
+    lappend files $seq
   }
   lappend files $lib_dir/fakeram_256x64.lib $::env(SLICE_VIEWS)/dce_slice_${view}.lib
   foreach file $files {
