@@ -19,10 +19,15 @@ TOP_ECO_SEQ = $(foreach flavour,RVT LVT,$(foreach corner,SS FF,\
 TOP_ECO_SLICE_SEQ = $(foreach flavour,SLVT SRAM,$(foreach corner,SS FF,\
   $(TOP_ECO_SEQ_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
 # margins in ps
+# The setup margin covers the two references of the port budgets: the top's sign-off counts them
+# from the register nearest the mean arrival over the top's own registers, flat timing over every
+# sink of the chip, the slices' included. On r18's routed top that reference lay about 10 ps
+# later, and flat timing read -3.1 ps on stripe inputs that this stage, at a margin of 5 ps, had
+# left at +6.5 ps (run record r18, section Flat timing); those paths had +68.6 ps of hold at FF.
 TOP_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_VIEWS=$(SLICE_VIEWS) \
   ECO_SDC_func=$(CURDIR)/constraints/dce_top.sdc ECO_SDC_shift=$(CURDIR)/constraints/dce_top_shift.sdc \
   ECO_SEQ_LIBERTY=$(TOP_ECO_SEQ_DIR) ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
-  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 ECO_SLICE_CLOCK=$(TOP_RESULTS)/5_4_eco_slice_clock \
+  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=3 ECO_SLICE_CLOCK=$(TOP_RESULTS)/5_4_eco_slice_clock \
   ECO_AXI_DIR=$(TOP_RESULTS)
 
 .PHONY: top-eco
