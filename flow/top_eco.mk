@@ -7,7 +7,7 @@
 # finishing takes as its 6_1_fill.odb.
 # The AXI clock's steps (flow/top/eco_clock_axi.tcl) come first: the slice's own clock arrivals at
 # SS and FF, the AXI clock's moves measured at each corner, and the swaps that both tables justify.
-TOP_ECO_STEPS = clock_axi setup hold_func hold_shift
+TOP_ECO_STEPS = clock_axi slew setup hold_func hold_shift
 TOP_ECO_CHECKS = check_func check_shift axi_check_slow axi_check_fast
 TOP_ECO_SLICE_SPEF = $(SLICE_ODB:.odb=.spef)
 TOP_ECO_LOG = $(TOP_WORK)/logs/asap7/dce_top/base

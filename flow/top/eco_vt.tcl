@@ -10,6 +10,11 @@
 #   axi_measure_slow, axi_measure_fast, clock_axi, axi_check_slow, axi_check_fast
 #                the AXI registers' clock among the core clock's sinks at SS and FF, by swaps on the
 #                clock path that all AXI registers share (flow/top/eco_clock_axi.tcl)
+#   slew         (func, SS) in rounds, the driver of each net with a pin over the Liberty's slew
+#                limit goes from RVT to LVT: the repair sessions judge slew on global routes with a
+#                margin of 40%, and r18's routed top broke the limit of 320 ps at SS on 10 pins near
+#                the first station (worst 363.6 ps at sign-off), nets that detailed routing
+#                lengthened at the spine's south corner
 #   setup        (func, SS) in rounds swaps each RVT cell on the data
 #                path of every endpoint under the setup margin for LVT; an endpoint still under it
 #                afterwards gets its register's clock leaf buffer in RVT, later by a few ps, where
@@ -38,14 +43,14 @@ if {$step eq "extract"} {
   exit
 }
 set steps {axi_measure_slow {func slow} axi_measure_fast {func fast} clock_axi {func fast}
-  setup {func slow} hold_func {func fast} hold_shift {shift fast} check_func {func slow}
+  slew {func slow} setup {func slow} hold_func {func fast} hold_shift {shift fast} check_func {func slow}
   check_shift {shift slow} axi_check_slow {func slow} axi_check_fast {func fast}}
 if {![dict exists $steps $step]} {
   puts "eco_vt: unknown step $step"
   exit 1
 }
 lassign [dict get $steps $step] mode corner
-set writes [expr {$step in {clock_axi setup hold_func hold_shift}}]
+set writes [expr {$step in {clock_axi slew setup hold_func hold_shift}}]
 if {$writes && (![info exists ::env(ECO_OUT)] || $::env(ECO_OUT) eq "")} {
   puts "eco_vt: ECO_OUT is not set"
   exit 1
@@ -139,7 +144,43 @@ slack_line before
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
-if {$step eq "setup"} {
+proc slew_violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators -digits 4
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+if {$step eq "slew"} {
+  # the driver of each net over the limit, RVT to LVT
+  for {set round 1} {$round <= 3} {incr round} {
+    set found {}
+    set pins [slew_violators]
+    foreach pin_name $pins {
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]]] {
+        set cand [candidate $pin R L]
+        if {$cand ne "" && ![dict exists $found [lindex $cand 0]]} {
+          dict set found [lindex $cand 0] [list [lrange $cand 1 2] $pin_name]
+        }
+      }
+    }
+    puts "eco_vt slew: round $round, [llength $pins] pins over the limit, [dict size $found] drivers to swap"
+    if {![dict size $found]} break
+    dict for {name entry} $found {
+      lassign $entry masters pin_name
+      swap $name {*}$masters "slew at $pin_name"
+    }
+    slack_line "after slew round $round ([dict size $found] cells)"
+  }
+  set left [slew_violators]
+  puts "eco_vt slew: [llength $left] pins over the limit after the swaps[expr {[llength $left] ? ": [lrange $left 0 9]" : ""}]"
+} elseif {$step eq "setup"} {
   # data paths, RVT to LVT
   for {set round 1} {$round <= 6} {incr round} {
     set found {}
