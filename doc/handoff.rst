@@ -6,14 +6,11 @@ into a chip, or implements it again. The slice is handed over as one constraint
 set, valid in all eight placed contexts of the top assembly ``dce_top``, with its
 abstract and timing views, and with the signed-off chip around it.
 
-Each figure names its run (see ``runs/``). The slice's figures are those of
-run r18, the rebuild of both levels from an empty ``build/``, whose slice is
-signed off. The top of r18 is not yet routed: its detailed routing did not
-converge at the spine's two south corners (run record r18). The top's and the
-chip's figures are therefore those of run r15, the signed-off top of the RTL
-before the hold stage of the RTL freeze table, on r06's slice, and of r15e:
-r15's routed top through the ECO stage of commit ca6cffd, timed flat on the
-ECO's own extraction of the top and on r13's sign-off parasitics of the slice.
+Each figure names its run (see ``runs/``). Both levels' figures are those of
+run r18, the rebuild of both levels from an empty ``build/`` whose stages were
+last run at commit 0a34ff0; the slice of that run is signed off, and the run
+record r18 says what became of its top. Figures of earlier runs are named as
+such where they are given for comparison.
 Every slack or power figure that touches an SRAM rests on the typical-only
 ``fakeram_256x64`` view and is an estimate.
 
@@ -96,33 +93,39 @@ parasitics (the slice's sign-off SPEF) in the top's netlist and SPEF; a group
 named by an instance holds the paths that end in it; the slice-to-top paths are
 listed with the top.
 
-.. table:: Placed contexts and flat slack, setup / hold in ps (r15; ``make handoff-contexts``)
+.. table:: Placed contexts and flat slack, setup / hold in ps (r18; ``make handoff-contexts``)
 
    =============  ================  =======  ============  ============  =============  =============
    group          origin (um)       orient.  func SS       func FF       shift SS       shift FF
    =============  ================  =======  ============  ============  =============  =============
-   u_slice_0      9.936, 29.952     MY       6.4 / 36.3    273.7 / 7.2   5420.4 / 36.3  5932.7 / 7.2
-   u_slice_1      298.080, 29.952   R0       6.4 / 36.3    273.7 / 7.2   4872.2 / 36.3  5556.0 / 7.2
-   u_slice_2      9.936, 140.736    MY       6.4 / 36.3    273.7 / 7.2   4751.4 / 36.3  5442.3 / 7.2
-   u_slice_3      298.080, 140.736  R0       6.4 / 36.3    273.7 / 7.2   4784.9 / 36.3  5490.8 / 7.2
-   u_slice_4      9.936, 251.328    MY       6.4 / 36.3    273.7 / 7.2   3844.7 / 36.3  4799.7 / 7.2
-   u_slice_5      298.080, 251.328  R0       6.4 / 36.3    273.7 / 7.2   3872.7 / 36.3  4844.8 / 7.2
-   u_slice_6      9.936, 362.112    MY       6.4 / 36.3    273.7 / 7.2   3087.4 / 36.3  4269.6 / 7.2
-   u_slice_7      298.080, 362.112  R0       6.4 / 36.3    273.7 / 7.2   3161.4 / 36.3  4312.3 / 7.2
-   u_slice_0>top                             147.7 / 65.4  282.3 / 50.5  6659.2 / 65.4  6792.9 / 50.5
-   u_slice_1>top                             151.6 / 72.0  286.9 / 49.0  6663.2 / 72.0  6797.5 / 48.8
-   u_slice_2>top                             154.4 / 73.0  287.7 / 48.6  6665.1 / 73.0  6767.6 / 48.4
-   u_slice_3>top                             151.6 / 71.6  286.4 / 49.5  6615.6 / 71.6  6720.5 / 49.3
-   u_slice_4>top                             159.5 / 59.8  289.9 / 45.5  6566.2 / 59.8  6686.1 / 45.5
-   u_slice_5>top                             158.6 / 79.2  290.6 / 45.5  6587.9 / 79.2  6691.8 / 45.3
-   u_slice_6>top                             155.3 / 75.0  285.6 / 49.5  6446.6 / 75.0  6613.6 / 49.3
-   u_slice_7>top                             161.3 / 69.4  291.7 / 44.3  6386.6 / 69.4  6561.4 / 44.0
-   top                                       2.9 / 3.5     174.4 / 0.7   838.8 / 3.8    864.1 / 0.7
+   u_slice_0      9.936, 29.952     MY       10.8 / 35.4   280.4 / 3.2   5361.9 / 35.4  5917.3 / 3.2
+   u_slice_1      298.080, 29.952   R0       10.8 / 35.4   280.4 / 3.2   5013.7 / 35.4  5686.4 / 3.2
+   u_slice_2      9.936, 140.736    MY       10.8 / 35.4   280.4 / 3.2   4753.1 / 35.4  5484.7 / 3.2
+   u_slice_3      298.080, 140.736  R0       10.8 / 35.4   280.4 / 3.2   4357.1 / 35.4  5213.4 / 3.2
+   u_slice_4      9.936, 251.328    MY       10.8 / 35.4   280.4 / 3.2   3977.4 / 35.4  4944.9 / 3.2
+   u_slice_5      298.080, 251.328  R0       10.8 / 35.4   280.4 / 3.2   3480.8 / 35.4  4607.4 / 3.2
+   u_slice_6      9.936, 362.112    MY       10.8 / 35.4   280.4 / 3.2   3337.5 / 35.4  4480.8 / 3.2
+   u_slice_7      298.080, 362.112  R0       10.8 / 35.4   280.4 / 3.2   2823.5 / 35.4  4124.2 / 3.2
+   u_slice_0>top                             159.7 / 74.2  273.5 / 52.6  6670.6 / 74.2  6784.2 / 52.6
+   u_slice_1>top                             159.4 / 75.7  274.8 / 52.4  6670.3 / 75.7  6785.5 / 52.4
+   u_slice_2>top                             164.5 / 67.0  276.8 / 45.2  6634.5 / 67.0  6737.0 / 45.2
+   u_slice_3>top                             164.6 / 76.7  277.6 / 54.6  6588.2 / 76.7  6704.7 / 54.6
+   u_slice_4>top                             168.0 / 75.6  278.0 / 51.1  6500.7 / 75.6  6586.7 / 51.1
+   u_slice_5>top                             172.4 / 79.8  283.0 / 51.9  6457.4 / 79.8  6545.9 / 51.9
+   u_slice_6>top                             171.5 / 83.2  280.2 / 54.4  6470.9 / 83.2  6640.1 / 54.4
+   u_slice_7>top                             169.3 / 70.7  279.5 / 48.3  6386.9 / 70.7  6584.1 / 48.3
+   top                                       5.5 / 20.8    177.6 / 0.1   838.2 / 20.8   862.9 / 0.1
    =============  ================  =======  ============  ============  =============  =============
 
 Inside a slice every instance shows the same slack, since those paths start
-and end on the slice's own tree. On r15e, the same layout through the AXI
-clock's ECO step, every group passes in both modes at SS and FF as well.
+and end on the slice's own tree. Flat timing counts the chip's port budgets
+from the register nearest the mean arrival over every sink, the slices'
+included, and the top's sign-off from the one nearest the mean over the top's
+own registers, which on r18's routed top lies about 10 ps earlier. At the ECO's
+earlier setup margin of 5 ps the top's stripe inputs read -3.1 ps in flat
+timing; the ECO now keeps 15 ps at SS on the top alone, and they read +5.5 ps
+(run record r18, section Flat timing). The slice's constraint set is not
+involved.
 
 Clocks, modes and resets
 ------------------------
@@ -143,35 +146,45 @@ registers count; the divider's register makes ``axi_clk`` and its clock pin is a
 point on the path, not a sink. Skew is the spread of the late and of the early
 arrivals at SS and at FF, timed flat on the sign-off parasitics.
 
-.. table:: The core clock's sinks through the hierarchy, flat (``make flat-timing``)
+.. table:: The core clock's sinks through the hierarchy, flat (r18, ``make flat-timing``)
 
-   ==============================================  ===============  ===============  ===============  ===============
-   figure                                          r15, SS          r15, FF          r15e, SS         r15e, FF
-   ==============================================  ===============  ===============  ===============  ===============
-   insertion delay, ``clk`` pin to latest sink     509.1            335.2            510.5            335.2
-   skew over every sink (limit 100)                88.2             102.5 (fails)    89.6             86.7
-   core registers and SRAMs only, late / early     88.2 / 74.3      80.7 / 68.5      88.2 / 74.3      80.7 / 68.5
-   AXI registers only, late / early                15.6 / 12.6      15.8 / 13.0      15.6 / 12.6      15.8 / 13.0
-   divider's register, arrival late / early        82.0 / 72.1      47.3 / 41.4      97.5 / 85.7      53.8 / 47.1
-   its own paths, worst setup / hold               231.5 / 76.9     495.4 / 32.6     227.7 / 101.7    496.7 / 43.8
-   ==============================================  ===============  ===============  ===============  ===============
+   ==============================================  ===============  ===============
+   figure                                          SS               FF
+   ==============================================  ===============  ===============
+   insertion delay, ``clk`` pin to latest sink     527.2            333.5
+   skew over every sink, late / early (limit 100)  83.5 / 69.6      69.7 / 63.7
+   core registers and SRAMs only, late / early     72.3 / 65.9      65.4 / 58.7
+   AXI registers only, late / early                7.8 / 6.4        7.8 / 6.2
+   divider's register, arrival late / early        104.0 / 91.3     59.7 / 52.1
+   its own paths, worst setup / hold               173.1 / 111.4    462.7 / 47.3
+   ==============================================  ===============  ===============
 
-There are 42,196 sinks on ``core_clk`` and 222 on ``axi_clk``. Inside the
-slice, run r18's tree spreads 23.0 ps at SS against the slice's budget of
-40 ps, with 203.9 ps from the slice's clock pin (the slice's sign-off).
+There are 42,432 sinks on ``core_clk`` and 222 on ``axi_clk``. The latest sink
+at SS is an AXI register (``u_register_port.fm_address[1]``), the earliest a
+station's register; at FF the latest is a slice's SRAM and the earliest an AXI
+register. r15, the top before the rebuild, read 88.2 ps at SS and 102.5 ps at
+FF, the AXI registers then before every core register at FF. Inside the slice,
+run r18's tree spreads 23.0 ps at SS against the slice's budget of 40 ps, with
+203.9 ps from the slice's clock pin (the slice's sign-off).
 
 The AXI registers' clock passes a tap of the trunk, the divider's register, its
 bypass gate and the AXI tree, which are cells and shrink more from SS to FF than
 the trunk's wires. The top's ECO stage therefore swaps cells of that shared path
 from LVT to RVT where the swap lowers the larger corner's span, judged from the
-moves measured at SS and at FF (``flow/top/eco_clock_axi.tcl``): on r15's
-routed top the measured moves predicted 102.7 ps at FF and 92.8 ps at SS, and the
-divider's clock buffer and register went to RVT; the buffer and the root of the
-AXI tree would have pushed SS to 98 ps and were left. Flat timing then reads
-86.7 ps at FF and 89.6 ps at SS (r15e). At SS the AXI registers now sit near the
-latest core registers rather than at their mean, which costs the AXI-to-core
-paths setup at SS; the ECO's setup step after it repairs what falls under
-5 ps.
+moves measured at SS and at FF (``flow/top/eco_clock_axi.tcl``): on r18's
+routed top the moves predicted 87.4 ps at FF and 72.1 ps at SS before the
+swaps; the divider's clock buffer and register went to RVT (78.5 and 70.4 ps
+predicted), and the root of the AXI tree and the capture tree's buffer were
+left, each of which would have taken SS past 85 ps. At SS the AXI registers now
+sit at the latest core registers' arrival rather than at their mean, which
+costs the AXI-to-core paths setup at SS; the ECO's setup step after it repairs
+what falls under 15 ps.
+
+The top's register trees hang below the trunk (``flow/top/clock_trunk.tcl``):
+leaf buffers that the tree builder left far from any net of the right arrival
+get a chain of delay buffers of their own from the trunk's nearest pair buffer,
+and the clock stage stops if any clock pin ends up behind another gate than the
+tree builder put it (``flow/top/clock_gates.tcl``).
 
 Scan
 ----
@@ -181,9 +194,9 @@ chains, on ``scan_in[5:0]`` and ``scan_out[5:0]`` of the slice, which the chip
 brings out as ``scan_in[6k+m]`` and ``scan_out[6k+m]`` for chain m of slice k;
 the top has eight chains on ``scan_in[55:48]`` and ``scan_out[55:48]``. All 56
 chains have their own pins on the south edge. The slice's chains hold 743, 743, 743, 743, 743 and 740
-flops (r18, the slice's sign-off); the top's hold 926 (seven chains), 920 and
-223 (r15). ``make scan-shift`` flushes every chain of the slice and of the chip
-on the routed netlists (r15: 56 chains of 223 to 926). In shift, ``test_mode`` is 1
+flops (r18, the slice's sign-off); the top's eight chains hold 223 to 959
+(r18). ``make scan-shift`` flushes every chain of the slice and of the chip on
+the routed netlists (r18: 56 chains of 223 to 959). In shift, ``test_mode`` is 1
 and ``scan_en`` is 1; the divider is bypassed, the root gates are open and the
 reset synchronizers are held deasserted.
 
@@ -203,8 +216,8 @@ two levels' drops are added per rail (``make ir-sum``):
    ======  =====================  =====================  =============================  =====
    rail    slice (share 1.0%)     top (share 1.5%)       both levels (``make ir-sum``)  limit
    ======  =====================  =====================  =============================  =====
-   VDD     0.129 (r18; r13 same)  0.751 (r15)            0.880 (r13 and r15)            2.5
-   VSS     0.135 (r18; r13 same)  0.732 (r15)            0.867 (r13 and r15)            2.5
+   VDD     0.129 (r18)            0.930 (r18)            1.059 (r18)                    2.5
+   VSS     0.135 (r18)            0.900 (r18)            1.035 (r18)                    2.5
    ======  =====================  =====================  =============================  =====
 
 The SRAMs' 2.0 mW each is the sign-off's ``power.macro_mw``; the SRAMs' view has
@@ -215,14 +228,16 @@ are simulated without delays over a window of 400 cycles at full load (one
 stripe streaming at 512 pixels per cycle) and over a window with the sequencer
 and loader idle, from the same start; the switching of each window is read by
 the timer at TT with typical parasitics. Standard cells only; the SRAMs' power
-is left out, since their view carries no figures for it. Run r15: idle 4.255 mW against
-221.0 mW at full load, 1.93% (limit 15%). The slice's root gate closes while
+is left out, since their view carries no figures for it. Run r15, the top
+before the rebuild: idle 4.255 mW against 221.0 mW at full load, 1.93% (limit
+15%); on run r18's netlists the check had not finished when these notes were
+written. The slice's root gate closes while
 the sequencer and the loader are idle, so the slices' trees stop.
 
 Threshold-voltage share (``make vt-share``, SLVT at most 25% of cells on each
-level and as placed): slice 12.94% (r18's routed netlist; r06: 12.7%), top
-0% (r15: 24,746 RVT and 9,042 LVT cells of 33,788), 11.1% as placed over the
-eight slices and the top (r15, 258,084 cells).
+level and as placed): slice 12.94% (r18's routed netlist), top 0% (r18:
+24,595 RVT and 9,654 LVT cells of 34,249), 11.21% as placed over the eight
+slices and the top (r18, 255,937 cells).
 
 Latency and throughput
 ----------------------
@@ -234,23 +249,19 @@ cycles plus its row's time shift; the slice's part is 7 cycles plus the shift
 Known weaknesses and open items
 -------------------------------
 
-Open items (``signoff/pending`` and the README):
+Open items (``signoff/pending`` and the README), all of the top of run r18,
+which is therefore not signed off:
 
-- The rebuilt top of r18 is not routed: its detailed routing stalled at about
-  2,250 markers after nine passes, about 95% of them within 10 um of the spine's
-  edges where the south strip meets the two lowest slices (x 214 to 222 um and
-  287 to 295 um, y 26 to 38 um), mostly shorts and end-of-line spacing between
-  the stripe bus (``slot_pixels``) and its neighbours on M3 to M5. r14's top,
-  with the same cell density and the same global-route usage there, converged
-  in twelve passes. So the top's sign-off, flat timing and own checks still
-  rest on r15, a layout of the RTL before the hold stage.
-- On r18's top as routed with the flow's fresh global route (eight passes to
-  no marker), the ECO stage's estimate puts the top's counter registers at
-  606.4 ps at SS, past the insertion limit of 595 ps, and the core registers'
-  spread at 161 ps at SS: a late tail of the top's tree, not yet traced.
-- Skew through the hierarchy at FF: 102.5 ps on r15 against 100. The ECO step
-  for the AXI clock gives 86.7 ps on r15e; it counts as met only on a rebuilt,
-  signed-off top.
+- Slew at SS: 10 pins near the first station over the limit of 320 ps, worst
+  363.6 ps, on nets that detailed routing lengthened at the spine's south
+  corner. The ECO's slew step swaps six of their drivers to LVT in a trial;
+  four pins hang on one net whose driver, a station register, is LVT already.
+- One M3 corner-spacing marker (between ``_03698_`` and ``net8847`` at 293.4,
+  358.5 um) that sign-off's routing check finds and the router did not report.
+- One gate-level run of the bench from a random start state reads STATUS with
+  BUSY clear during a stripe with refused commands, on the synthesized and on
+  the final netlist; the all-ones start, two other random starts and the RTL
+  pass. Cause not yet traced.
 
 Known weaknesses, each with its figure:
 
@@ -259,10 +270,16 @@ Known weaknesses, each with its figure:
   (+3.2 ps, r18) is on an SRAM input.
 - The top's tree is the tree builder's below an own trunk, set by script from
   arrivals at SS on placement parasitics; the divider's tap rests on an
-  estimate that read the AXI registers about 60 ps later than routed (r15).
-  The ECO step above corrects the AXI registers' arrival after routing, but
-  only by threshold-voltage swaps on the shared path: four cells there, two
-  taken on r15e.
+  estimate that puts the AXI registers 108 ps after the core registers' mean
+  (r18: 651 against 543 ps at placement), while routed, before the ECO, they
+  came inside the core registers' spread (473 to 481 ps against 448.5 to
+  520.6 ps). The ECO step above corrects the AXI registers' arrival after
+  routing, but only by threshold-voltage swaps on the shared path: four cells
+  there, two taken in r18.
+- The top's registers were balanced to the slices' sinks on placement
+  parasitics and came about 10 ps before them routed, so the chip's port
+  budgets (flat) and the top's (sign-off) count from references about 10 ps
+  apart; the ECO's setup margin of 15 ps covers the difference (+5.5 ps flat).
 - Below the trunk's first stage the register trees part at once, so 5% OCV
   falls on nearly the whole clock path of any two registers: the stripe pixel
   inputs need delay cells at both corners (about 4,800 in r16c's repair, most

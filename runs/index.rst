@@ -37,6 +37,8 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r17   dce_slice  global route      +3.7      0        +13.2 FF  0         n/a     tree skew 23.9 ps at SS          r17_slice_tree_skew
    r18   dce_slice  GDS, sign-off     +10.8     0        +3.2 FF   0         0       55.5% util., skew 23.0 ps        r18_rebuild
    r18   dce_top    detailed route    +10.2     0        +10.0 FF  0         2,250   stopped after nine passes        r18_rebuild
+   r18b  dce_top    timing ECO, GDS   +6.1      0        -34.6 sh  0         0       tree stage fixed, c2dd5bc        r18_rebuild
+   r18c  dce_top    GDS, sign-off     +15.1     0        +0.6 FF   0         1       34,249 cells, 4 checks fail      r18_rebuild
    r15e  dce_top    timing ECO        +5.1      0        +3.4 FF   n/a       n/a     flat skew 89.6 SS, 86.7 FF       r18_rebuild
    ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
 
@@ -57,7 +59,11 @@ slice's tree on r06's placement, with the slack of their last session on the
 global routes; neither was routed in detail. r18 is the rebuild of both levels
 from an empty build folder: its slice row is sign-off's, its top row the last
 repair session's slack on the global routes and the router's markers after its
-ninth pass, where it was stopped. r15e is r15's routed top through the ECO
+ninth pass, where it was stopped; r18b is its top run again from the tree
+stage at commits c2dd5bc and 02b824c, with the ECO's check sessions' slack
+(not signed off: hold in shift at FF), and r18c its top from the route stage
+at commit 0a34ff0 and from the ECO stage at 21e6b06, with sign-off's slack.
+r15e is r15's routed top through the ECO
 stage of commit ca6cffd, with the ECO's own check sessions' slack; it was not
 finished or signed off.
 

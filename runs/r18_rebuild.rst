@@ -3,7 +3,9 @@ Rebuild of both levels
 
 Run r18 is ``make signoff`` in a clone of the repository with an empty
 ``build/`` of its own, 8 jobs, as the release will be run. It is recorded here
-as far as it went: the slice is routed and signed off, the top is not routed.
+as far as it went: the slice is routed and signed off (also with
+``--release``); the top is routed, finished and timed flat, and its sign-off
+fails three checks, listed in ``signoff/pending``. No release run was made.
 Beside it, r15e takes r15's routed top through the ECO stage of commit ca6cffd
 to judge the new step for the AXI registers' clock.
 
@@ -154,6 +156,233 @@ placement estimate had shown the same tail (core registers up to 698 ps with a
 mean of 552 ps, against 592 and 547 ps in r14). The cause is not yet traced. The
 ECO's setup step found nothing under 5 ps (+11.1 ps at SS). The run was left
 in the ECO stage at the end of the session.
+
+The counters' late clock
+------------------------
+
+Traced on r18's clock stage (``4_1_cts.odb`` and ``4_cts.odb`` of the run,
+read at SS on placement parasitics in a scratch folder):
+
+- The tree builder built the ungated register tree (``clk_regs``) with all of
+  its upper levels south of the die's middle: its sixteen taps of the fourth
+  level stand between y = 73 and 218 um. The registers of that tree lie along
+  the whole spine, and the leaf buffers of those between y = 240 and 411 um
+  (the counters among them) hung on repeaters of wires 30 to 170 um long
+  (``wire8962`` to ``wire8965``), at 632 to 748 ps as built.
+- The clock stage's leaf balance can only move a leaf onto a net that exists.
+  Its cost counts 0.2 ps a um of distance; it moved those leaves onto taps in
+  the south 133 to 241 um away, whose wires put the leaves' inputs 35 to
+  122 ps after their taps. After its two moves a leaf is left alone (a limit
+  that stops leaves going to and fro, run record r14), so the counters' 
+  registers stayed at up to 698 ps on placement parasitics and 606 ps routed.
+  Their leaves were then 130 to 240 um from any net of the right arrival.
+
+The clock stage now gives such leaves taps of their own
+(``trunk_local_taps`` in ``flow/top/clock_trunk.tcl``, commit c2dd5bc): a leaf
+more than 25 ps after the target with no ungated tree net within 60 um near
+its wanted input arrival is stranded; the stranded leaves, in groups of at
+most four within 40 um, each get a chain of delay buffers from one buffer
+beside the trunk's nearest pair buffer to the group's centre, longer than
+needed, and the existing chain balance cuts each chain where its registers
+meet the target. The leaf balance takes no net more than 100 um away. On r18's
+tree the stage then gives:
+
+.. table:: Top registers at SS, placement parasitics, ps
+
+   ==============================  ===  ===  ====  ===  ===
+   clock stage                     min  5%   mean  95%  max
+   ==============================  ===  ===  ====  ===  ===
+   r18 as run (commit 2a71c58)     516  529  552   581  698
+   with the local taps (c2dd5bc)   520  530  543   559  565
+   ==============================  ===  ===  ====  ===  ===
+
+Eleven groups of 34 leaves got chains, four at the spine's foot (y 121 to
+134 um) and seven between y 276 and 410 um.
+
+The first trial of the local taps moved 35 of the counters' registers behind
+a slice's root gate: the tree builder names the delay buffers behind the root
+gates (``delaybuf_N_core_clk``, ``clkbuf_regs_N_core_clk``) as it names the
+ungated tree's, and the candidate nets were chosen by name. The leaf rounds
+also took the root gates' own leaves (``clkbuf_leaf_N_u_root_gate_K.gated_clk_regs``
+matched ``clkbuf_leaf_*_clk_regs``). No layout had such a move: a map of the
+first non-buffer cell above every clock pin (``flow/top/clock_gates.tcl``)
+equals the tree builder's on r18's clock stage and routed top and on the
+layout of r15's build, and differs in 35 pins on the trial. The moves now take
+only nets that reach the ``clk`` port through buffers, the leaf rounds only
+the ungated tree's leaves, and the clock stage compares the two maps and stops
+on any difference (0 of 6,953 clock pins changed in this run).
+
+Content stamps
+--------------
+
+The slice's hand-off step failed at the run of commit c2dd5bc:
+``make slice-handoff`` and ``make top-final``, which ``make signoff`` runs in
+two lanes, both computed the slice's stamps, which are forced on every run,
+into one temporary file; one read the other's half-written file, took the
+unchanged floorplan stamp for changed, and both ran the slice's floorplan
+stage at once (one failed on a missing log). The floorplan came out as before
+(the placement stamp did not change), so no later stage ran again. The stamp
+recipes now write a temporary file of their own (``flow/stamps.mk``, commit
+02b824c): forty pairs of concurrent makes on an unchanged stamp gave 13 false
+changes and 26 errors with the old recipe and none with the new.
+
+The top from the tree stage (commits c2dd5bc and 02b824c)
+-----------------------------------------------------------
+
+At 01:08 on 2026-12-27 the clone's checkout moved to commit c2dd5bc and
+``make signoff`` started again. The slice's stages stood (their inputs had not
+changed); the top ran from its tree stage. The clock stage gave the figures of
+the table above, byte for byte the same database as the trial. The repair
+sessions ended at +0.5 ps setup at SS and +20.8 ps hold at SS, +10.0 ps at FF
+in func, +10.1 ps at FF in shift; the fresh global route had no overflow, and
+detailed routing converged in nine passes (10,230, 1,754, 1,216, 23, 5, 5, 1,
+1 and 0 markers; 1 hour 12 minutes, beside the slice's release sign-off).
+The slice lane signed the slice off again (SIGNOFF PASS, 30 checks, the
+record 21 of 21), and with ``--release`` at commit 02b824c (SIGNOFF PASS, 30
+checks, release bars).
+
+The ECO stage's measure of the clock's sinks on this routed top:
+
+.. table:: The core clock's sinks on the routed top of commit 02b824c, ECO estimate, ps
+
+   ==============  ==============  ==============  ==============  ==============  =====
+   corner, step    core late       core early      AXI late        AXI early       span
+   ==============  ==============  ==============  ==============  ==============  =====
+   SS, before      448.9 to 519.9  390.0 to 455.4  473.1 to 480.6  407.7 to 413.7  71.1
+   FF, before      271.7 to 333.5  236.3 to 292.0  246.6 to 253.9  212.7 to 218.6  87.0
+   SS, after       448.8 to 519.9  389.9 to 455.4  519.2 to 526.6  447.9 to 453.9  77.7
+   FF, after       271.7 to 333.5  236.2 to 291.9  263.5 to 270.8  227.5 to 233.3  70.0
+   ==============  ==============  ==============  ==============  ==============  =====
+
+The AXI clock step swapped ``trunk_divider`` and the divider's register to RVT
+(as on r15e) and left the two tree buffers after them, each of which would
+have taken the span at SS past 85 ps. The latest sink, 526.6 ps at SS, lies
+68 ps inside the insertion limit; the counters' tail is gone. Setup took 18
+swaps (-6.2 to +6.1 ps at SS), hold in func 3 (+0.2 to +3.7 ps at FF).
+
+Hold in shift missed: -34.6 ps at FF and -35.0 ps at SS, on the scan enables
+of the input stage's capture registers (``u_input_stage.slot_pixels``, about
+twenty endpoints, TNS -523.2 ps at FF), from ``scan_en`` through its port
+buffer straight to the pins, where the repair sessions had reported +10.1 ps
+in shift at FF. Those registers sit behind the capture gate, and in shift
+``test_mode`` holds every clock gate's SE at 1: OpenSTA passes no rising edge
+through such a gate with the kit's SEQ Liberty, whose enabled clock arc has a
+condition on ENA and SE, so the shift sessions timed none of the gated
+registers. The ECO stage and flat timing read run-time copies without that
+condition (``flow/flat.mk``); the sessions did not. Timed with the copies on
+the sessions' own global routes, the same path reads -39.2 ps at FF. r15 met
+hold in shift at sign-off (+3.4 ps at FF); why these endpoints passed there
+was not traced. The sessions now read the copies (commit 0a34ff0), and the top ran again from
+its route stage; the top of commit 02b824c was finished (GDS) but not signed
+off.
+
+The top from the route stage (commit 0a34ff0)
+----------------------------------------------
+
+At 03:26 the clone's checkout moved to commit 0a34ff0 and ``make top-final``
+ran the top again: the tree stage gave the same database byte for byte (so
+global routing stood), and the route stage ran from the repair sessions. The
+shift sessions now saw the gated registers: at SS they started from -129.6 ps
+of hold (the kit's files: -119.0 ps) and inserted 116 hold buffers, at FF from
+-19.4 ps (+0.1 ps) and 8. The sessions ended as before (+0.5 ps setup at SS on
+the global routes). Detailed routing converged in seven passes (10,338, 1,756,
+1,061, 42, 2, 2 and 0 markers; 1 hour 4 minutes). The ECO stage swapped the
+same two cells for the AXI clock (span 78.7 ps at SS and 70.4 ps at FF after
+them), 12 cells for setup (-1.1 to +6.5 ps at SS) and 3 for hold in func
+(-0.3 to +3.2 ps at FF); hold in shift read +0.6 ps at FF and +17.0 ps at SS,
+with no swap. The top was finished at 05:18.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` on the routed chip, with the top's sign-off parasitics and
+the slice's of the run's slice sign-off:
+
+- every slice instance and every slice-to-top group passes in both modes at SS
+  and FF (inside a slice +10.8 ps setup at SS and +3.2 ps hold at FF, the same
+  in all eight; slice to top at least +159.4 ps setup and +45.2 ps hold);
+- the core clock over its 42,654 register and SRAM clock pins, the AXI
+  registers counted: insertion 527.2 ps at SS (limit 595) and 333.5 ps at FF,
+  skew 83.5 ps at SS and 69.7 ps at FF (limit 100); the core registers alone
+  span 72.3 ps at SS, the AXI registers 7.8 ps;
+- the top's own group passes hold (+20.8 ps at SS, +0.1 ps at FF) and setup in
+  shift, and misses setup in func at SS by 3.1 ps on 10 endpoints (TNS
+  -19.8 ps), all stripe inputs: ``stripe_pixels[986]`` to
+  ``u_input_stage.slot_pixels[986]`` through two hold delay cells (HB4, RVT)
+  and the input buffer. The top's sign-off times that path at +6.5 ps. Flat
+  timing counts the chip's port budgets from the register whose arrival lies
+  nearest the mean over every sink of the chip, the slices' included
+  (``u_slice_2/u_scoreboard.grant_pixels[148]``), and the top's sign-off from
+  the one nearest the mean over the top's own registers
+  (``u_status_hold.held_unrepaired_count[21]``, 473.3 ps at SS), about 10 ps
+  earlier: the top's registers sit on average before the slices' sinks on the
+  routed layout, though the clock stage balanced them to the slices' mean on
+  placement parasitics. The ECO's setup step judges with the top's reference
+  and a margin of 5 ps, so it left the path at +6.5 ps. The same path has
+  +68.6 ps of hold at FF in the top's own timing, so swapping its cells to LVT
+  would buy the setup back; a margin that covers the two references, or the
+  ECO judging the port paths against the chip's reference, is the next
+  attempt, and balancing the top's registers to the routed slices' sinks the
+  cure at the cause.
+
+The ECO stage now keeps a setup margin of 15 ps at SS on the top alone (commit
+21e6b06). The top ran again from its ECO stage: 93 cells went to LVT for setup
+(-1.1 to +15.1 ps at SS), the AXI clock, hold and shift steps did as before
+(span 78.7 ps at SS and 70.4 ps at FF; hold +3.2 ps at FF in func, +0.6 ps in
+shift, +17.0 ps at SS in both), and the top was finished at 06:06. Flat timing
+on that top and its sign-off parasitics passes (FLAT TIMING PASS): the top's
+own group +5.5 ps setup at SS in func, +20.8 ps hold at SS and +0.1 ps at FF;
+every slice instance and slice-to-top group as above; insertion 527.2 ps at SS
+and 333.5 ps at FF, skew 83.5 ps at SS and 69.7 ps at FF.
+
+Sign-off of the top (commit 21e6b06)
+------------------------------------
+
+``signoff run signoff/dce_top.toml -j 12 --record`` on the top finished at
+06:06, in the clone (06:08 to 07:20). SIGNOFF FAIL: 25 checks passed, among
+them slack in both modes at SS, TT and FF (setup +15.1 ps at SS in func, hold
++3.2 ps at FF in func and +0.6 ps at FF in shift), LVS, equivalence, crossings,
+clocks, IR (0.930% on VDD, 0.900% on VSS) and the bench; four failed, on three
+defects:
+
+- ``electrical``: slew at SS over the limit of 320 ps on 10 pins, in func and
+  in shift alike, worst ``_15821_/A`` at 363.6 ps, then
+  ``u_station_0.slice_in_pixels[18]/SI`` at 358.8 ps: nets near the first
+  station, where the spine meets the south strip. The repair sessions judge
+  slew on global routes with a margin of 40%, and detailed routing lengthened
+  these nets. A slew step for the ECO stage (commit 8af7080), run alone on this
+  top's ECO database with the ECO's extraction, swapped six inverters to LVT
+  and left 4 pins over the limit, all on the net of
+  ``u_station_0.slice_in_pixels[189]``, whose driver is an LVT register; the
+  top links no SLVT, and a buffer on that net needs the net rerouted.
+- ``routing`` and ``drc``: one M3 corner-spacing marker between ``_03698_``
+  and ``net8847`` at 293.427, 358.497 um (M3.S.6 in the deck, on one of its
+  480 windows), which the detailed router did not report after its last pass
+  (0 markers).
+- ``gatesim``: the bench ``test=commands,seed=9`` from the third random start
+  state fails on the synthesized and on the final netlist with STATUS
+  00000016 read during a stripe with refused commands (BUSY clear, FM_BUSY and
+  COMMAND_ERROR set; cycle 11,764, after an AXI reset alone at cycle 34); the
+  all-ones start, the other two random starts and the RTL run pass. The
+  register port's hold stage came into the RTL after r15, the last top that
+  passed this check, so this was the first gate-level run of that RTL from
+  random contents. The cause was not traced in this session.
+
+The project's own checks on the same build: the routed top's floorplan check
+(172,565 checks passed), ``make scan-shift`` (56 chains of 223 to 959 flops
+flushed on the routed netlists), ``make reset-four-state``, ``make
+reset-routed`` (ten start states), ``make vt-share`` (slice 12.94%, top 0%,
+11.21% as placed) and ``make ir-sum`` (1.059% on VDD and 1.035% on VSS: slice
+0.129% and 0.135%, top 0.930% and 0.900%) pass. ``make idle-power`` on the
+same netlists had not finished when this record was written: its two
+gate-level windows were still simulating after 40 minutes.
+
+Wall time of the run's stages, from its logs: the slice from synthesis to GDS
+4,866 s (2026-12-26); the top from the tree stage to GDS at c2dd5bc 2 h 15 min
+(01:08 to 03:23 on 2026-12-27, detailed routing 1 h 12 min beside the slice's
+release sign-off); from the route stage at 0a34ff0 1 h 52 min (03:26 to 05:18,
+detailed routing 1 h 4 min); from the ECO stage at 21e6b06 21 min (05:45 to
+06:06); the slice's sign-off 1,698 s; the top's 1 h 12 min (DRC 4,366 s).
 
 AXI clock ECO on r15 (r15e)
 ---------------------------

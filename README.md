@@ -12,97 +12,102 @@ and the counters.
 
 ![routed top](doc/images/dce_top_routed.png)
 
-The routed top (`dce_top`, 509.76 x 466 um, run r15), as drawn by the flow's
+The routed top (`dce_top`, 509.76 x 466 um, run r18), as drawn by the flow's
 final report: eight slices in four mirrored pairs either side of the spine, the
 input stage and register port at the spine's foot, and the M7 to M9 mesh over
-everything. The routed slice (201.7 x 101.5 um, ten SRAMs in two rows of five)
-is in `doc/images/dce_slice_routed.png`.
+everything. The routed slice of the same run (201.7 x 101.5 um, ten SRAMs in
+two rows of five) is in `doc/images/dce_slice_routed.png`.
 
 ## Status
 
-Figures are from the runs named in `runs/`: the top's layout of commit 2a48c8d
-(r15: r14's routed layout through the flow's timing ECO stage) and the slice's
-of commit 9dd9f8f (r06). Those layouts are **signed off**: the slice with
-`SIGNOFF PASS` (run r13, on the GDS that `make slice-final` builds under the
-frozen port budgets; that build gives r06's netlist and routed database again,
-r11), and the top with `SIGNOFF PASS` (run r15, 29 checks passed, DRC on
-its 480 windows, LVS, slack in both modes at every corner, IR and slew among
-them). Every slack that touches an SRAM rests on the typical-only fakeram view
-and is an estimate.
+Figures are from run r18: `make signoff` in a clone of the repository with an
+empty `build/` of its own, restarted from the stage that changed after each
+fault it showed. Its stages were last run at commit 21e6b06, so every stage's
+inputs are that commit's; the run record r18 gives each move of the clone's
+checkout and what it changed. Commit 8af7080 adds a slew step to the top's ECO
+stage that has run only as a trial on r18's top; the commits after it change
+the README, the run records, the hand-off notes, the review table,
+`signoff/pending` and `runs/signoff.csv` only.
 
-The RTL and the flow have changed since those layouts. The top gained a hold
-stage between the core and the register port (RTL freeze table below). The
-slice's tree stage gives each SRAM and each lone register a buffer of its own,
-and the slice's ECO on the routed database repairs setup as well as slew. The
-top's repair after global routing now repairs hold with both corners loaded
-and setup at SS after every hold cell (r16: +10.0 ps at SS and +10.0 ps hold
-at FF on r14's tree, where the earlier order left the ECO 68.7 ps to mend).
-The skew through the hierarchy is measured as the specification's Clock tree
-section now settles it, with the divider's register as a through pin and the
-AXI registers as sinks.
+- The slice is **signed off**: `SIGNOFF PASS` with 30 checks (the committed
+  views compared with the built ones among them), and again with `--release`.
+- The top is **not signed off**. Its sign-off (with `--record`) passes 25
+  checks (slack in both modes at SS, TT and FF, LVS, equivalence, crossings,
+  clocks, IR and the bench among them) and fails four, each listed in
+  `signoff/pending` with its cause: slew at SS on 10 pins near the first
+  station (worst 363.6 ps against 320 ps, nets that detailed routing
+  lengthened); one M3 corner-spacing marker that the router did not report,
+  which both the routing check and DRC find; and one gate-level run of the
+  bench from a random start (STATUS read with BUSY clear during a stripe, on
+  both the synthesized and the final netlist; the other starts and the RTL
+  pass).
+- Flat timing of the routed chip on the sign-off's parasitics passes
+  (`make flat-timing`, FLAT TIMING PASS): every slice instance, every
+  slice-to-top group and the top in both modes at SS and FF, and the core
+  clock through the hierarchy, the AXI registers counted as sinks: skew
+  83.5 ps at SS and 69.7 ps at FF against 100, insertion 527.2 ps at SS
+  against 595.
+- The project's own checks on the routed chip pass: floorplan (172,565
+  checks), scan shift through all 56 chains, the RTL's four-state reset, the
+  routed chip's resets from ten start states against the reference model, and
+  the SLVT share, and the IR drop of both levels summed per rail (1.059% on
+  VDD and 1.035% on VSS against 2.5%). The idle power check (`make
+  idle-power`) on r18's netlists had not finished in the session (its two
+  gate-level windows were still simulating after 40 minutes); its last figure
+  is r15's, 1.93% of full load, on the earlier top.
 
-A rebuild of both levels from an empty `build/` (`make signoff`, run r18) was
-started at commit a31158e; the run record r18 gives each move of its checkout
-and what it changed. Its slice is **signed off** with `SIGNOFF PASS` (30
-checks in the run, the committed views compared with the built ones): setup
-+10.8 ps at SS, hold +3.2 ps at FF (on an SRAM input, an estimate), tree skew
-23.0 ps at SS against 40, latency 203.9 ps, utilization 55.5% routed, IR drop
-0.129% and 0.135%. Its top did not route: detailed routing stalled at about
-2,250 markers after nine passes, nearly all within 10 um of the spine's edges
-where the south strip meets the two lowest slices, and was stopped. A fresh
-global route of the same repaired database left fewer than half the markers
-after the router's first pass (10,121 against 21,591; about a third of r18's
-at 20%, 40% and 80% of that pass), so the flow now routes every net afresh after the repair
-sessions (`flow/top/global_reroute.tcl`). The run went on from the top's
-route stage at commit 2a71c58, and detailed routing converged in eight passes
-(1 hour 9 minutes). On that routed top the ECO stage's estimate puts the latest
-sink, a group of the top's counter registers (`u_counters`), at 606.4 ps at SS,
-past the insertion limit of 595 ps, and the core registers' spread at 161 ps at
-SS and 154 ps at FF: the top's tree has a late tail at the counters that the
-clock stage's placement estimate showed too (up to 698 ps against a mean of
-552 ps) and whose cause is not yet traced. The run was left in its ECO stage.
-Until a rebuilt top is signed off, the top's figures below are r15's.
+There has been no release run: `SIGNOFF_FLAGS=--release make signoff` waits
+for a top that passes its sign-off. The hand-off notes (`doc/handoff.rst`) give
+run r18's figures.
 
-The top's ECO stage now also places the AXI registers among the core clock's
-sinks at both corners (`flow/top/eco_clock_axi.tcl`). On r15's routed top
-(r15e) it swapped the divider's clock buffer and register to RVT, and flat
-timing then reads a skew of 89.6 ps at SS and 86.7 ps at FF (r15: 88.2 and
-102.5 ps), every group passing in both modes.
+The rebuild found four faults of the flow and fixed them (run record r18):
 
-Open: the rebuilt top (routing, ECO, sign-off, flat timing and the own checks
-of r18), and, in `signoff/pending`, the skew through the hierarchy at FF on a
-signed-off layout (102.5 ps on r15 against 100; 86.7 ps on r15e, which is not
-signed off). The hand-off notes are in `doc/handoff.rst`, with the figures of
-r18's slice and of r15 and r15e for the top and the chip.
+- The top's clock stage left the counters' registers at up to 606 ps routed
+  (limit 595): the tree builder had built the register tree's upper levels in
+  the south half, and the balance could only move leaves onto taps 130 to
+  240 um away. Stranded leaves now get delay chains from the trunk, the moves
+  take only ungated nets, and the stage stops if a clock pin changes its gate
+  (`flow/top/clock_gates.tcl`; a first trial had put 35 counter registers
+  behind a slice's root gate).
+- The top's repair sessions timed no register behind a clock gate in shift
+  mode, which had left the capture registers' scan enables 34.6 ps short of
+  hold at FF; they now read the Liberty copies that flat timing reads.
+- Flat timing counts the chip's port budgets from the mean over every sink,
+  about 10 ps after the top's own registers' mean that the top's sign-off and
+  ECO count from, and read -3.1 ps on stripe inputs that the ECO had left at
+  +6.5 ps; the ECO now keeps 15 ps of setup at SS (+5.5 ps flat).
+- The two make processes of `make signoff` raced on the slice's stamps and ran
+  its floorplan stage twice at once; stamps are now written atomically.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 512 pixels per cycle | 512 | bench `test=workload` |
 | chip latency, plus shift | at most 9 cycles | 9 | bench `test=workload` |
 | slice latency, plus shift | at most 7 cycles | 7 | bench `test=workload` |
-| setup at SS, slice | met with extracted parasitics | +10.8 ps (estimate; r13 on r06: +6.4 ps) | r18 |
-| hold at FF, slice | met | +3.2 ps on an SRAM input (estimate; r13: +7.2 ps) | r18 |
-| setup at SS, top | met | +5.1 ps in func, +838.8 ps in shift (r14 before the timing ECO: -68.7 ps on 59 endpoints) | r15 |
-| hold, top | met | +3.4 ps at FF in both modes, +3.5 ps at SS, +8.4 ps at TT (r14: -1.4 ps at FF) | r15 |
-| flat timing, eight instances | met in both modes at SS and FF | every instance and the top pass (inside a slice +6.4 ps setup at SS, +7.2 ps hold at FF; slice to top at least +147.7 ps setup and +44.0 ps hold; the top +2.9 ps setup at SS and +0.7 ps hold at FF); the script fails on the skew at FF below | r15 |
-| slice cells | about 24,000 | 23,819 synthesized, 22,459 logic cells routed | r01, r06 |
-| top cells | about 16,000 | 16,827 synthesized | r09a |
-| slice utilization | 53% | 53.96% placed (cells, taps and SRAMs over the core), 55.5% routed | r06, r18 |
-| plain channels | at most 12 um | 9.07 to 9.26 um (floorplan check of the routed top: 172,945 checks passed) | r15 |
-| slice clock tree | skew 40 ps, pin to sinks about 220 ps | 23.0 ps, 203.9 ps mean at SS (r06: 44.5 ps) | r18 |
-| core clock through the hierarchy | skew 100 ps, insertion 595 ps | insertion 509.1 ps at SS (335.2 at FF); skew 88.2 ps at SS and 102.5 ps at FF over every register and SRAM that the core clock reaches, the AXI registers included; flat. Through the ECO stage's AXI clock step, 89.6 and 86.7 ps (not signed off) | r15, r15e |
-| SLVT share | at most 25% of cells, each level and as placed | slice 12.94% (r06: 12.7%), top 0% (33,788 cells: 24,746 RVT, 9,042 LVT), 11.1% as placed (258,084 cells) | r18, r15 |
-| scan chains | at most 1,000 registers | 56 chains of 223 to 926, each flushed on the routed netlists | r15 |
-| idle power | at most 15% of full load | 1.93% (4.255 of 221.0 mW, standard cells, routed netlists with typical parasitics) | r15 |
-| static IR drop | 2.5% per rail over both levels | 0.880% (VDD) and 0.867% (VSS): slice 0.129% and 0.135%, top 0.751% and 0.732% | r13, r15 |
-| slew, top | 320 ps at SS | met (sign-off's electrical check passes) | r15 |
+| setup at SS, slice | met with extracted parasitics | +10.8 ps (estimate) | r18 |
+| hold at FF, slice | met | +3.2 ps on an SRAM input (estimate) | r18 |
+| setup at SS, top | met | +15.1 ps in func, +838.2 ps in shift (sign-off) | r18 |
+| hold, top | met | +3.2 ps at FF in func, +0.6 ps at FF in shift, +17.0 ps at SS, +11.5 ps at TT | r18 |
+| flat timing, eight instances | met in both modes at SS and FF | every instance and the top pass: inside a slice +10.8 ps setup at SS and +3.2 ps hold at FF; slice to top at least +159.4 ps setup and +45.2 ps hold; the top +5.5 ps setup at SS and +0.1 ps hold at FF | r18 |
+| slice cells | about 24,000 | 23,819 synthesized | r18 |
+| top cells | about 16,000 | 17,708 synthesized; 34,249 cells placed with the tree and repair cells | r18 |
+| slice utilization | 53% | 53.95% placed (cells, taps and SRAMs over the core), 55.49% routed | r18 |
+| plain channels | at most 12 um | 9.07 to 9.26 um (r15; the floorplan is unchanged; r18's floorplan check of the routed top: 172,565 checks passed) | r15, r18 |
+| slice clock tree | skew 40 ps, pin to sinks about 220 ps | 23.0 ps, 203.9 ps mean at SS | r18 |
+| core clock through the hierarchy | skew 100 ps, insertion 595 ps | skew 83.5 ps at SS and 69.7 ps at FF over every register and SRAM that the core clock reaches, the AXI registers included; insertion 527.2 ps at SS (333.5 ps at FF); flat | r18 |
+| SLVT share | at most 25% of cells, each level and as placed | slice 12.94%, top 0% (34,249 cells: 24,595 RVT, 9,654 LVT), 11.21% as placed (255,937 cells) | r18 |
+| scan chains | at most 1,000 registers | 56 chains of 223 to 959, each flushed on the routed netlists | r18 |
+| idle power | at most 15% of full load | not measured on r18 (the check had not finished); r15: 1.93% (4.255 of 221.0 mW, standard cells, routed netlists with typical parasitics) | r15 |
+| static IR drop | 2.5% per rail over both levels | 1.059% (VDD) and 1.035% (VSS): slice 0.129% and 0.135%, top 0.930% and 0.900% | r18 |
+| slew, top | 320 ps at SS | not met: 10 pins over, worst 363.6 ps (pending) | r18 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
-What is open is listed in `signoff/pending`, with its figure and cause: the
-core clock's skew through the hierarchy at FF (102.5 ps on r15). A slot reads one source
-slot, so two dead rows mapped to one spare row are a contract of the fault
-map (each dead row gets its own receiving row), not an open item; a dead pixel
-that no row reads is counted as unrepaired.
+What is open is listed in `signoff/pending`, each row with its figure and
+cause: the top's slew at SS, its one corner-spacing marker (two rows: the
+routing check and DRC) and its one gate-level run from a random start. A slot reads one source slot, so two dead
+rows mapped to one spare row are a contract of the fault map (each dead row
+gets its own receiving row), not an open item; a dead pixel that no row reads
+is counted as unrepaired.
 
 Known weaknesses:
 
@@ -119,10 +124,17 @@ Known weaknesses:
   that balance the register trees are set by script from arrivals at SS on
   placement parasitics, in a session of their own. In the tree builder's own
   session the same tree read 80 to 90 ps later; the cause was not traced.
-  On placement parasitics the AXI registers read 67 ps after the core
-  registers' mean with the divider on its earliest tap, while routed (r15)
-  they came at about the mean, so the divider's tap rests on an estimate
-  that is off by about 60 ps.
+  On placement parasitics the AXI registers read 108 ps after the core
+  registers' mean with the divider on its earliest tap (r18: 651 against
+  543 ps), while routed, before the ECO, they came inside the core registers'
+  spread, so the divider's tap rests on an estimate that is off by about
+  100 ps; the ECO's AXI clock step places them after routing.
+- The top's registers are balanced to the slices' sinks on placement
+  parasitics and came about 10 ps before them routed (r18), so the chip's
+  port budgets in flat timing and the top's in its sign-off count from
+  references about 10 ps apart. The ECO keeps 15 ps of setup at SS on the top
+  alone to cover it (+5.5 ps flat on the stripe inputs, which read -3.1 ps at
+  a margin of 5 ps).
 - Below the trunk's first stage the register trees part at once, so 5% OCV
   falls on nearly the whole clock path of any two registers: the stripe pixel
   inputs, whose minimum delay is 0 from the mean arrival, need delay cells at
@@ -134,10 +146,11 @@ Known weaknesses:
   global placer, and the rule was not compared with other densities. With
   the delay cells above in the strip, r14's detailed routing took twelve
   passes and 1 hour 57 minutes (r12: eight passes, 65 minutes).
-- The timing ECO after detailed routing (`flow/top/eco_vt.tcl`, r15) only
-  swaps cells between RVT and LVT and clock leaves to RVT; a larger miss
-  would need cells resized or removed and the nets rerouted, which the flow
-  has no stage for (the rerouting ECO of r09b did not converge).
+- The timing ECO after detailed routing (`flow/top/eco_vt.tcl`) only swaps
+  cells between RVT and LVT and clock leaves to RVT; a larger miss would need
+  cells resized or removed and the nets rerouted, which the flow has no stage
+  for (the rerouting ECO of r09b did not converge). Its slew step leaves a
+  net whose driver is LVT already, as on r18's top.
 - The two-corner hold session after global routing leaves the AXI clocks'
   paths to the one-corner sessions after it (a false path in that session
   alone): with both corners loaded the divided clock's latency mixes them.
@@ -198,7 +211,7 @@ moved are recorded first with `signoff run ... --record` and committed.
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-final`, `make top-final` | one level through clock tree, routing and GDS (the slice with its slew ECO; the top with its own clock trunk and balance after the tree builder, its repairs before detailed routing and its timing ECO after it) |
-| `make top-eco` | the top's timing ECO on the routed database (threshold-voltage swaps, no wire moved): first the AXI registers' clock among the core clock's sinks, judged at SS and FF with the routed slice's own arrivals, then setup and hold; `make top-final` runs it before finishing |
+| `make top-eco` | the top's timing ECO on the routed database (threshold-voltage swaps, no wire moved): first the AXI registers' clock among the core clock's sinks, judged at SS and FF with the routed slice's own arrivals, then slew, setup (15 ps margin at SS) and hold; `make top-final` runs it before finishing |
 | `make slice-views` | the slice's LEF and its Liberty at SS, TT and FF, each corner in its own session |
 | `make slice-handoff` | the slice's hand-off views in `build/handoff/dce_slice/`: LEF, Liberty at SS, TT and FF, and one SDC per mode with the budgets resolved against a named register, readable alone (`HANDOFF_RUN` names the run in each header) |
 | `make slice-stage-report`, `make top-stage-report` | slack and clock arrivals of a stage at SS and FF |
