@@ -375,7 +375,7 @@ reset-routed`` (ten start states), ``make vt-share`` (slice 12.94%, top 0%,
 11.21% as placed) and ``make ir-sum`` (1.059% on VDD and 1.035% on VSS: slice
 0.129% and 0.135%, top 0.930% and 0.900%) pass. ``make idle-power`` on the
 same netlists had not finished when this record was written: its two
-gate-level windows were still simulating after 40 minutes.
+gate-level windows were still simulating after 70 minutes.
 
 Wall time of the run's stages, from its logs: the slice from synthesis to GDS
 4,866 s (2026-12-26); the top from the tree stage to GDS at c2dd5bc 2 h 15 min

@@ -53,7 +53,7 @@ the README, the run records, the hand-off notes, the review table,
   the SLVT share, and the IR drop of both levels summed per rail (1.059% on
   VDD and 1.035% on VSS against 2.5%). The idle power check (`make
   idle-power`) on r18's netlists had not finished in the session (its two
-  gate-level windows were still simulating after 40 minutes); its last figure
+  gate-level windows were still simulating after 70 minutes); its last figure
   is r15's, 1.93% of full load, on the earlier top.
 
 There has been no release run: `SIGNOFF_FLAGS=--release make signoff` waits
