@@ -221,6 +221,9 @@ module dce_top_tb;
   int gap_percent = 0;
   int idle_valid_percent = 50;
   bit first_slot_gap = 0;
+  // the stripe driver withholds the plan's last slot while set, so that a stripe stays running
+  // through a check that needs it running, however long the register port's handshakes take
+  bit hold_last_slot = 0;
   int plan_overruns = 0;
 
   // stripe state
@@ -1133,7 +1136,8 @@ module dce_top_tb;
       valid = 0;
       row = $urandom_range(255);
       pixels = {SLICES*SLOT_BITS/32{$urandom}};
-    end else if (ready && stripe_running && !(start && first_slot_gap) && $urandom_range(99) >= gap_percent) begin
+    end else if (ready && stripe_running && !(start && first_slot_gap) && $urandom_range(99) >= gap_percent
+                 && !(hold_last_slot && plan.size() == 1)) begin
       valid = 1;
       if (plan.size() == 0) begin
         plan.push_back(random_slot());
@@ -3515,13 +3519,17 @@ module dce_top_tb;
     if (stripes_started != 0)
       fail("a command without a start bit started a stripe");
 
-    // START while busy and START while a start is pending; SLOTS and CTRL written during the stripe
+    // START while busy and START while a start is pending; SLOTS and CTRL written during the stripe.
+    // The stripe's last slot is withheld until STATUS has been read: the 200 slots take 200 core
+    // cycles without gaps, and the register port's handshakes, whose random delays vary with the
+    // bench's random stream, can take longer than that.
     shift_choices = '{2, 4, 8, 16};
     make_scenario(8, 0);
     load_scenario();
     build_plan(200, 40, 40);
     write_expect(REG_SLOTS, 200);
     clear_flags();
+    hold_last_slot = 1;
     write_expect(REG_COMMAND, 32'h1234_5671);
     write_expect(REG_SLOTS, 37);
     set_ctrl(3'b000);
@@ -3538,6 +3546,9 @@ module dce_top_tb;
     status_read(status);
     if (!status[STATUS_COMMAND_ERROR] || !status[STATUS_FM_BUSY] || !status[STATUS_BUSY])
       fail($sformatf("STATUS %08h during a stripe with refused commands", status));
+    if (!stripe_running || accepted >= stripe_target)
+      fail("the stripe with refused commands was not running when STATUS was read");
+    hold_last_slot = 0;
     wait_stripe_done(status);
     wait_fm_idle();
     read_expect(REG_SLOT_COUNT, 32'd200);
