@@ -21,8 +21,9 @@
 #                the paths that start at that leaf's registers keep the margin
 #   hold_func    (func, FF) in rounds, the LVT cell nearest the endpoint on the data path of each
 #   hold_shift   (shift, FF) endpoint under the hold margin goes to RVT, launch register included
-#   check_func   (func, SS) slack only, after the hold swaps
+#   check_func   (func, SS) slack only, after the hold swaps and the routing ECO (flow/top/eco_route.tcl)
 #   check_shift  (shift, SS)
+#   check_func_fast, check_shift_fast   the same at FF
 # Every later session reads the router's wires as extracted (ECO_SPEF) before the constraints:
 # the constraints choose the register that the port budgets count from as they are read, and
 # sign-off reads them after its parasitics too. Margins are in ps, the Liberty's unit.
@@ -44,7 +45,7 @@ if {$step eq "extract"} {
 }
 set steps {axi_measure_slow {func slow} axi_measure_fast {func fast} clock_axi {func fast}
   slew {func slow} setup {func slow} hold_func {func fast} hold_shift {shift fast} check_func {func slow}
-  check_shift {shift slow} axi_check_slow {func slow} axi_check_fast {func fast}}
+  check_shift {shift slow} check_func_fast {func fast} check_shift_fast {shift fast} axi_check_slow {func slow} axi_check_fast {func fast}}
 if {![dict exists $steps $step]} {
   puts "eco_vt: unknown step $step"
   exit 1
