@@ -251,7 +251,38 @@ dict for {name why} $reroute {
   puts "eco_route: wires of $name removed ($why)"
 }
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
+
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not
+# touch, once its passes rip that net up: on r18's top, u_slice_3/in_pixels[217] stopped the second
+# pass. The wires of such a net are removed too and the routing starts again, at most four times.
+proc remove_wires {net why} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set ::reroute [$net getName] $why
+  puts "eco_route: wires of [$net getName] removed ($why)"
+}
+for {set attempt 1} {1} {incr attempt} {
+  set t0 [clock seconds]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter 64 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  puts "eco_route: detailed routing, attempt $attempt, [expr {[clock seconds] - $t0}] s[expr {$failed ? ": $message" : ""}]"
+  if {!$failed} break
+  set pins [lsort -unique [lmap {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]]
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 5} {
+    puts "eco_route: detailed routing failed: $message"
+    exit 1
+  }
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "eco_route: no net on $pin"
+      exit 1
+    }
+    remove_wires [$iterm getNet] "no access point at $pin"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
