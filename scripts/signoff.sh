@@ -32,6 +32,16 @@ step() {
   grep -E '^SIGNOFF|^(PASS|FAIL) ' "$log" | sed 's/^/   /' | tail -n 40 || true
 }
 
+# a step that reads a failed step's result is not run, and counts as failed
+skip() {
+  local name=$1 cause=$2
+  echo "FAIL $name (not run: $cause failed)"
+  echo "FAIL $name" >> "$results"
+}
+failed_step() {
+  grep -qx "FAIL $1" "$results"
+}
+
 # A lane's output is held until the lane ends, so that the two lanes do not interleave.
 lane() {
   local name=$1
@@ -57,24 +67,39 @@ chip_lane() {
 }
 
 # layouts: the slice's first, since the top reads its views
+# Without a layout of this run, the steps that read it would judge an earlier run's files.
 step slice_layout make slice-final
-lane slice slice_lane &
-slice_pid=$!
-step top_layout make top-final
-wait "$slice_pid"
-cat build/signoff/lane_slice.out
+if failed_step slice_layout; then
+  for name in slice_handoff slice_signoff floorplan_slice top_layout floorplan_top scan_shift \
+    reset_four_state reset_routed vt_share top_signoff flat_timing idle_power ir_sum; do
+    skip $name slice_layout
+  done
+else
+  lane slice slice_lane &
+  slice_pid=$!
+  step top_layout make top-final
+  wait "$slice_pid"
+  cat build/signoff/lane_slice.out
 
-# the top's sign-off beside the checks that read only the routed netlists
-lane chip chip_lane &
-chip_pid=$!
-step top_signoff signoff run signoff/dce_top.toml -j "$jobs" --out build/signoff/dce_top "${flags[@]}"
-wait "$chip_pid"
-cat build/signoff/lane_chip.out
+  if failed_step top_layout; then
+    for name in floorplan_top scan_shift reset_four_state reset_routed vt_share top_signoff flat_timing \
+      idle_power ir_sum; do
+      skip $name top_layout
+    done
+  else
+    # the top's sign-off beside the checks that read only the routed netlists
+    lane chip chip_lane &
+    chip_pid=$!
+    step top_signoff signoff run signoff/dce_top.toml -j "$jobs" --out build/signoff/dce_top "${flags[@]}"
+    wait "$chip_pid"
+    cat build/signoff/lane_chip.out
 
-# targets that the sign-off does not measure, on the sign-off's parasitics and reports
-step flat_timing make flat-timing
-step idle_power make idle-power
-step ir_sum make ir-sum
+    # targets that the sign-off does not measure, on the sign-off's parasitics and reports
+    step flat_timing make flat-timing
+    step idle_power make idle-power
+    step ir_sum make ir-sum
+  fi
+fi
 
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
