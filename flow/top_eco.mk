@@ -7,9 +7,6 @@
 # The AXI clock's steps (flow/top/eco_clock_axi.tcl) come first: the slice's own clock arrivals at
 # SS and FF, the AXI clock's moves measured at each corner, and the swaps that both tables justify.
 TOP_ECO_STEPS = clock_axi slew setup hold_func hold_shift
-# Then a routing ECO (flow/top/eco_route.tcl): drivers of nets still over the slew limit get a
-# stronger cell, the router's markers over the whole top are routed again, and the wires are
-# extracted afresh for the checks.
 TOP_ECO_CHECKS = check_func check_shift check_func_fast check_shift_fast axi_check_slow axi_check_fast
 TOP_ECO_SLICE_SPEF = $(SLICE_ODB:.odb=.spef)
 TOP_ECO_LOG = $(TOP_WORK)/logs/asap7/dce_top/base
@@ -26,11 +23,6 @@ TOP_ECO_SLICE_SEQ = $(foreach flavour,SLVT SRAM,$(foreach corner,SS FF,\
 # sink of the chip, the slices' included. On r18's routed top that reference lay about 10 ps
 # later, and flat timing read -3.1 ps on stripe inputs that this stage, at a margin of 5 ps, had
 # left at +6.5 ps (run record r18, section Flat timing); those paths had +68.6 ps of hold at FF.
-TOP_ECO_ROUTE_ENV = FILL_CELLS="$(TOP_FILL_CELLS)" FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl \
-  $(TOP_GRT_LAYERS) ECO_ROUTE_MARKERS=$(TOP_RESULTS)/5_4_eco_route_markers.rpt
-# the platform's fillers and decaps in both flavours, as the flow's fill step places them
-TOP_FILL_CELLS = $(foreach flavour,L R,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
-  $(cell)_ASAP7_75t_$(flavour)))
 TOP_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_VIEWS=$(SLICE_VIEWS) \
   ECO_SDC_func=$(CURDIR)/constraints/dce_top.sdc ECO_SDC_shift=$(CURDIR)/constraints/dce_top_shift.sdc \
   ECO_SEQ_LIBERTY=$(TOP_ECO_SEQ_DIR) ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
@@ -42,7 +34,7 @@ TOP_ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_VIEWS=$(SLICE_VIEW
 $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.done $(TOP_ECO_SEQ) $(TOP_ECO_SLICE_SEQ) top-force
 	$(call top_hash,$(TOP_RESULTS)/5_route.odb $(TOP_ECO_SEQ) $(TOP_ECO_SLICE_SEQ) $(TOP_VIEW_FILES) \
 	  $(SLICE_ODB) $(TOP_ECO_SLICE_SPEF) flow/top/eco_vt.tcl flow/top/eco_clock_axi.tcl flow/top/slice_clock.tcl \
-	  flow/top/eco_route.tcl flow/top/route_check.tcl flow/top_eco.mk constraints/dce_top.sdc constraints/dce_top_shift.sdc)
+	  flow/top_eco.mk constraints/dce_top.sdc constraints/dce_top_shift.sdc)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash
 	rm -f $(TOP_RESULTS)/5_4_eco*
@@ -75,24 +67,9 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash
 	  grep "^eco_vt $$step (\|cells swapped\|^eco_vt clock_axi: " $$log; \
 	  in=$$out; \
 	done; \
-	log=$(TOP_ECO_LOG)/5_4_eco_route_check.log; \
-	CHECK_ODB=$$in CHECK_REPORT=$(TOP_RESULTS)/5_4_eco_route_markers.rpt CHECK_STRIPS=8 \
-	  openroad -no_init -no_splash -threads 8 -exit flow/top/route_check.tcl </dev/null > $$log 2>&1 \
-	  || { tail -20 $$log; exit 1; }; \
-	grep -q "^route_check: .* written" $$log || { tail -20 $$log; exit 1; }; \
-	grep "^route_check" $$log; \
-	out=$(TOP_RESULTS)/5_4_eco_route.odb; log=$(TOP_ECO_LOG)/5_4_eco_route.log; \
-	$(TOP_ECO_ENV) $(TOP_ECO_ROUTE_ENV) ECO_IN=$$in ECO_OUT=$$out openroad -no_init -no_splash -threads 8 \
-	  -exit flow/top/eco_route.tcl </dev/null > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	grep -q "eco_route: written" $$log || { tail -20 $$log; exit 1; }; \
-	grep "^eco_route slew\|^eco_route markers\|^eco_route: [0-9]" $$log; \
-	in=$$out; spef=$(TOP_RESULTS)/5_4_eco_route.spef; log=$(TOP_ECO_LOG)/5_4_eco_route_extract.log; \
-	$(TOP_ECO_ENV) ECO_STEP=extract ECO_IN=$$in ECO_SPEF=$$spef openroad -no_init -no_splash -threads 8 \
-	  -exit flow/top/eco_vt.tcl </dev/null > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	grep -q "eco_vt extract: written" $$log || { tail -20 $$log; exit 1; }; \
 	for step in $(TOP_ECO_CHECKS); do \
 	  log=$(TOP_ECO_LOG)/5_4_eco_$$step.log; \
-	  $(TOP_ECO_ENV) ECO_SPEF=$$spef ECO_STEP=$$step ECO_IN=$$in openroad -no_init -no_splash -threads 8 \
+	  $(TOP_ECO_ENV) ECO_STEP=$$step ECO_IN=$$in openroad -no_init -no_splash -threads 8 \
 	    -exit flow/top/eco_vt.tcl </dev/null > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -q "eco_vt $$step: checked" $$log || { tail -20 $$log; exit 1; }; \
 	  grep "^eco_vt $$step (.*) after\|^eco_vt $$step [SF][SF]:" $$log; \

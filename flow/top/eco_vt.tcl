@@ -21,7 +21,7 @@
 #                the paths that start at that leaf's registers keep the margin
 #   hold_func    (func, FF) in rounds, the LVT cell nearest the endpoint on the data path of each
 #   hold_shift   (shift, FF) endpoint under the hold margin goes to RVT, launch register included
-#   check_func   (func, SS) slack only, after the hold swaps and the routing ECO (flow/top/eco_route.tcl)
+#   check_func   (func, SS) slack only, after the hold swaps
 #   check_shift  (shift, SS)
 #   check_func_fast, check_shift_fast   the same at FF
 # Every later session reads the router's wires as extracted (ECO_SPEF) before the constraints:
