@@ -7,8 +7,9 @@ set, valid in all eight placed contexts of the top assembly ``dce_top``, with it
 abstract and timing views, and with the signed-off chip around it.
 
 Each figure names its run (see ``runs/``). Both levels' figures are those of
-run r18, the rebuild of both levels from an empty ``build/`` whose stages were
-last run at commit 0a34ff0; the slice of that run is signed off, and the run
+run r18, the rebuild of both levels from an empty ``build/``: the top's stages
+up to detailed routing were last run at commit 0a34ff0 and its ECO stage and
+finishing at commit 4a84a46; the slice of that run is signed off, and the run
 record r18 says what became of its top. Figures of earlier runs are named as
 such where they are given for comparison.
 Every slack or power figure that touches an SRAM rests on the typical-only
@@ -236,7 +237,7 @@ the sequencer and the loader are idle, so the slices' trees stop.
 
 Threshold-voltage share (``make vt-share``, SLVT at most 25% of cells on each
 level and as placed): slice 12.94% (r18's routed netlist), top 0% (r18:
-24,595 RVT and 9,654 LVT cells of 34,249), 11.21% as placed over the eight
+24,589 RVT and 9,660 LVT cells of 34,249), 11.21% as placed over the eight
 slices and the top (r18, 255,937 cells).
 
 Latency and throughput
@@ -252,16 +253,15 @@ Known weaknesses and open items
 Open items (``signoff/pending`` and the README), all of the top of run r18,
 which is therefore not signed off:
 
-- Slew at SS: 10 pins near the first station over the limit of 320 ps, worst
-  363.6 ps, on nets that detailed routing lengthened at the spine's south
-  corner. The ECO's slew step swaps six of their drivers to LVT in a trial;
-  four pins hang on one net whose driver, a station register, is LVT already.
+- Slew at SS: 4 pins on two nets near the first station over the limit of
+  320 ps, worst 363.6 ps, on nets that detailed routing lengthened at the
+  spine's south corner. The ECO's slew step swaps the drivers of six other
+  pins to LVT; these two nets' drivers, station registers, are LVT already,
+  and a routing ECO that gave them a stronger cell did not finish (run record
+  r18, section Routing ECO).
 - One M3 corner-spacing marker (between ``_03698_`` and ``net8847`` at 293.4,
-  358.5 um) that sign-off's routing check finds and the router did not report.
-- One gate-level run of the bench from a random start state reads STATUS with
-  BUSY clear during a stripe with refused commands, on the synthesized and on
-  the final netlist; the all-ones start, two other random starts and the RTL
-  pass. Cause not yet traced.
+  358.5 um) that sign-off's routing check and the DRC deck find and the router
+  did not report.
 
 Known weaknesses, each with its figure:
 

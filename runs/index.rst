@@ -39,6 +39,7 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r18   dce_top    detailed route    +10.2     0        +10.0 FF  0         2,250   stopped after nine passes        r18_rebuild
    r18b  dce_top    timing ECO, GDS   +6.1      0        -34.6 sh  0         0       tree stage fixed, c2dd5bc        r18_rebuild
    r18c  dce_top    GDS, sign-off     +15.1     0        +0.6 FF   0         1       34,249 cells, 4 checks fail      r18_rebuild
+   r18d  dce_top    ECO, sign-off     +15.1     0        +0.6 FF   0         1       slew 4 pins, 3 checks open       r18_rebuild
    r15e  dce_top    timing ECO        +5.1      0        +3.4 FF   n/a       n/a     flat skew 89.6 SS, 86.7 FF       r18_rebuild
    ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
 
@@ -62,7 +63,9 @@ repair session's slack on the global routes and the router's markers after its
 ninth pass, where it was stopped; r18b is its top run again from the tree
 stage at commits c2dd5bc and 02b824c, with the ECO's check sessions' slack
 (not signed off: hold in shift at FF), and r18c its top from the route stage
-at commit 0a34ff0 and from the ECO stage at 21e6b06, with sign-off's slack.
+at commit 0a34ff0 and from the ECO stage at 21e6b06, with sign-off's slack;
+r18d is the same route through the ECO stage and finishing of commit 4a84a46
+(the slew step added), with sign-off's slack and its one marker.
 r15e is r15's routed top through the ECO
 stage of commit ca6cffd, with the ECO's own check sessions' slack; it was not
 finished or signed off.

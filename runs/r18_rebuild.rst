@@ -5,7 +5,8 @@ Run r18 is ``make signoff`` in a clone of the repository with an empty
 ``build/`` of its own, 8 jobs, as the release will be run. It is recorded here
 as far as it went: the slice is routed and signed off (also with
 ``--release``); the top is routed, finished and timed flat, and its sign-off
-fails three checks, listed in ``signoff/pending``. No release run was made.
+of commit 4a84a46 leaves three checks open on two defects, listed in
+``signoff/pending``. No release run was made.
 Beside it, r15e takes r15's routed top through the ECO stage of commit ca6cffd
 to judge the new step for the AXI registers' clock.
 
@@ -383,6 +384,141 @@ Wall time of the run's stages, from its logs: the slice from synthesis to GDS
 release sign-off); from the route stage at 0a34ff0 1 h 52 min (03:26 to 05:18,
 detailed routing 1 h 4 min); from the ECO stage at 21e6b06 21 min (05:45 to
 06:06); the slice's sign-off 1,698 s; the top's 1 h 12 min (DRC 4,366 s).
+
+The gate-level run from a random start (commit 821dc05)
+-------------------------------------------------------
+
+The failing run was repeated outside sign-off with the bench that sign-off had
+built on r18's synthesized netlist, from twelve random start states
+(``+verilator+rand+reset+2``, seeds 1 to 12): seeds 3, 10 and 12 failed, all at
+cycle 11,764 with STATUS 00000016, and the RTL bench passed from all eight
+seeds tried. The failing runs reported 6,987 repaired and 604 carried pixels
+where the passing ones reported 7,263 and 832, so the bench itself had drawn
+different random values; from the RTL, every seed gave the same counts. Traces
+of the bench's own signals for seeds 1 and 3 differ first in the design's
+outputs before the core reset (``stripe_ready``, ``irq`` and the AXI clock's
+phase hold the netlist's start values there), and the first signal that the
+bench drives from its random stream differs at 50.3 ns, the address of its
+first register read: the stream that follows depends on the start state.
+In the failing runs the stripe with refused commands ran its 200
+slots in 200 core cycles, from cycle 11,529 to 11,729, while the bench's
+START, SLOTS, CTRL, CLEAR and three loader commands with their random handshake
+delays took until cycle 11,754, so STATUS was read after the stripe had ended:
+DONE set and BUSY clear was the right answer. The design was not at fault.
+
+The bench now withholds the stripe's last slot until STATUS has been read, and
+a new check fails if the stripe is not running at that read; with the hold
+taken out it fails on seed 3 with both messages. On r18's synthesized netlist
+fourteen random starts and the all-ones start pass.
+
+Routing ECO (commits f794a05 and bfc7fd2, taken out at 4a84a46)
+---------------------------------------------------------------
+
+The two layout defects of the top's sign-off need wires to move, which the
+threshold-voltage swaps of the ECO stage cannot do: the four slew pins that the
+slew swaps leave sit on two nets whose drivers, station registers (SDFHx1), are
+LVT already, and the corner-spacing marker lies between two nets that the
+router's own last pass had judged clean. The ECO stage therefore gained a
+routing step after the swaps (``flow/top/eco_route.tcl``):
+
+- a net still over the slew limit at SS gets its driver's next drive strength
+  in the same flavour, legalised with every other cell locked (the fillers
+  taken out first and put back after routing);
+- the router's checker runs over the whole top in a session of its own
+  (``flow/top/route_check.tcl``), and the nets of each marker lose their wires
+  with those of the resized cells; global routing gives them guides
+  incrementally and the detailed router routes them;
+- the routed database is extracted again, and the ECO's checks (setup at SS,
+  and now hold at FF, in both modes, and the AXI clock's span) read that
+  extraction.
+
+What it showed, first in a scratch folder on r18's ECO database and then in
+the clone (checkouts f794a05 and bfc7fd2, ``make top-final``):
+
+- The router's checker over the whole top on the router's own gcell grid
+  (0.57 um) had taken more than 32 GB after some minutes and was stopped; on one
+  70 um strip it still took more than 18 GB. On a grid four times as coarse
+  (2.28 um) a 70 um strip took 12 GB and 130 s at four threads. Over the whole
+  top in eight strips at eight threads, 4 min 22 s and 16.5 GB: 104 markers
+  (66 end-of-line keep-out, 13 metal spacing, 12 end-of-line spacing, 9 corner
+  spacing, 4 minimum width), all in the two strips over the spine, among them
+  the corner-spacing marker between ``_03698_`` and ``net8847`` that sign-off
+  found. Most of the others are the checker's own view at its grid's edges:
+  sign-off found one marker on the same layout. The ECO routes every marker's
+  nets again, 54 nets with those of the two resized registers.
+- The detailed router does not route the changed nets alone: its first pass
+  works over every worker of the top and took 24 minutes (24 GB), leaving 659
+  markers from a clean start; r18's full route took 21.6 minutes for the same
+  pass. Marking every other net ``dont_touch`` changed nothing (88 and 163
+  markers at 20% and 30% of the first pass, as without).
+- In its second pass the router stopped with DRT-1231 (``u_slice_3/in_pixels[217]``
+  without an access point), on a net that the ECO had not touched, 38 minutes
+  into the routing. The step then read the router's messages, removed that
+  pin's net's wires too and routed again (commit bfc7fd2): the first pass left
+  1,003 markers, and the second pass stopped with DRT-1231 on
+  ``u_slice_3/in_pixels[219]``, 43 minutes into that attempt.
+
+At about 40 minutes an attempt, with a new pin of the same slice each time,
+the step was stopped and taken out of the flow (commit 4a84a46); the ECO stage
+again swaps cells only. The slew and corner-spacing defects stay open. A
+routing ECO here costs a full pass of the router over the top and needs
+access points on whichever slice pins its passes rip up; the next attempt on
+the slew belongs before detailed routing, where a stronger driver costs no
+rerouting and where the repair sessions judged these nets on global routes
+with a margin of 40%.
+
+``make signoff`` after a failed layout (commit b1ed06e)
+-------------------------------------------------------
+
+With the top's layout failed (the routing ECO above stopped), ``make signoff``
+went on to the top's sign-off, which would have judged the earlier run's
+``6_final.odb``; it was stopped. A step that reads a failed layout's results is
+now not run and counts as failed. With a stand-in ``make`` that fails
+``top-final``, the script reports 4 passed and 10 failed, the nine steps after
+the top's layout marked as not run.
+
+Sign-off of the top (commit 4a84a46)
+------------------------------------
+
+The slice's sign-off with ``--record`` ran in the slice lane of ``make
+signoff`` at commit f794a05 (1,125 s at six jobs): SIGNOFF
+PASS with 29 checks, the committed views compared with the built ones among
+them; its floorplan check passed (53.95% at placement).
+
+The clone's checkout moved to commit 4a84a46 at 12:45 (the routing step out,
+the ECO's checks at FF in), and ``make top-final`` ran the ECO stage and
+finishing again on r18's routed top (12:45 to 13:04): the AXI clock step (2
+swaps), the slew step (6 swaps), setup (93 swaps, +15.1 ps at SS) and hold
+(3 swaps in func, none in shift); the checks read setup +15.1 ps at SS in
+func and +838.2 ps in shift, hold +3.2 ps at FF in func and +0.6 ps at FF in
+shift, and the AXI registers inside the core registers' span (78.7 ps at SS,
+70.4 ps at FF).
+
+``signoff run signoff/dce_top.toml -j 12 --record`` then ran from 13:04 to
+14:09 (3,892 s; DRC 3,879 s). SIGNOFF FAIL: 25 checks passed, with the same
+figures as the top of commit 21e6b06 (setup +15.1 ps at SS in func, hold
++3.2 ps at FF in func and +0.6 ps at FF in shift, IR 0.930%, 203.17 mW), and
+``runs/signoff.csv`` came out unchanged. Open, each under its row of
+``signoff/pending``: ``electrical`` (slew at SS on 4 pins of two nets, worst
+``_15821_/A`` at 363.6 ps, then ``u_station_0.slice_in_pixels[18]$_DFF_P_/SI``
+at 358.8 ps, in func and shift alike), ``routing`` and ``drc`` (the M3
+corner-spacing marker at 293.43, 358.50 um, unchanged). ``gatesim`` failed only
+on its pending row, under which nothing failed any more: every gate-level run,
+the one from the third random start included, passed with the bench of commit
+821dc05. With that row removed (commit 82dc284), ``signoff run
+signoff/dce_top.toml --only lock,design,gatesim`` on the same build passes
+(24 of 24 items).
+
+The project's own checks on the same build, beside the sign-off: the routed
+top's floorplan check (172,565 checks passed), ``make scan-shift`` (56 chains
+of 223 to 959 flops flushed), ``make reset-four-state``, ``make
+reset-routed`` (ten start states) and ``make vt-share`` (slice 12.94%, top 0%
+with 24,589 RVT and 9,660 LVT cells, 11.21% as placed) pass. After the sign-off, ``make flat-timing`` (722 s)
+passes with the figures of the top of commit 21e6b06 (the top +5.5 ps setup at
+SS and +0.1 ps hold at FF; skew 83.5 ps at SS and 69.7 ps at FF, insertion
+527.2 ps at SS), ``make ir-sum`` passes (1.059% on VDD and 1.035% on VSS), and
+``make handoff-contexts`` gives the table of the hand-off notes unchanged.
+IDLE
 
 AXI clock ECO on r15 (r15e)
 ---------------------------

@@ -22,25 +22,27 @@ two rows of five) is in `doc/images/dce_slice_routed.png`.
 
 Figures are from run r18: `make signoff` in a clone of the repository with an
 empty `build/` of its own, restarted from the stage that changed after each
-fault it showed. Its stages were last run at commit 21e6b06, so every stage's
-inputs are that commit's; the run record r18 gives each move of the clone's
-checkout and what it changed. Commit 8af7080 adds a slew step to the top's ECO
-stage that has run only as a trial on r18's top; the commits after it change
-the README, the run records, the hand-off notes, the review table,
-`signoff/pending` and `runs/signoff.csv` only.
+fault it showed. The slice's stages were last run at commit 8e8234b and its
+sign-off at commit f794a05; the top's stages up to detailed routing ran at
+commit 0a34ff0, and its ECO stage, finishing, sign-off, flat timing and the own
+checks at commit 4a84a46. The run record r18 gives each move of the clone's
+checkout and what it changed. The commits after 4a84a46 change the README, the
+run records, the hand-off notes, the review table, `signoff/pending` and
+`runs/signoff.csv` only.
 
-- The slice is **signed off**: `SIGNOFF PASS` with 30 checks (the committed
-  views compared with the built ones among them), and again with `--release`.
-- The top is **not signed off**. Its sign-off (with `--record`) passes 25
-  checks (slack in both modes at SS, TT and FF, LVS, equivalence, crossings,
-  clocks, IR and the bench among them) and fails four, each listed in
-  `signoff/pending` with its cause: slew at SS on 10 pins near the first
-  station (worst 363.6 ps against 320 ps, nets that detailed routing
-  lengthened); one M3 corner-spacing marker that the router did not report,
-  which both the routing check and DRC find; and one gate-level run of the
-  bench from a random start (STATUS read with BUSY clear during a stripe, on
-  both the synthesized and the final netlist; the other starts and the RTL
-  pass).
+- The slice is **signed off**: `SIGNOFF PASS` with 29 checks (the committed
+  views compared with the built ones among them; run with `--record`), and
+  earlier on the same layout with `--release`.
+- The top is **not signed off**. Its sign-off (with `--record`, commit
+  4a84a46) passes every check but three, whose items are the three rows of
+  `signoff/pending`: slew at SS on 4 pins of two nets near the first station
+  (worst 363.6 ps against 320 ps, nets that detailed routing lengthened, whose
+  drivers are LVT already), and one M3 corner-spacing marker that the router
+  did not report, which both the routing check and DRC find. A routing ECO for
+  both did not finish and was taken out of the flow (run record r18, section
+  Routing ECO). The gate-level run from a random start that failed before was
+  the bench's own fault (a stripe that ended before the bench read STATUS); the
+  bench is fixed and the run passes.
 - Flat timing of the routed chip on the sign-off's parasitics passes
   (`make flat-timing`, FLAT TIMING PASS): every slice instance, every
   slice-to-top group and the top in both modes at SS and FF, and the core
@@ -49,18 +51,18 @@ the README, the run records, the hand-off notes, the review table,
   against 595.
 - The project's own checks on the routed chip pass: floorplan (172,565
   checks), scan shift through all 56 chains, the RTL's four-state reset, the
-  routed chip's resets from ten start states against the reference model, and
-  the SLVT share, and the IR drop of both levels summed per rail (1.059% on
-  VDD and 1.035% on VSS against 2.5%). The idle power check (`make
-  idle-power`) on r18's netlists had not finished in the session (its two
-  gate-level windows were still simulating after 70 minutes); its last figure
-  is r15's, 1.93% of full load, on the earlier top.
+  routed chip's resets from ten start states against the reference model, the
+  SLVT share, and the IR drop of both levels summed per rail (1.059% on VDD
+  and 1.035% on VSS against 2.5%). The idle power check (`make idle-power`)
+  on these netlists was still running when this was written; its last figure
+  is r15's, 1.93% of full load, on an earlier top.
 
 There has been no release run: `SIGNOFF_FLAGS=--release make signoff` waits
 for a top that passes its sign-off. The hand-off notes (`doc/handoff.rst`) give
 run r18's figures.
 
-The rebuild found four faults of the flow and fixed them (run record r18):
+The rebuild found five faults of the flow and one of the bench, and fixed them
+(run record r18):
 
 - The top's clock stage left the counters' registers at up to 606 ps routed
   (limit 595): the tree builder had built the register tree's upper levels in
@@ -78,6 +80,14 @@ The rebuild found four faults of the flow and fixed them (run record r18):
   +6.5 ps; the ECO now keeps 15 ps of setup at SS (+5.5 ps flat).
 - The two make processes of `make signoff` raced on the slice's stamps and ran
   its floorplan stage twice at once; stamps are now written atomically.
+- `make signoff` went on to the top's sign-off after the top's layout had
+  failed, which would have judged the earlier run's layout; the steps that
+  read a failed layout are now not run and count as failed.
+- The top's bench, on gate-level runs from three of twelve random start
+  states, read STATUS after the stripe that it meant to read during had ended
+  (200 slots in 200 cycles, while its register writes took longer): the start
+  state shifts the bench's random stream. The bench now withholds the stripe's
+  last slot until it has read STATUS, and fails if the stripe has ended.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -95,16 +105,16 @@ The rebuild found four faults of the flow and fixed them (run record r18):
 | plain channels | at most 12 um | 9.07 to 9.26 um (r15; the floorplan is unchanged; r18's floorplan check of the routed top: 172,565 checks passed) | r15, r18 |
 | slice clock tree | skew 40 ps, pin to sinks about 220 ps | 23.0 ps, 203.9 ps mean at SS | r18 |
 | core clock through the hierarchy | skew 100 ps, insertion 595 ps | skew 83.5 ps at SS and 69.7 ps at FF over every register and SRAM that the core clock reaches, the AXI registers included; insertion 527.2 ps at SS (333.5 ps at FF); flat | r18 |
-| SLVT share | at most 25% of cells, each level and as placed | slice 12.94%, top 0% (34,249 cells: 24,595 RVT, 9,654 LVT), 11.21% as placed (255,937 cells) | r18 |
+| SLVT share | at most 25% of cells, each level and as placed | slice 12.94%, top 0% (34,249 cells: 24,589 RVT, 9,660 LVT), 11.21% as placed (255,937 cells) | r18 |
 | scan chains | at most 1,000 registers | 56 chains of 223 to 959, each flushed on the routed netlists | r18 |
 | idle power | at most 15% of full load | not measured on r18 (the check had not finished); r15: 1.93% (4.255 of 221.0 mW, standard cells, routed netlists with typical parasitics) | r15 |
 | static IR drop | 2.5% per rail over both levels | 1.059% (VDD) and 1.035% (VSS): slice 0.129% and 0.135%, top 0.930% and 0.900% | r18 |
-| slew, top | 320 ps at SS | not met: 10 pins over, worst 363.6 ps (pending) | r18 |
+| slew, top | 320 ps at SS | not met: 4 pins on two nets over, worst 363.6 ps (pending) | r18 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
-What is open is listed in `signoff/pending`, each row with its figure and
-cause: the top's slew at SS, its one corner-spacing marker (two rows: the
-routing check and DRC) and its one gate-level run from a random start. A slot reads one source slot, so two dead
+What is open is listed in `signoff/pending`, each row with its figure, cause
+and attempts: the top's slew at SS and its one corner-spacing marker (two
+rows: the routing check and DRC). A slot reads one source slot, so two dead
 rows mapped to one spare row are a contract of the fault map (each dead row
 gets its own receiving row), not an open item; a dead pixel that no row reads
 is counted as unrepaired.
@@ -150,7 +160,15 @@ Known weaknesses:
   cells between RVT and LVT and clock leaves to RVT; a larger miss would need
   cells resized or removed and the nets rerouted, which the flow has no stage
   for (the rerouting ECO of r09b did not converge). Its slew step leaves a
-  net whose driver is LVT already, as on r18's top.
+  net whose driver is LVT already, as on r18's top. A routing ECO on r18's
+  top (run record r18, section Routing ECO) showed why: the detailed router,
+  run on a routed top, works over every worker in each pass (24 minutes for
+  the first) and stopped twice with DRT-1231 on slice pins that the ECO had
+  not touched.
+- The detailed router's last pass can report no marker where sign-off's
+  routing check and the DRC deck find one (r18: one M3 corner-spacing
+  marker); the router's checker on a gcell grid four times as coarse found it,
+  among about a hundred markers that sign-off does not find.
 - The two-corner hold session after global routing leaves the AXI clocks'
   paths to the one-corner sessions after it (a false path in that session
   alone): with both corners loaded the divided clock's latency mixes them.
