@@ -518,7 +518,7 @@ passes with the figures of the top of commit 21e6b06 (the top +5.5 ps setup at
 SS and +0.1 ps hold at FF; skew 83.5 ps at SS and 69.7 ps at FF, insertion
 527.2 ps at SS), ``make ir-sum`` passes (1.059% on VDD and 1.035% on VSS), and
 ``make handoff-contexts`` gives the table of the hand-off notes unchanged.
-IDLE
+``make idle-power`` on the same netlists was still running when this was written.
 
 AXI clock ECO on r15 (r15e)
 ---------------------------
