@@ -67,7 +67,20 @@ while read -r lib; do
 done < libs.txt
 yosys -q -l models/yosys.log -p "$read_cmd write_verilog -noattr models/liberty_cells.v" \
   || fail "yosys could not model the cells"
-cat models/liberty_cells.v "$ROOT/tb/models/ICGx4_ASAP7_75t_R.v" > models/cells.v
+# start values
+# Four-state simulation starts every register at X. The clock divider has no reset (its output runs
+# through every reset), and an X register inverted stays X, so the AXI clock would not toggle before
+# the core reset ends and the AXI domain could not be reset before the core domain samples it: on
+# r18's netlists the AXI registers' X reached the sequencer's start and the loader's pending
+# registers as the core reset ended, the sequencer's state stayed X, and the full-load window never
+# opened. Silicon starts each register at some value and the divider toggles from power-up, so the
+# power runs start every register of the cell models at 0.
+sed -E "s/^(  reg [A-Za-z_0-9]+);$/\1 = 1'b0;/" models/liberty_cells.v > models/liberty_cells_start.v
+started=$(grep -c "^  reg [A-Za-z_0-9]* = 1'b0;$" models/liberty_cells_start.v || true)
+[ "${started:-0}" -gt 0 ] || fail "no register of the cell models was given a start value"
+grep -q "^  reg [A-Za-z_0-9]*;$" models/liberty_cells_start.v && fail "a register of the cell models has no start value"
+echo "start_values $started" > models/start_values.txt
+cat models/liberty_cells_start.v "$ROOT/tb/models/ICGx4_ASAP7_75t_R.v" > models/cells.v
 rm -rf models/lib
 
 # SRAM model
