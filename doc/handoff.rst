@@ -229,11 +229,13 @@ are simulated without delays over a window of 400 cycles at full load (one
 stripe streaming at 512 pixels per cycle) and over a window with the sequencer
 and loader idle, from the same start; the switching of each window is read by
 the timer at TT with typical parasitics. Standard cells only; the SRAMs' power
-is left out, since their view carries no figures for it. Run r15, the top
-before the rebuild: idle 4.255 mW against 221.0 mW at full load, 1.93% (limit
-15%); on run r18's netlists the check had not finished when these notes were
-written. The slice's root gate closes while
-the sequencer and the loader are idle, so the slices' trees stop.
+is left out, since their view carries no figures for it. Run r18: idle
+5.638 mW against 220.632 mW at full load, 2.56% (limit 15%; run r15, the top
+before the rebuild: 1.93%). The check's runs start every register at 0:
+four-state simulation starts the divider, which has no reset, at X, and the
+AXI domain could then not be reset before the core reset ended. The slice's
+root gate closes while the sequencer and the loader are idle, so the slices'
+trees stop.
 
 Threshold-voltage share (``make vt-share``, SLVT at most 25% of cells on each
 level and as placed): slice 12.94% (r18's routed netlist), top 0% (r18:

@@ -518,7 +518,31 @@ passes with the figures of the top of commit 21e6b06 (the top +5.5 ps setup at
 SS and +0.1 ps hold at FF; skew 83.5 ps at SS and 69.7 ps at FF, insertion
 527.2 ps at SS), ``make ir-sum`` passes (1.059% on VDD and 1.035% on VSS), and
 ``make handoff-contexts`` gives the table of the hand-off notes unchanged.
-``make idle-power`` on the same netlists was still running when this was written.
+``make idle-power`` did not finish on these netlists (its full-load window
+never opened, next section); at commit ec919a6 it passes: idle 5.638 mW
+against 220.632 mW at full load, 2.56% (limit 15%; 1,240 s, of which the two
+simulations 903 s).
+
+The idle power check (commit ec919a6)
+-------------------------------------
+
+``make idle-power`` had not finished on r18's netlists, twice (stopped after
+70 and after 25 minutes). A copy of its bench that prints its progress every
+250 cycles showed ``stripe_ready`` at X from the core reset onwards, so the
+full-load window, which waits for slots to be taken, never opened; the run was
+also about three times slower than r15's (7 against 23 cycles a second). A dump
+of the first 60 cycles and a trace back through the netlist from the X
+registers found the cause: four-state simulation starts every register at X,
+and the clock divider has no reset (its output runs through every reset), so
+``divide_q`` inverted stays X and the AXI clock does not toggle until the
+divider's clear at the end of the core reset. The AXI domain's registers
+(``u_register_port.command_kind``) were still X when the core reset ended, the
+X reached ``u_sequencer.start_pending_q`` and ``u_loader.pending_q`` one cycle
+later, and the sequencer's state, which no later reset clears, stayed X. In
+silicon each register starts at some value and the divider toggles from
+power-up. The power runs now start every register of the cell models at 0
+(138 registers of the Liberty-derived models), and the check fails if none gets
+a start value (seen on a model without registers).
 
 AXI clock ECO on r15 (r15e)
 ---------------------------

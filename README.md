@@ -26,9 +26,10 @@ fault it showed. The slice's stages were last run at commit 8e8234b and its
 sign-off at commit f794a05; the top's stages up to detailed routing ran at
 commit 0a34ff0, and its ECO stage, finishing, sign-off, flat timing and the own
 checks at commit 4a84a46. The run record r18 gives each move of the clone's
-checkout and what it changed. The commits after 4a84a46 change the README, the
-run records, the hand-off notes, the review table, `signoff/pending` and
-`runs/signoff.csv` only.
+checkout and what it changed. The idle power check ran at commit ec919a6,
+which changes that check's script only. The other commits after 4a84a46
+change the README, the run records, the hand-off notes and `signoff/pending`
+only.
 
 - The slice is **signed off**: `SIGNOFF PASS` with 29 checks (the committed
   views compared with the built ones among them; run with `--record`), and
@@ -53,16 +54,16 @@ run records, the hand-off notes, the review table, `signoff/pending` and
   checks), scan shift through all 56 chains, the RTL's four-state reset, the
   routed chip's resets from ten start states against the reference model, the
   SLVT share, and the IR drop of both levels summed per rail (1.059% on VDD
-  and 1.035% on VSS against 2.5%). The idle power check (`make idle-power`)
-  on these netlists was still running when this was written; its last figure
-  is r15's, 1.93% of full load, on an earlier top.
+  and 1.035% on VSS against 2.5%), and idle power (2.56% of full load, at
+  commit ec919a6: four-state simulation had kept the AXI clock at X until the
+  core reset ended, and the check's runs now start every register at 0).
 
 There has been no release run: `SIGNOFF_FLAGS=--release make signoff` waits
 for a top that passes its sign-off. The hand-off notes (`doc/handoff.rst`) give
 run r18's figures.
 
-The rebuild found five faults of the flow and one of the bench, and fixed them
-(run record r18):
+The rebuild found five faults of the flow, one of the bench and one of the
+idle power check, and fixed them (run record r18):
 
 - The top's clock stage left the counters' registers at up to 606 ps routed
   (limit 595): the tree builder had built the register tree's upper levels in
@@ -88,6 +89,11 @@ The rebuild found five faults of the flow and one of the bench, and fixed them
   (200 slots in 200 cycles, while its register writes took longer): the start
   state shifts the bench's random stream. The bench now withholds the stripe's
   last slot until it has read STATUS, and fails if the stripe has ended.
+- The idle power check's full-load window never opened on r18's netlists:
+  four-state simulation starts the clock divider, which has no reset, at X,
+  so the AXI domain could not be reset before the core reset ended, and its X
+  reached the sequencer. The check's runs start every register at 0, as
+  silicon starts each at some value.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -107,7 +113,7 @@ The rebuild found five faults of the flow and one of the bench, and fixed them
 | core clock through the hierarchy | skew 100 ps, insertion 595 ps | skew 83.5 ps at SS and 69.7 ps at FF over every register and SRAM that the core clock reaches, the AXI registers included; insertion 527.2 ps at SS (333.5 ps at FF); flat | r18 |
 | SLVT share | at most 25% of cells, each level and as placed | slice 12.94%, top 0% (34,249 cells: 24,589 RVT, 9,660 LVT), 11.21% as placed (255,937 cells) | r18 |
 | scan chains | at most 1,000 registers | 56 chains of 223 to 959, each flushed on the routed netlists | r18 |
-| idle power | at most 15% of full load | not measured on r18 (the check had not finished); r15: 1.93% (4.255 of 221.0 mW, standard cells, routed netlists with typical parasitics) | r15 |
+| idle power | at most 15% of full load | 2.56% (5.638 of 220.632 mW, standard cells, routed netlists with typical parasitics) | r18 |
 | static IR drop | 2.5% per rail over both levels | 1.059% (VDD) and 1.035% (VSS): slice 0.129% and 0.135%, top 0.930% and 0.900% | r18 |
 | slew, top | 320 ps at SS | not met: 4 pins on two nets over, worst 363.6 ps (pending) | r18 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
