@@ -74,9 +74,14 @@ TOP_HOLD_ECO = HOLD_ECO_ODB=$(TOP_RESULTS)/5_1_grt.odb HOLD_ECO_MARGIN=10 HOLD_E
 # leaves out, func at FF after the shift sessions so that it sees the delay cells before
 # s_axi_aclk. Setup at SS is repaired after every hold cell, hold checked again at both corners
 # and at FF, and the last session reports setup at SS as detailed routing gets it (run r16:
-# +10.0 ps at SS, +10.0 ps hold at FF on r14's tree).
+# +10.0 ps at SS, +10.0 ps hold at FF on r14's tree). Slew is repaired once more after the hold
+# cells (step slew), and hold checked again at both corners, in shift at FF and at FF: on r18's
+# global routes the four pins that broke the slew limit once routed read 271 to 277 ps at SS
+# before that session and 55 to 59 ps after it, setup at SS +9.3 ps, hold at FF +10.0 ps (run
+# record r18, section Slew repair after the hold sessions).
 TOP_HOLD_ECO_SESSIONS = func:slow:design func:both:hold shift:slow:hold shift:fast:hold func:fast:hold \
-  func:slow:setup func:both:hold func:fast:hold func:slow:report
+  func:slow:setup func:both:hold func:fast:hold \
+  func:slow:slew func:both:hold shift:fast:hold func:fast:hold func:slow:report
 TOP_HOLD_ECO_SDC_func = $(CURDIR)/constraints/dce_top.sdc
 TOP_HOLD_ECO_SDC_shift = $(CURDIR)/constraints/dce_top_shift.sdc
 # After the repairs every net is routed afresh (flow/top/global_reroute.tcl): detailed routing on

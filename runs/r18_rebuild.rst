@@ -544,6 +544,42 @@ power-up. The power runs now start every register of the cell models at 0
 (138 registers of the Liberty-derived models), and the check fails if none gets
 a start value (seen on a model without registers).
 
+Slew repair after the hold sessions
+-----------------------------------
+
+The four pins that broke the slew limit on the routed top (run above, section
+Sign-off of the top) read 270.8 to 276.9 ps at SS on r18's global routes after
+the repair sessions (``5_1_grt.odb``, ``estimate_parasitics -global_routing``),
+where the design session's margin of 40% aims at 192 ps; ``_15849_/Y`` read
+334.3 ps, over the limit itself. 267 pins of cells and slices read over 192 ps.
+The design session is the only one that repairs slew, and the hold sessions
+after it add and move cells on these nets. A trial on a copy of that database,
+with the sessions' script of the next commit and the sessions' settings (margin
+10 ps, slew margin 40%, 12 threads), ran a new step ``slew`` (repair of slew and
+capacitance with the design session's margins, then setup without removing
+buffers) and then hold with both corners, hold in shift at FF and hold at FF:
+
+.. table:: Closing slew session on r18's global routes, SS unless named
+
+   ========================================  ==========  ==========
+   figure                                    before      after
+   ========================================  ==========  ==========
+   setup WNS at SS, ps                       -2.3        +9.3
+   hold WNS at FF, ps                        +10.0       +10.0
+   ``_15821_/A``, ``_15338_/A``, SI, ps      270.8-276.9 54.7-58.7
+   ``_15849_/Y``, ps                         334.3       174.2
+   pins of cells over 192 ps                 267         70
+   cells added                               n/a         149 + 36
+   ========================================  ==========  ==========
+
+The slew step found 152 violations, resized 32 cells and put 149 buffers on 121
+nets; the hold session with both corners added 36 cells, the two at FF none.
+The 70 pins still over 192 ps (at most 251.8 ps, at ``u_slice_7/scan_in[1]``)
+read the same before the step, the worst on slice inputs and on the top's
+output buffers; r18's routed top passed the limit on every one of them. The
+five sessions took 6 minutes. The flow runs these sessions after its last hold
+session (commit of this section), so the route stage runs again.
+
 AXI clock ECO on r15 (r15e)
 ---------------------------
 

@@ -9,7 +9,12 @@
 #           setup
 #   hold    hold, and in shift mode the delay cells before s_axi_aclk
 #   setup   setup without removing buffers, so that the hold cells stay, then hold
-#   report  slack only
+#   slew    slew and capacitance again with the design step's margin, after the hold cells, then
+#           setup without removing buffers: the hold sessions change the nets that the design
+#           step repaired and no repair of slew followed them, so that r18's global routes read
+#           271 to 277 ps at SS on the four pins that broke the 320 ps limit once routed (up to
+#           363.6 ps), and 334 ps on another, where the margin aims at 192 ps
+#   report  slack only, and the pins whose slew at this corner is over the limit less the margin
 # A hold session with both corners (HOLD_ECO_CORNER both) inserts no cell that breaks setup at
 # either corner, which a session of the fast corner alone cannot see: in r14 such a session put
 # hold cells on the stripe control inputs that took setup at SS from +22.5 to -68.7 ps. The
@@ -45,7 +50,7 @@ if {$corner eq "both"} {
   exit 1
 }
 set step $::env(HOLD_ECO_STEP)
-if {$step ni {design hold setup report}} {
+if {$step ni {design hold setup slew report}} {
   puts "hold_eco: unknown step $step"
   exit 1
 }
@@ -133,7 +138,15 @@ if {$step eq "design"} {
   estimate_parasitics -global_routing
   slack_line "after design and setup repair"
 }
-if {$step eq "setup" && [worst_slack -max] < $margin} {
+if {$step eq "slew"} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(HOLD_ECO_SLEW_MARGIN) -cap_margin $::env(HOLD_ECO_SLEW_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  slack_line "after slew repair"
+}
+if {$step in {setup slew} && [worst_slack -max] < $margin} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $margin -skip_buffer_removal -verbose
   detailed_placement
@@ -212,7 +225,31 @@ slack_line after
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
+# pins of cells whose slew is over the Liberty's limit less the slew margin, as detailed routing
+# gets them: the design's limit, tightened by the margin, then the timer's own check. The top's
+# ports carry no Liberty limit and are left out. Only the report session does this, since it
+# writes no database.
+proc slew_over_margin {} {
+  set limit [sta::max_slew_check_limit]
+  set_max_transition [expr {(1.0 - $::env(HOLD_ECO_SLEW_MARGIN) / 100.0) * $limit}] [current_design]
+  with_output_to_variable report {
+    report_check_types -max_slew -violators -digits 1
+  }
+  set over {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+      lappend over [list $slew $pin $limit]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $over]
+}
 if {$step eq "report"} {
+  set over [slew_over_margin]
+  puts [format "hold_eco %s %s %s: %d pins over the slew limit less %s%%" $mode $corner $step \
+    [llength $over] $::env(HOLD_ECO_SLEW_MARGIN)]
+  foreach row [lrange $over 0 9] {
+    puts [format "hold_eco slew %.1f ps at %s (limit less the margin %.1f ps)" {*}$row]
+  }
   puts "hold_eco $mode $corner $step: done"
 } else {
   write_db $::env(HOLD_ECO_ODB)
