@@ -554,7 +554,7 @@ where the design session's margin of 40% aims at 192 ps; ``_15849_/Y`` read
 334.3 ps, over the limit itself. 267 pins of cells and slices read over 192 ps.
 The design session is the only one that repairs slew, and the hold sessions
 after it add and move cells on these nets. A trial on a copy of that database,
-with the sessions' script of the next commit and the sessions' settings (margin
+with the sessions' script of commit 7e140ba and the flow's settings (margin
 10 ps, slew margin 40%, 12 threads), ran a new step ``slew`` (repair of slew and
 capacitance with the design session's margins, then setup without removing
 buffers) and then hold with both corners, hold in shift at FF and hold at FF:
@@ -577,8 +577,8 @@ nets; the hold session with both corners added 36 cells, the two at FF none.
 The 70 pins still over 192 ps (at most 251.8 ps, at ``u_slice_7/scan_in[1]``)
 read the same before the step, the worst on slice inputs and on the top's
 output buffers; r18's routed top passed the limit on every one of them. The
-five sessions took 6 minutes. The flow runs these sessions after its last hold
-session (commit of this section), so the route stage runs again.
+five sessions took 6 minutes. From commit 7e140ba the flow runs these sessions
+after its last hold session; run r19 routes the top again with them.
 
 AXI clock ECO on r15 (r15e)
 ---------------------------
