@@ -72,16 +72,20 @@ TOP_HOLD_ECO = HOLD_ECO_ODB=$(TOP_RESULTS)/5_1_grt.odb HOLD_ECO_MARGIN=10 HOLD_E
 # mode:corner:step. Hold in func is repaired with both corners loaded, so that no hold cell breaks
 # setup at SS; the sessions of one corner then repair the AXI clocks' paths, which that session
 # leaves out, func at FF after the shift sessions so that it sees the delay cells before
-# s_axi_aclk. Setup at SS is repaired after every hold cell, hold checked again at both corners
-# and at FF, and the last session reports setup at SS as detailed routing gets it (run r16:
-# +10.0 ps at SS, +10.0 ps hold at FF on r14's tree). Slew is repaired once more after the hold
-# cells (step slew), and hold checked again at both corners, in shift at FF and at FF: on r18's
-# global routes the four pins that broke the slew limit once routed read 271 to 277 ps at SS
-# before that session and 55 to 59 ps after it, setup at SS +9.3 ps, hold at FF +10.0 ps (run
-# record r18, section Slew repair after the hold sessions).
+# s_axi_aclk. Setup at SS is repaired after every hold cell and hold checked again at both
+# corners and at FF (run r16: +10.0 ps at SS, +10.0 ps hold at FF on r14's tree).
 TOP_HOLD_ECO_SESSIONS = func:slow:design func:both:hold shift:slow:hold shift:fast:hold func:fast:hold \
-  func:slow:setup func:both:hold func:fast:hold \
-  func:slow:slew func:both:hold shift:fast:hold func:fast:hold func:slow:report
+  func:slow:setup func:both:hold func:fast:hold
+# Sessions on the fresh global routes of flow/top/global_reroute.tcl, which detailed routing
+# follows: slew is repaired once more (step slew, then setup), hold checked again at both corners,
+# in shift at FF and at FF, and the last session reports setup at SS and the pins over the slew
+# limit less the margin as detailed routing gets them. The sessions before the reroute judge
+# slew on their incremental routes: run r19 with the slew session before the reroute found 50
+# violations there, and the fresh routes then read 259 to 291 ps on the four pins that broke the
+# 320 ps limit once routed in r18. On r18's fresh routes these sessions took those pins from 271
+# to 277 ps to 55 to 59 ps, setup at SS from -2.3 to +9.3 ps, hold at FF +10.0 ps (run record
+# r18, section Slew repair after the hold sessions).
+TOP_HOLD_ECO_CLOSING = func:slow:slew func:both:hold shift:fast:hold func:fast:hold func:slow:report
 TOP_HOLD_ECO_SDC_func = $(CURDIR)/constraints/dce_top.sdc
 TOP_HOLD_ECO_SDC_shift = $(CURDIR)/constraints/dce_top_shift.sdc
 # After the repairs every net is routed afresh (flow/top/global_reroute.tcl): detailed routing on
@@ -89,26 +93,31 @@ TOP_HOLD_ECO_SDC_shift = $(CURDIR)/constraints/dce_top_shift.sdc
 # routing layers are the top configuration's.
 TOP_GRT_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,\
   $(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/top/config.mk flow/top/backend.mk))
+# the sessions of a list, numbered on from the second argument, one log each
+define top_hold_eco_sessions
+index=$(2); \
+for session in $(1); do \
+  IFS=: read mode corner step <<< "$$session"; \
+  index=$$((index + 1)); \
+  log=$(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$${index}_$${mode}_$${corner}_$$step.log; \
+  if [ $$mode = func ]; then sdc=$(TOP_HOLD_ECO_SDC_func); else sdc=$(TOP_HOLD_ECO_SDC_shift); fi; \
+  $(TOP_HOLD_ECO) HOLD_ECO_MODE=$$mode HOLD_ECO_CORNER=$$corner HOLD_ECO_STEP=$$step HOLD_ECO_SDC=$$sdc \
+    openroad -no_init -no_splash -threads 12 -exit flow/top/hold_eco.tcl </dev/null > $$log 2>&1 \
+    || { tail -20 $$log; exit 1; }; \
+  grep -q "hold_eco $$mode $$corner $$step: done" $$log || exit 1; \
+  grep "^hold_eco" $$log; \
+done
+endef
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route*
 	cp $(TOP_RESULTS)/5_1_grt_flow.odb $(TOP_RESULTS)/5_1_grt.odb
-	index=0; \
-	for session in $(TOP_HOLD_ECO_SESSIONS); do \
-	  IFS=: read mode corner step <<< "$$session"; \
-	  index=$$((index + 1)); \
-	  log=$(TOP_WORK)/logs/asap7/dce_top/base/5_1_hold_eco_$${index}_$${mode}_$${corner}_$$step.log; \
-	  if [ $$mode = func ]; then sdc=$(TOP_HOLD_ECO_SDC_func); else sdc=$(TOP_HOLD_ECO_SDC_shift); fi; \
-	  $(TOP_HOLD_ECO) HOLD_ECO_MODE=$$mode HOLD_ECO_CORNER=$$corner HOLD_ECO_STEP=$$step HOLD_ECO_SDC=$$sdc \
-	    openroad -no_init -no_splash -threads 12 -exit flow/top/hold_eco.tcl </dev/null > $$log 2>&1 \
-	    || { tail -20 $$log; exit 1; }; \
-	  grep -q "hold_eco $$mode $$corner $$step: done" $$log || exit 1; \
-	  grep "^hold_eco" $$log; \
-	done
+	$(call top_hold_eco_sessions,$(TOP_HOLD_ECO_SESSIONS),0)
 	log=$(TOP_WORK)/logs/asap7/dce_top/base/5_1_global_reroute.log; \
 	GRT_ODB=$(TOP_RESULTS)/5_1_grt.odb FASTROUTE_TCL=$(FLOW_HOME)/platforms/asap7/fastroute.tcl \
 	  $(TOP_GRT_LAYERS) openroad -no_init -no_splash -threads 12 -exit flow/top/global_reroute.tcl \
 	  </dev/null > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	grep -q "global_reroute: written" $$log || { tail -20 $$log; exit 1; }
+	$(call top_hold_eco_sessions,$(TOP_HOLD_ECO_CLOSING),$(words $(TOP_HOLD_ECO_SESSIONS)))
 	$(TOP_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

@@ -9,11 +9,12 @@
 #           setup
 #   hold    hold, and in shift mode the delay cells before s_axi_aclk
 #   setup   setup without removing buffers, so that the hold cells stay, then hold
-#   slew    slew and capacitance again with the design step's margin, after the hold cells, then
-#           setup without removing buffers: the hold sessions change the nets that the design
-#           step repaired and no repair of slew followed them, so that r18's global routes read
-#           271 to 277 ps at SS on the four pins that broke the 320 ps limit once routed (up to
-#           363.6 ps), and 334 ps on another, where the margin aims at 192 ps
+#   slew    slew and capacitance again with the design step's margin, after the hold cells and
+#           on the fresh global routes that detailed routing follows, then setup without removing
+#           buffers: the hold sessions change the nets that the design step repaired, and the
+#           fresh routes differ from the sessions' incremental ones, so that r18's fresh routes
+#           read 271 to 277 ps at SS on the four pins that broke the 320 ps limit once routed (up
+#           to 363.6 ps), and 334 ps on another, where the margin aims at 192 ps
 #   report  slack only, and the pins whose slew at this corner is over the limit less the margin
 # A hold session with both corners (HOLD_ECO_CORNER both) inserts no cell that breaks setup at
 # either corner, which a session of the fast corner alone cannot see: in r14 such a session put
