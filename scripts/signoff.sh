@@ -1,8 +1,9 @@
 #!/bin/bash
 # make signoff: both levels to GDS, sign-off of both, then the project's own checks.
-# Steps that do not read each other's results run side by side in two lanes: the slice's
-# hand-off views, sign-off and floorplan check beside the top's layout, and the simulations
-# and floorplan check of the routed chip beside the top's sign-off. The checks that read the
+# Steps that do not read each other's results run side by side in lanes: the slice's
+# hand-off views, sign-off and floorplan check beside the top's layout, the simulations
+# and floorplan check of the routed chip beside the top's sign-off, and idle power beside
+# flat timing and the IR sum. The checks that read the
 # top's sign-off (its parasitics and report) run after it. Each step writes its own log.
 set -u
 cd "$(dirname "$0")/.."
@@ -94,10 +95,14 @@ else
     wait "$chip_pid"
     cat build/signoff/lane_chip.out
 
-    # targets that the sign-off does not measure, on the sign-off's parasitics and reports
+    # targets that the sign-off does not measure, on the sign-off's parasitics and reports; the
+    # idle power simulation, the longest of them (about 21 minutes), beside the other two
+    lane power step idle_power make idle-power &
+    power_pid=$!
     step flat_timing make flat-timing
-    step idle_power make idle-power
     step ir_sum make ir-sum
+    wait "$power_pid"
+    cat build/signoff/lane_power.out
   fi
 fi
 
