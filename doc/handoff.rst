@@ -6,12 +6,13 @@ into a chip, or implements it again. The slice is handed over as one constraint
 set, valid in all eight placed contexts of the top assembly ``dce_top``, with its
 abstract and timing views, and with the signed-off chip around it.
 
-Each figure names its run (see ``runs/``). Both levels' figures are those of
-run r18, the rebuild of both levels from an empty ``build/``: the top's stages
-up to detailed routing were last run at commit 0a34ff0 and its ECO stage and
-finishing at commit 4a84a46; the slice of that run is signed off, and the run
-record r18 says what became of its top. Figures of earlier runs are named as
-such where they are given for comparison.
+Each figure names its run (see ``runs/``). The figures are those of release
+1.0, run r19: ``SIGNOFF_FLAGS=--release make signoff`` at commit fb183f1 on
+the build of runs r18 and r19, in which the slice's stages last ran at commit
+8e8234b (run r18) and the top's from its tree stage at commit 62cf25d (run
+r19); at commit fb183f1 every stage was up to date. Both levels are signed off
+with the release bars. Figures of earlier runs are named as such where they are
+given for comparison.
 Every slack or power figure that touches an SRAM rests on the typical-only
 ``fakeram_256x64`` view and is an estimate.
 
@@ -94,38 +95,39 @@ parasitics (the slice's sign-off SPEF) in the top's netlist and SPEF; a group
 named by an instance holds the paths that end in it; the slice-to-top paths are
 listed with the top.
 
-.. table:: Placed contexts and flat slack, setup / hold in ps (r18; ``make handoff-contexts``)
+.. table:: Placed contexts and flat slack, setup / hold in ps (r19; ``make handoff-contexts``)
 
    =============  ================  =======  ============  ============  =============  =============
    group          origin (um)       orient.  func SS       func FF       shift SS       shift FF
    =============  ================  =======  ============  ============  =============  =============
-   u_slice_0      9.936, 29.952     MY       10.8 / 35.4   280.4 / 3.2   5361.9 / 35.4  5917.3 / 3.2
-   u_slice_1      298.080, 29.952   R0       10.8 / 35.4   280.4 / 3.2   5013.7 / 35.4  5686.4 / 3.2
-   u_slice_2      9.936, 140.736    MY       10.8 / 35.4   280.4 / 3.2   4753.1 / 35.4  5484.7 / 3.2
-   u_slice_3      298.080, 140.736  R0       10.8 / 35.4   280.4 / 3.2   4357.1 / 35.4  5213.4 / 3.2
-   u_slice_4      9.936, 251.328    MY       10.8 / 35.4   280.4 / 3.2   3977.4 / 35.4  4944.9 / 3.2
-   u_slice_5      298.080, 251.328  R0       10.8 / 35.4   280.4 / 3.2   3480.8 / 35.4  4607.4 / 3.2
-   u_slice_6      9.936, 362.112    MY       10.8 / 35.4   280.4 / 3.2   3337.5 / 35.4  4480.8 / 3.2
-   u_slice_7      298.080, 362.112  R0       10.8 / 35.4   280.4 / 3.2   2823.5 / 35.4  4124.2 / 3.2
-   u_slice_0>top                             159.7 / 74.2  273.5 / 52.6  6670.6 / 74.2  6784.2 / 52.6
-   u_slice_1>top                             159.4 / 75.7  274.8 / 52.4  6670.3 / 75.7  6785.5 / 52.4
-   u_slice_2>top                             164.5 / 67.0  276.8 / 45.2  6634.5 / 67.0  6737.0 / 45.2
-   u_slice_3>top                             164.6 / 76.7  277.6 / 54.6  6588.2 / 76.7  6704.7 / 54.6
-   u_slice_4>top                             168.0 / 75.6  278.0 / 51.1  6500.7 / 75.6  6586.7 / 51.1
-   u_slice_5>top                             172.4 / 79.8  283.0 / 51.9  6457.4 / 79.8  6545.9 / 51.9
-   u_slice_6>top                             171.5 / 83.2  280.2 / 54.4  6470.9 / 83.2  6640.1 / 54.4
-   u_slice_7>top                             169.3 / 70.7  279.5 / 48.3  6386.9 / 70.7  6584.1 / 48.3
-   top                                       5.5 / 20.8    177.6 / 0.1   838.2 / 20.8   862.9 / 0.1
+   u_slice_0      9.936, 29.952     MY       10.8 / 35.4   280.4 / 3.2   5378.8 / 35.4  5935.7 / 3.2
+   u_slice_1      298.080, 29.952   R0       10.8 / 35.4   280.4 / 3.2   5017.9 / 35.4  5688.8 / 3.2
+   u_slice_2      9.936, 140.736    MY       10.8 / 35.4   280.4 / 3.2   4775.8 / 35.4  5510.0 / 3.2
+   u_slice_3      298.080, 140.736  R0       10.8 / 35.4   280.4 / 3.2   4356.5 / 35.4  5212.7 / 3.2
+   u_slice_4      9.936, 251.328    MY       10.8 / 35.4   280.4 / 3.2   3988.4 / 35.4  4960.1 / 3.2
+   u_slice_5      298.080, 251.328  R0       10.8 / 35.4   280.4 / 3.2   3470.9 / 35.4  4597.6 / 3.2
+   u_slice_6      9.936, 362.112    MY       10.8 / 35.4   280.4 / 3.2   3357.1 / 35.4  4505.1 / 3.2
+   u_slice_7      298.080, 362.112  R0       10.8 / 35.4   280.4 / 3.2   2803.2 / 35.4  4104.0 / 3.2
+   u_slice_0>top                             160.4 / 75.1  274.1 / 53.4  6672.1 / 75.1  6784.8 / 53.4
+   u_slice_1>top                             159.0 / 76.8  274.7 / 53.1  6670.6 / 76.8  6785.3 / 53.1
+   u_slice_2>top                             164.1 / 67.4  276.7 / 45.6  6633.9 / 67.4  6741.6 / 45.6
+   u_slice_3>top                             164.2 / 77.3  277.5 / 55.1  6617.7 / 77.3  6720.3 / 55.1
+   u_slice_4>top                             167.7 / 75.0  277.9 / 50.7  6513.9 / 75.0  6598.7 / 50.7
+   u_slice_5>top                             172.1 / 81.0  283.1 / 53.2  6281.1 / 81.0  6364.6 / 53.2
+   u_slice_6>top                             171.0 / 84.1  280.1 / 54.9  6465.6 / 84.1  6650.0 / 54.9
+   u_slice_7>top                             169.0 / 70.7  279.5 / 48.3  6411.0 / 70.7  6602.0 / 48.3
+   top                                       6.6 / 19.6    178.1 / 0.1   838.1 / 19.6   862.9 / 0.1
    =============  ================  =======  ============  ============  =============  =============
 
 Inside a slice every instance shows the same slack, since those paths start
 and end on the slice's own tree. Flat timing counts the chip's port budgets
 from the register nearest the mean arrival over every sink, the slices'
 included, and the top's sign-off from the one nearest the mean over the top's
-own registers, which on r18's routed top lies about 10 ps earlier. At the ECO's
-earlier setup margin of 5 ps the top's stripe inputs read -3.1 ps in flat
-timing; the ECO now keeps 15 ps at SS on the top alone, and they read +5.5 ps
-(run record r18, section Flat timing). The slice's constraint set is not
+own registers, which on the routed top lies about 10 ps earlier (r18). At the
+ECO's earlier setup margin of 5 ps the top's stripe inputs read -3.1 ps in flat
+timing (run record r18, section Flat timing); the ECO keeps 15 ps at SS on the
+top alone, and the top's worst setup reads +6.6 ps flat in r19 (+15.3 ps in
+the top's sign-off). The slice's constraint set is not
 involved.
 
 Clocks, modes and resets
@@ -147,17 +149,17 @@ registers count; the divider's register makes ``axi_clk`` and its clock pin is a
 point on the path, not a sink. Skew is the spread of the late and of the early
 arrivals at SS and at FF, timed flat on the sign-off parasitics.
 
-.. table:: The core clock's sinks through the hierarchy, flat (r18, ``make flat-timing``)
+.. table:: The core clock's sinks through the hierarchy, flat (r19, ``make flat-timing``)
 
    ==============================================  ===============  ===============
    figure                                          SS               FF
    ==============================================  ===============  ===============
-   insertion delay, ``clk`` pin to latest sink     527.2            333.5
-   skew over every sink, late / early (limit 100)  83.5 / 69.6      69.7 / 63.7
-   core registers and SRAMs only, late / early     72.3 / 65.9      65.4 / 58.7
-   AXI registers only, late / early                7.8 / 6.4        7.8 / 6.2
-   divider's register, arrival late / early        104.0 / 91.3     59.7 / 52.1
-   its own paths, worst setup / hold               173.1 / 111.4    462.7 / 47.3
+   insertion delay, ``clk`` pin to latest sink     517.8            333.0
+   skew over every sink, late / early (limit 100)  74.1 / 66.2      72.4 / 66.2
+   core registers and SRAMs only, late / early     72.1 / 66.2      64.9 / 58.2
+   AXI registers only, late / early                8.0 / 6.8        8.0 / 6.4
+   divider's register, arrival late / early        104.3 / 91.5     59.9 / 52.3
+   its own paths, worst setup / hold               183.6 / 84.9     466.4 / 36.0
    ==============================================  ===============  ===============
 
 There are 42,432 sinks on ``core_clk`` and 222 on ``axi_clk``. The latest sink
@@ -172,14 +174,16 @@ The AXI registers' clock passes a tap of the trunk, the divider's register, its
 bypass gate and the AXI tree, which are cells and shrink more from SS to FF than
 the trunk's wires. The top's ECO stage therefore swaps cells of that shared path
 from LVT to RVT where the swap lowers the larger corner's span, judged from the
-moves measured at SS and at FF (``flow/top/eco_clock_axi.tcl``): on r18's
-routed top the moves predicted 87.4 ps at FF and 72.1 ps at SS before the
-swaps; the divider's clock buffer and register went to RVT (78.5 and 70.4 ps
-predicted), and the root of the AXI tree and the capture tree's buffer were
-left, each of which would have taken SS past 85 ps. At SS the AXI registers now
-sit at the latest core registers' arrival rather than at their mean, which
-costs the AXI-to-core paths setup at SS; the ECO's setup step after it repairs
-what falls under 15 ps.
+moves measured at SS and at FF (``flow/top/eco_clock_axi.tcl``): on r19's
+routed top the spans were 86.2 ps at FF and 71.9 ps at SS before the swaps;
+the divider's clock buffer (``trunk_divider``), the root of the AXI tree and
+the capture tree's buffer went to RVT (73.2 ps predicted at FF, 73.1 ps as
+timed in the ECO), and the divider's register was left, which would have taken
+SS to 80.7 ps. (On r18's top the same step took the divider's buffer and
+register and left the other two.) The AXI registers then sit late in the core
+registers' spread at SS rather than at their mean, which costs the AXI-to-core
+paths setup at SS; the ECO's setup step after it repairs what falls under
+15 ps.
 
 The top's register trees hang below the trunk (``flow/top/clock_trunk.tcl``):
 leaf buffers that the tree builder left far from any net of the right arrival
@@ -196,8 +200,8 @@ brings out as ``scan_in[6k+m]`` and ``scan_out[6k+m]`` for chain m of slice k;
 the top has eight chains on ``scan_in[55:48]`` and ``scan_out[55:48]``. All 56
 chains have their own pins on the south edge. The slice's chains hold 743, 743, 743, 743, 743 and 740
 flops (r18, the slice's sign-off); the top's eight chains hold 223 to 959
-(r18). ``make scan-shift`` flushes every chain of the slice and of the chip on
-the routed netlists (r18: 56 chains of 223 to 959). In shift, ``test_mode`` is 1
+(r19). ``make scan-shift`` flushes every chain of the slice and of the chip on
+the routed netlists (r19: 56 chains of 223 to 959). In shift, ``test_mode`` is 1
 and ``scan_en`` is 1; the divider is bypassed, the root gates are open and the
 reset synchronizers are held deasserted.
 
@@ -217,8 +221,8 @@ two levels' drops are added per rail (``make ir-sum``):
    ======  =====================  =====================  =============================  =====
    rail    slice (share 1.0%)     top (share 1.5%)       both levels (``make ir-sum``)  limit
    ======  =====================  =====================  =============================  =====
-   VDD     0.129 (r18)            0.930 (r18)            1.059 (r18)                    2.5
-   VSS     0.135 (r18)            0.900 (r18)            1.035 (r18)                    2.5
+   VDD     0.129 (r18)            0.931 (r19)            1.060 (r19)                    2.5
+   VSS     0.135 (r18)            0.901 (r19)            1.036 (r19)                    2.5
    ======  =====================  =====================  =============================  =====
 
 The SRAMs' 2.0 mW each is the sign-off's ``power.macro_mw``; the SRAMs' view has
@@ -229,18 +233,18 @@ are simulated without delays over a window of 400 cycles at full load (one
 stripe streaming at 512 pixels per cycle) and over a window with the sequencer
 and loader idle, from the same start; the switching of each window is read by
 the timer at TT with typical parasitics. Standard cells only; the SRAMs' power
-is left out, since their view carries no figures for it. Run r18: idle
-5.638 mW against 220.632 mW at full load, 2.56% (limit 15%; run r15, the top
-before the rebuild: 1.93%). The check's runs start every register at 0:
+is left out, since their view carries no figures for it. Run r19: idle
+5.637 mW against 220.693 mW at full load, 2.55% (limit 15%; r18 2.56%; run
+r15, the top before the rebuild: 1.93%). The check's runs start every register at 0:
 four-state simulation starts the divider, which has no reset, at X, and the
 AXI domain could then not be reset before the core reset ended. The slice's
 root gate closes while the sequencer and the loader are idle, so the slices'
 trees stop.
 
 Threshold-voltage share (``make vt-share``, SLVT at most 25% of cells on each
-level and as placed): slice 12.94% (r18's routed netlist), top 0% (r18:
-24,589 RVT and 9,660 LVT cells of 34,249), 11.21% as placed over the eight
-slices and the top (r18, 255,937 cells).
+level and as placed): slice 12.94% (r18's routed netlist), top 0% (r19:
+24,767 RVT and 9,667 LVT cells of 34,434), 11.20% as placed over the eight
+slices and the top (r19, 256,122 cells).
 
 Latency and throughput
 ----------------------
@@ -252,18 +256,10 @@ cycles plus its row's time shift; the slice's part is 7 cycles plus the shift
 Known weaknesses and open items
 -------------------------------
 
-Open items (``signoff/pending`` and the README), all of the top of run r18,
-which is therefore not signed off:
-
-- Slew at SS: 4 pins on two nets near the first station over the limit of
-  320 ps, worst 363.6 ps, on nets that detailed routing lengthened at the
-  spine's south corner. The ECO's slew step swaps the drivers of six other
-  pins to LVT; these two nets' drivers, station registers, are LVT already,
-  and a routing ECO that gave them a stronger cell did not finish (run record
-  r18, section Routing ECO).
-- One M3 corner-spacing marker (between ``_03698_`` and ``net8847`` at 293.4,
-  358.5 um) that sign-off's routing check and the DRC deck find and the router
-  did not report.
+There is no open item: ``signoff/pending`` is empty at release 1.0. The
+top's slew at SS and one M3 corner-spacing marker, open on run r18's top, were
+closed in run r19 (a slew repair on the fresh global routes before detailed
+routing; a fresh route), each at its third attempt (run record r19).
 
 Known weaknesses, each with its figure:
 
@@ -273,15 +269,16 @@ Known weaknesses, each with its figure:
 - The top's tree is the tree builder's below an own trunk, set by script from
   arrivals at SS on placement parasitics; the divider's tap rests on an
   estimate that puts the AXI registers 108 ps after the core registers' mean
-  (r18: 651 against 543 ps at placement), while routed, before the ECO, they
-  came inside the core registers' spread (473 to 481 ps against 448.5 to
-  520.6 ps). The ECO step above corrects the AXI registers' arrival after
-  routing, but only by threshold-voltage swaps on the shared path: four cells
-  there, two taken in r18.
+  (r18: 651 against 543 ps at placement; r19 has the same tree), while
+  routed, before the ECO, they came inside the core registers' spread (r18:
+  473 to 481 ps against 448.5 to 520.6 ps at SS). The ECO step above corrects
+  the AXI registers' arrival after routing, but only by threshold-voltage
+  swaps on the shared path: four cells there, two taken in r18 and three in
+  r19.
 - The top's registers were balanced to the slices' sinks on placement
   parasitics and came about 10 ps before them routed, so the chip's port
   budgets (flat) and the top's (sign-off) count from references about 10 ps
-  apart; the ECO's setup margin of 15 ps covers the difference (+5.5 ps flat).
+  apart; the ECO's setup margin of 15 ps covers the difference (+6.6 ps flat, r19).
 - Below the trunk's first stage the register trees part at once, so 5% OCV
   falls on nearly the whole clock path of any two registers: the stripe pixel
   inputs need delay cells at both corners (about 4,800 in r16c's repair, most
@@ -289,6 +286,10 @@ Known weaknesses, each with its figure:
 - The timing ECO after detailed routing only swaps cells between RVT and LVT
   and clock leaves to RVT; a larger miss needs cells resized and nets rerouted,
   for which the flow has no stage.
+- Slew at SS is met with little room: 309.2 ps at worst against 320 ps on the
+  routed top (r19). The repair before detailed routing aims at 192 ps on the
+  global routes and leaves 70 pins above that, at most 251.8 ps, on slice
+  inputs and the top's output buffers.
 - In the flow's own constraints (not the sign-off's) the AXI ports count from
   the AXI registers' mean arrival and ``scan_en`` has no setup check; the
   two-corner hold session leaves the AXI clocks' paths to the one-corner

@@ -41,6 +41,8 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r18c  dce_top    GDS, sign-off     +15.1     0        +0.6 FF   0         1       34,249 cells, 4 checks fail      r18_rebuild
    r18d  dce_top    ECO, sign-off     +15.1     0        +0.6 FF   0         1       slew 4 pins, 3 checks open       r18_rebuild
    r15e  dce_top    timing ECO        +5.1      0        +3.4 FF   n/a       n/a     flat skew 89.6 SS, 86.7 FF       r18_rebuild
+   r19a  dce_top    detailed route    +9.7      0        +10.0 FF  0         n/a     slew session before reroute      r19_release
+   r19   dce_top    GDS, release      +15.3     0        +1.1 FF   0         0       34,434 cells, both levels pass   r19_release
    ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.
@@ -68,7 +70,10 @@ r18d is the same route through the ECO stage and finishing of commit 4a84a46
 (the slew step added), with sign-off's slack and its one marker.
 r15e is r15's routed top through the ECO
 stage of commit ca6cffd, with the ECO's own check sessions' slack; it was not
-finished or signed off.
+finished or signed off. r19a is r18's top from the route stage at commit
+7e140ba, with the last repair session's slack on the global routes, stopped in
+detailed routing; r19 is the top from the route stage at commit 62cf25d and
+the release run at commit fb183f1 on it, with sign-off's slack.
 
 Global routing was not run on the placements of r02 and r03. Earlier placements
 of the same floorplans (before W was set to 13 and before the counter change)

@@ -12,58 +12,56 @@ and the counters.
 
 ![routed top](doc/images/dce_top_routed.png)
 
-The routed top (`dce_top`, 509.76 x 466 um, run r18), as drawn by the flow's
+The routed top (`dce_top`, 509.76 x 466 um, run r19), as drawn by the flow's
 final report: eight slices in four mirrored pairs either side of the spine, the
 input stage and register port at the spine's foot, and the M7 to M9 mesh over
-everything. The routed slice of the same run (201.7 x 101.5 um, ten SRAMs in
-two rows of five) is in `doc/images/dce_slice_routed.png`.
+everything. The routed slice (201.7 x 101.5 um, ten SRAMs in two rows of five,
+run r18) is in `doc/images/dce_slice_routed.png`.
 
 ## Status
 
-Figures are from run r18: `make signoff` in a clone of the repository with an
-empty `build/` of its own, restarted from the stage that changed after each
-fault it showed. The slice's stages were last run at commit 8e8234b and its
-sign-off at commit f794a05; the top's stages up to detailed routing ran at
-commit 0a34ff0, and its ECO stage, finishing, sign-off, flat timing and the own
-checks at commit 4a84a46. The run record r18 gives each move of the clone's
-checkout and what it changed. The idle power check ran at commit ec919a6,
-which changes that check's script only. The other commits after 4a84a46
-change the README, the run records, the hand-off notes and `signoff/pending`
-only.
+Figures are from run r19, the release run: `SIGNOFF_FLAGS=--release JOBS=12
+make signoff` at commit fb183f1, in the clone of the repository in which run
+r18 began with an empty `build/`. Every stage is stamped with the content of
+its inputs, and at commit fb183f1 every stage of both levels was up to date:
+the slice's stages had last run at commit 8e8234b (run r18) and the top's from
+its tree stage at commit 62cf25d (run r19), and the commits between change no
+stage's inputs. The run records r18 and r19 give each move of the clone's
+checkout and what it changed.
 
-- The slice is **signed off**: `SIGNOFF PASS` with 29 checks (the committed
-  views compared with the built ones among them; run with `--record`), and
-  earlier on the same layout with `--release`.
-- The top is **not signed off**. Its sign-off (with `--record`, commit
-  4a84a46) passes every check but three, whose items are the three rows of
-  `signoff/pending`: slew at SS on 4 pins of two nets near the first station
-  (worst 363.6 ps against 320 ps, nets that detailed routing lengthened, whose
-  drivers are LVT already), and one M3 corner-spacing marker that the router
-  did not report, which both the routing check and DRC find. A routing ECO for
-  both did not finish and was taken out of the flow (run record r18, section
-  Routing ECO). The gate-level run from a random start that failed before was
-  the bench's own fault (a stripe that ended before the bench read STATUS); the
-  bench is fixed and the run passes.
+- Both levels are **signed off** with the release bars: `SIGNOFF PASS
+  dce_slice` (30 checks) and `SIGNOFF PASS dce_top` (30 checks), with
+  `signoff/pending` empty.
 - Flat timing of the routed chip on the sign-off's parasitics passes
-  (`make flat-timing`, FLAT TIMING PASS): every slice instance, every
-  slice-to-top group and the top in both modes at SS and FF, and the core
-  clock through the hierarchy, the AXI registers counted as sinks: skew
-  83.5 ps at SS and 69.7 ps at FF against 100, insertion 527.2 ps at SS
-  against 595.
-- The project's own checks on the routed chip pass: floorplan (172,565
+  (FLAT TIMING PASS): every slice instance, every slice-to-top group and the
+  top in both modes at SS and FF, and the core clock through the hierarchy,
+  the AXI registers counted as sinks: skew 74.1 ps at SS and 72.4 ps at FF
+  against 100, insertion 517.8 ps at SS against 595.
+- The project's own checks on the routed chip pass: floorplan (173,830
   checks), scan shift through all 56 chains, the RTL's four-state reset, the
-  routed chip's resets from ten start states against the reference model, the
-  SLVT share, and the IR drop of both levels summed per rail (1.059% on VDD
-  and 1.035% on VSS against 2.5%), and idle power (2.56% of full load, at
-  commit ec919a6: four-state simulation had kept the AXI clock at X until the
-  core reset ended, and the check's runs now start every register at 0).
+  routed chip's resets from ten start states against the reference model,
+  the SLVT share, the IR drop of both levels summed per rail (1.060% on VDD
+  and 1.036% on VSS against 2.5%), and idle power (2.55% of full load).
+- `make signoff` ended `14 passed, 0 failed` in 6,059 s (1 hour 41 minutes;
+  the layouts were up to date).
 
-There has been no release run: `SIGNOFF_FLAGS=--release make signoff` waits
-for a top that passes its sign-off. The hand-off notes (`doc/handoff.rst`) give
-run r18's figures.
+## Release 1.0
 
-The rebuild found five faults of the flow, one of the bench and one of the
-idle power check, and fixed them (run record r18):
+Release 1.0 is commit fb183f1, built and signed off by run r19 (run record
+r19). Closed: every target of the table below, at both levels, in both modes
+at SS, TT and FF where the target is timed; the slice's hand-off views
+(`views/dce_slice/`, compared by the slice's sign-off with the ones it builds)
+and the hand-off notes (`doc/handoff.rst`) with run r19's figures.
+
+Open: nothing in `signoff/pending`. No target was left after three attempts:
+the top's slew at SS and its one M3 corner-spacing marker, open after run r18,
+closed in run r19 at the third attempt each (a slew repair on the fresh global
+routes that detailed routing follows, and a fresh route). What stays is listed
+under Known weaknesses below; every figure that touches an SRAM rests on the
+typical-only `fakeram_256x64` view with a 10% derate and is an estimate.
+
+The rebuild (runs r18 and r19) found six faults of the flow, one of the bench
+and one of the idle power check, and fixed them:
 
 - The top's clock stage left the counters' registers at up to 606 ps routed
   (limit 595): the tree builder had built the register tree's upper levels in
@@ -78,7 +76,7 @@ idle power check, and fixed them (run record r18):
 - Flat timing counts the chip's port budgets from the mean over every sink,
   about 10 ps after the top's own registers' mean that the top's sign-off and
   ECO count from, and read -3.1 ps on stripe inputs that the ECO had left at
-  +6.5 ps; the ECO now keeps 15 ps of setup at SS (+5.5 ps flat).
+  +6.5 ps; the ECO now keeps 15 ps of setup at SS (+5.5 ps flat in r18, +6.6 ps in r19).
 - The two make processes of `make signoff` raced on the slice's stamps and ran
   its floorplan stage twice at once; stamps are now written atomically.
 - `make signoff` went on to the top's sign-off after the top's layout had
@@ -89,6 +87,12 @@ idle power check, and fixed them (run record r18):
   (200 slots in 200 cycles, while its register writes took longer): the start
   state shifts the bench's random stream. The bench now withholds the stripe's
   last slot until it has read STATUS, and fails if the stripe has ended.
+- The top's slew at SS broke the limit on 4 pins once routed (r18, worst
+  363.6 ps): the only slew repair ran before the hold sessions, and the
+  sessions judged slew on their incremental global routes, which the fresh
+  route that detailed routing follows lengthened. A slew session now runs on
+  the fresh routes after the hold sessions, with hold checked again after it
+  (r19: worst 309.2 ps at SS routed).
 - The idle power check's full-load window never opened on r18's netlists:
   four-state simulation starts the clock divider, which has no reset, at X,
   so the AXI domain could not be reset before the core reset ended, and its X
@@ -100,30 +104,28 @@ idle power check, and fixed them (run record r18):
 | throughput | 512 pixels per cycle | 512 | bench `test=workload` |
 | chip latency, plus shift | at most 9 cycles | 9 | bench `test=workload` |
 | slice latency, plus shift | at most 7 cycles | 7 | bench `test=workload` |
-| setup at SS, slice | met with extracted parasitics | +10.8 ps (estimate) | r18 |
-| hold at FF, slice | met | +3.2 ps on an SRAM input (estimate) | r18 |
-| setup at SS, top | met | +15.1 ps in func, +838.2 ps in shift (sign-off) | r18 |
-| hold, top | met | +3.2 ps at FF in func, +0.6 ps at FF in shift, +17.0 ps at SS, +11.5 ps at TT | r18 |
-| flat timing, eight instances | met in both modes at SS and FF | every instance and the top pass: inside a slice +10.8 ps setup at SS and +3.2 ps hold at FF; slice to top at least +159.4 ps setup and +45.2 ps hold; the top +5.5 ps setup at SS and +0.1 ps hold at FF | r18 |
+| setup at SS, slice | met with extracted parasitics | +10.8 ps (estimate; the release run's sign-off of r18's slice) | r18, r19 |
+| hold at FF, slice | met | +3.2 ps on an SRAM input (estimate) | r18, r19 |
+| setup at SS, top | met | +15.3 ps in func, +838.1 ps in shift (sign-off) | r19 |
+| hold, top | met | +3.2 ps at FF in func, +1.1 ps at FF in shift (`s_axi_aclk`), +22.5 ps at SS, +13.3 ps at TT | r19 |
+| flat timing, eight instances | met in both modes at SS and FF | every instance and the top pass: inside a slice +10.8 ps setup at SS and +3.2 ps hold at FF; slice to top at least +159.0 ps setup and +45.6 ps hold; the top +6.6 ps setup at SS and +0.1 ps hold at FF | r19 |
 | slice cells | about 24,000 | 23,819 synthesized | r18 |
-| top cells | about 16,000 | 17,708 synthesized; 34,249 cells placed with the tree and repair cells | r18 |
+| top cells | about 16,000 | 17,708 synthesized; 34,434 cells placed with the tree and repair cells | r19 |
 | slice utilization | 53% | 53.95% placed (cells, taps and SRAMs over the core), 55.49% routed | r18 |
-| plain channels | at most 12 um | 9.07 to 9.26 um (r15; the floorplan is unchanged; r18's floorplan check of the routed top: 172,565 checks passed) | r15, r18 |
+| plain channels | at most 12 um | 9.07 to 9.26 um (r15; the floorplan is unchanged; r19's floorplan check of the routed top: 173,830 checks passed) | r15, r19 |
 | slice clock tree | skew 40 ps, pin to sinks about 220 ps | 23.0 ps, 203.9 ps mean at SS | r18 |
-| core clock through the hierarchy | skew 100 ps, insertion 595 ps | skew 83.5 ps at SS and 69.7 ps at FF over every register and SRAM that the core clock reaches, the AXI registers included; insertion 527.2 ps at SS (333.5 ps at FF); flat | r18 |
-| SLVT share | at most 25% of cells, each level and as placed | slice 12.94%, top 0% (34,249 cells: 24,589 RVT, 9,660 LVT), 11.21% as placed (255,937 cells) | r18 |
-| scan chains | at most 1,000 registers | 56 chains of 223 to 959, each flushed on the routed netlists | r18 |
-| idle power | at most 15% of full load | 2.56% (5.638 of 220.632 mW, standard cells, routed netlists with typical parasitics) | r18 |
-| static IR drop | 2.5% per rail over both levels | 1.059% (VDD) and 1.035% (VSS): slice 0.129% and 0.135%, top 0.930% and 0.900% | r18 |
-| slew, top | 320 ps at SS | not met: 4 pins on two nets over, worst 363.6 ps (pending) | r18 |
+| core clock through the hierarchy | skew 100 ps, insertion 595 ps | skew 74.1 ps at SS and 72.4 ps at FF over every register and SRAM that the core clock reaches, the AXI registers included; insertion 517.8 ps at SS (333.0 ps at FF); flat | r19 |
+| SLVT share | at most 25% of cells, each level and as placed | slice 12.94% (r18), top 0% (34,434 cells: 24,767 RVT, 9,667 LVT), 11.20% as placed (256,122 cells) | r19 |
+| scan chains | at most 1,000 registers | 56 chains of 223 to 959, each flushed on the routed netlists | r19 |
+| idle power | at most 15% of full load | 2.55% (5.637 of 220.693 mW, standard cells, routed netlists with typical parasitics) | r19 |
+| static IR drop | 2.5% per rail over both levels | 1.060% (VDD) and 1.036% (VSS): slice 0.129% and 0.135% (r18), top 0.931% and 0.901% (estimate: SRAM power from the sign-off's 2.0 mW each) | r19 |
+| slew, top | 320 ps at SS | 309.2 ps at worst (`_16323_/Y`), 0 pins over at SS, TT and FF in both modes | r19 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 
-What is open is listed in `signoff/pending`, each row with its figure, cause
-and attempts: the top's slew at SS and its one corner-spacing marker (two
-rows: the routing check and DRC). A slot reads one source slot, so two dead
-rows mapped to one spare row are a contract of the fault map (each dead row
-gets its own receiving row), not an open item; a dead pixel that no row reads
-is counted as unrepaired.
+`signoff/pending` is empty. A slot reads one source slot, so two dead rows
+mapped to one spare row are a contract of the fault map (each dead row gets its
+own receiving row), not an open item; a dead pixel that no row reads is counted
+as unrepaired.
 
 Known weaknesses:
 
@@ -149,7 +151,7 @@ Known weaknesses:
   parasitics and came about 10 ps before them routed (r18), so the chip's
   port budgets in flat timing and the top's in its sign-off count from
   references about 10 ps apart. The ECO keeps 15 ps of setup at SS on the top
-  alone to cover it (+5.5 ps flat on the stripe inputs, which read -3.1 ps at
+  alone to cover it (the top +6.6 ps flat in r19; the stripe inputs read -3.1 ps at
   a margin of 5 ps).
 - Below the trunk's first stage the register trees part at once, so 5% OCV
   falls on nearly the whole clock path of any two registers: the stripe pixel
@@ -166,15 +168,21 @@ Known weaknesses:
   cells between RVT and LVT and clock leaves to RVT; a larger miss would need
   cells resized or removed and the nets rerouted, which the flow has no stage
   for (the rerouting ECO of r09b did not converge). Its slew step leaves a
-  net whose driver is LVT already, as on r18's top. A routing ECO on r18's
-  top (run record r18, section Routing ECO) showed why: the detailed router,
-  run on a routed top, works over every worker in each pass (24 minutes for
-  the first) and stopped twice with DRT-1231 on slice pins that the ECO had
-  not touched.
+  net whose driver is LVT already, as on r18's top; slew is therefore
+  repaired before detailed routing, on the fresh global routes. A routing ECO
+  on r18's top (run record r18, section Routing ECO) showed why none follows:
+  the detailed router, run on a routed top, works over every worker in each
+  pass (24 minutes for the first) and stopped twice with DRT-1231 on slice
+  pins that the ECO had not touched.
+- Slew at SS is met with little room: 309.2 ps at worst against 320 ps on
+  r19's routed top. The closing slew session aims at 192 ps (a margin of
+  40%) on the global routes and leaves 70 pins above that, at most 251.8 ps,
+  on slice inputs and the top's output buffers, which it does not repair.
 - The detailed router's last pass can report no marker where sign-off's
   routing check and the DRC deck find one (r18: one M3 corner-spacing
   marker); the router's checker on a gcell grid four times as coarse found it,
-  among about a hundred markers that sign-off does not find.
+  among about a hundred markers that sign-off does not find. r19's route has
+  none; the flow has no step that mends such a marker without a new route.
 - The two-corner hold session after global routing leaves the AXI clocks'
   paths to the one-corner sessions after it (a false path in that session
   alone): with both corners loaded the divided clock's latency mixes them.
@@ -225,8 +233,8 @@ top, and ends with a line `N passed, N failed`.
 then on the top, and then the project's own checks for the targets that the
 sign-off does not measure. Steps that do not read each other's results run side
 by side: the slice's views, sign-off and floorplan check beside the top's layout,
-and the routed chip's simulations and floorplan check beside the top's sign-off.
-It ends with the same kind of line (14 steps). `SIGNOFF_FLAGS=--release make signoff`
+the routed chip's simulations and floorplan check beside the top's sign-off, and
+idle power beside flat timing and the IR sum. It ends with the same kind of line (14 steps). `SIGNOFF_FLAGS=--release make signoff`
 is the release run: both sign-offs apply the release bars. A release compares
 the figures with `runs/signoff.csv` and cannot write them, so figures that
 moved are recorded first with `signoff run ... --record` and committed.
