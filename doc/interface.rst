@@ -217,6 +217,9 @@ A refused COMMAND write gets SLVERR, has no effect and sets STATUS.command_error
    clear_flags        only in the case under any
    =================  ======================================================================
 
+busy and fm_busy are taken from STATUS as a read handshaken at H returns it (core
+values after H - 2).
+
 A COMMAND write with a partial ``s_axi_wstrb`` gets SLVERR and has no effect, but
 does not set command_error. So does a COMMAND write that a core reset cuts. A
 core reset cuts the write whose handshake is at H when the core domain is in
@@ -293,8 +296,7 @@ Meeting requests
    * - START taken while a fault-map command waits or runs
      - waits until the command completes, then the stripe starts
    * - START and a fault-map command written one after the other while idle
-     - carried out in the order of their writes. If both wait while the
-       sequencer is idle, the fault-map command goes first.
+     - carried out in the order of their writes
    * - read and write of one register accepted in the same cycle
      - the read returns the value before the write
    * - read arriving after a write's handshake
@@ -343,10 +345,12 @@ Resets at the ports
      - its data is kept in FM_RDATA_LO and FM_RDATA_HI, which only the core
        reset clears
    * - ``irq`` during and after an AXI reset
-     - low, because the enables are reset to 0
+     - low from the first ``s_axi_aclk`` edge that samples ``s_axi_aresetn``
+       low. The reset returns the enables to 0.
    * - read while the core domain is in reset
-     - OKAY. STATUS reads 0x00000020, and FM_RDATA, the counters, ERROR_ROW and
-       SLOT_COUNT read 0.
+     - OKAY. STATUS reads 0x00000020 from the core values after R + 3 on
+       (after R + 2 it shows core_reset with the flags before the reset), and
+       FM_RDATA, the counters, ERROR_ROW and SLOT_COUNT read 0.
    * - COMMAND write while the core domain is in reset
      - SLVERR, no effect, command_error not set
    * - COMMAND write after ``rst_n`` rises
@@ -367,7 +371,9 @@ Resets at the ports
        cycles instead of one.
    * - ``s_axi_aclk`` in a four-state simulation before the first core reset ends
      - unknown, because the divider has no reset. ``s_axi_aresetn`` must still be
-       low at the first ``s_axi_aclk`` rise after the first core reset ends.
+       low at the first ``s_axi_aclk`` rise after the first core reset ends. A
+       four-state simulation of the netlist needs a second core reset after the
+       first one ends.
 
 The command toggle is reset by the core reset and never by the AXI reset, so
 neither reset alone creates a command. Reset lengths are the specification's

@@ -400,7 +400,9 @@ Register port and counters
 
 The register port holds CTRL, SLOTS and the FM registers in the AXI domain and reads
 status and counters from the core domain. A START takes SLOTS and CTRL.repair_enable
-when it reaches the core. The counters are cleared when a stripe enters OPEN and add
+when it reaches the core. A command keeps the SLOTS, CTRL.repair_enable, FM_ADDR and
+FM_WDATA values of its write, even when an AXI reset clears the registers before the
+command reaches the core. The counters are cleared when a stripe enters OPEN and add
 the ``stat_`` values of all eight slices in RUN and DRAIN only. A slot's status
 passes the inward station register and the counters' input register. Its counts then
 pass the pair, quad and slot sums to the accumulators, and its entry errors pass a
@@ -529,10 +531,10 @@ The core reset takes effect from edge R, the first core edge that samples
    R      ``rst_n`` sampled low by the synchronizer
    R + 1  synchronizer output low
    R + 2  control reset asserted (STATUS.core_reset in the core domain), root gate
-          enables set
-   R + 3  sequencer, loader, counters and flags reset. ``stripe_ready`` falls,
-          STATUS bits 0 to 4, FM_RDATA, the counters, ERROR_ROW and SLOT_COUNT are
-          0, and the slice ``rst_n`` pins fall.
+          enables set, ``stripe_ready`` falls
+   R + 3  sequencer, loader, counters and flags reset. STATUS bits 0 to 4,
+          FM_RDATA, the counters, ERROR_ROW and SLOT_COUNT are 0, and the slice
+          ``rst_n`` pins fall.
    R + 4  slice reset staging register low
    R + 5  slice output registers cleared, so the beam ports read 0
    =====  =========================================================================
@@ -560,7 +562,11 @@ COMMAND writes are accepted from about 10 core cycles after ``rst_n`` rises.
 The AXI reset clears the register port at the first ``s_axi_aclk`` edge that
 samples ``s_axi_aresetn`` low. A registered copy of the pin keeps the port in
 reset for one more edge after the release, so the first access is accepted from
-the second edge that samples the pin high.
+the second edge that samples the pin high. CTRL, SLOTS, FM_ADDR and the FM_WDATA
+registers are reset from that copy, one edge after the rest of the port, so a
+COMMAND write taken before the reset still finds the values of its write when it
+reaches the core. A COMMAND write whose handshake is complete is sent to the core
+even when the edge at which it takes effect samples the pin low.
 
 .. table:: AXI reset
 
@@ -577,10 +583,9 @@ the second edge that samples the pin high.
 although the logic needs 1. When both resets are applied together each must meet
 its own minimum.
 
-The divider has no reset. In silicon it runs from power-up, but in a four-state
-simulation ``s_axi_aclk`` is unknown until the first core reset ends. At power-up
-``s_axi_aresetn`` must therefore still be low at the first ``s_axi_aclk`` rise
-after the first core reset ends.
+The divider has no reset and runs from power-up in silicon. The resets that a
+four-state simulation needs at power-up are given in Organpipe-DCE interface,
+section Resets at the ports.
 
 Test
 ----

@@ -128,6 +128,7 @@ module dce_register_port (
   logic [63:0] fm_wdata_q;
 
   logic in_flight;
+  logic command_waits;
   logic [3:0] write_index;
   logic write_mapped;
   logic write_writable;
@@ -171,6 +172,11 @@ module dce_register_port (
 
   assign in_flight = toggle_q ^ seen_q;
 
+  // A write waits for the echo of an earlier command. While the port sees the core in
+  // reset, the toggle is held cleared and no command is on its way, so the echo of a
+  // toggle that the reset cleared is not waited for.
+  assign command_waits = in_flight && !status_q[CORE_RESET];
+
   // write decode
   assign write_index = awaddr_q[5:2];
   assign write_mapped = (awaddr_q[7:6] == 2'b00) && (awaddr_q[1:0] == 2'b00);
@@ -199,7 +205,7 @@ module dce_register_port (
     end else begin
       case (write_state_q)
         W_IDLE: begin
-          if (awvalid_q && wvalid_q && !in_flight) begin
+          if (awvalid_q && wvalid_q && !command_waits) begin
             awready_q <= 1'b1;
             wready_q <= 1'b1;
             write_state_q <= W_ACCEPT;
@@ -242,12 +248,14 @@ module dce_register_port (
     end
   end
 
-  // Not reset by the AXI reset, which must neither send nor cancel a command.
-  // A core reset clears it while the core follows it, so both sides agree again.
+  // Not reset by the AXI reset, which must neither send nor cancel a command: a
+  // COMMAND write whose handshake was complete is sent at its decide edge even when
+  // that edge samples the AXI reset. A core reset clears it while the core follows
+  // it, so both sides agree again.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       toggle_q <= 1'b0;
-    end else if (axi_reset_n && command_send) begin
+    end else if (command_send) begin
       toggle_q <= ~toggle_q;
     end
   end
@@ -259,8 +267,12 @@ module dce_register_port (
   end
 
   // registers
+  // The AXI reset returns them to their reset values one edge after it clears the
+  // rest of the port, from the registered copy of the pin. A command sent at the
+  // first edge that samples the pin low reaches the core at the next edge, and so
+  // takes the values of its write. No access is accepted in between.
   always_ff @(posedge clk) begin
-    if (!axi_reset_n) begin
+    if (!reset_n_q) begin
       ctrl_q <= 3'b001;
       slots_q <= '0;
       fm_address_q <= '0;

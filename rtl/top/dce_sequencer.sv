@@ -1,6 +1,7 @@
 module dce_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ready_rst_n,
   input  logic        start_request,
   input  logic [23:0] slots,
   input  logic        repair_request,
@@ -97,6 +98,12 @@ module dce_sequencer (
           end
         end
       endcase
+      // stripe_ready falls at the edge at which the control reset asserts, one edge
+      // ahead of the rest of the sequencer, so that the stripe port accepts no slot at
+      // the edge at which the input stage behind it is reset.
+      if (!ready_rst_n) begin
+        ready_q <= 1'b0;
+      end
     end
   end
 

@@ -282,6 +282,7 @@ module dce_top
   dce_sequencer u_sequencer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .ready_rst_n(sync_rst_n),
     .start_request(start_request),
     .slots(slots),
     .repair_request(repair_request),
