@@ -8,9 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # shift mode
 # test_mode is high for the whole scan session, so the clock gates stay open.
 set_case_analysis 1 [get_ports test_mode]
-# This mode times the chains alone, so scan_en is held high. Capture edges run on core_clk
-# with scan_en low and are timed in functional mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, as in the chip's shift constraints: it switches between the shift and
+# capture edges of scan_clk, so its paths to the SE pins of the scan flops are timed here, and
+# the paths through both the SI and the D pins.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -30,9 +30,10 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-# scan chains
-set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# scan ports
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 3000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

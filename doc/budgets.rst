@@ -87,17 +87,20 @@ Scan ports in functional mode
    take the station budget, so that no port is left without a delay.
 
 Static inputs
-   ``test_mode`` and ``scan_en`` are held by case analysis, 0 in ``func`` and 1
-   in ``shift``. ``test_mode`` opens the clock gates only for a scan session, and
-   ``scan_en`` is low whenever functional traffic runs. The flow itself leaves
+   ``test_mode`` is held by case analysis, 0 in ``func`` and 1 in ``shift``, and
+   opens the clock gates only for a scan session. ``scan_en`` is held at 0 in
+   ``func``, because it is low whenever functional traffic runs. In ``shift`` it
+   is free, as it switches between the shift and capture edges, and is timed to
+   the SE pins of the scan flops with the shift budget. The flow itself leaves
    ``scan_en`` free and times it with the station budget, so that hold repair
-   also covers the shift paths from QN to SI.
+   also covers the shift paths from QN to SI and the SE pins.
 
 .. table:: Shift port budgets
 
    =====================  =========  ====  ===  =====
    ports                  direction  max   min  slice
    =====================  =========  ====  ===  =====
+   ``scan_en``            input      3000  0    6975
    ``scan_in``            input      3000  0    6975
    ``scan_out``           output     3000  0    6975
    every other port       both       3000  0    6975

@@ -61,8 +61,14 @@ they source no other file. What they assume:
 - On-chip variation of 5% on cells and wires, early and late; 25 ps setup and
   8 ps hold uncertainty.
 - The SRAM has a typical view only, used at every corner with a 10% derate.
-- ``test_mode`` and ``scan_en`` are held by case analysis: 0 in ``func``, 1 in
-  ``shift``.
+- ``test_mode`` is held by case analysis, 0 in ``func`` and 1 in ``shift``.
+  ``scan_en`` is held at 0 in ``func`` and is free in ``shift``, where it is an
+  input with the shift budget and its paths to the SE pins of the scan flops
+  are timed for setup and hold.
+- The timing views carry the setup and hold arcs of ``scan_en`` to ``clk``, since
+  they are written from the functional constraints with ``scan_en`` free. The
+  top's shift constraints time those arcs, and its functional constraints hold
+  ``scan_en`` at 0, which leaves them untimed there.
 
 .. table:: Functional port budgets (ps outside the slice), each changed once
 

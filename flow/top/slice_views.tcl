@@ -34,6 +34,17 @@ proc set_driving_cell {args} {
 }
 read_sdc $::env(SLICE_SDC)
 
+# scan enable
+# One view serves both of the top's modes, so scan_en is left free here and its setup and hold
+# arcs to clk come into the view, with the station budget of the scan ports. The top's shift
+# constraints leave scan_en free and time those arcs; its functional constraints hold scan_en
+# at 0, which leaves them untimed there.
+unset_case_analysis [get_ports scan_en]
+source /opt/signoff/sdc.tcl
+set view_outside [at_mean_arrival core_clk]
+set_input_delay {*}$view_outside -max 300 [get_ports scan_en]
+set_input_delay {*}$view_outside -min 0 [get_ports scan_en]
+
 # parasitics and clock by stage
 # A database from the tree onwards has a built clock, and a routed one its own SPEF beside it.
 # The clock is propagated before the estimate, which leaves the nets of an ideal clock out.
