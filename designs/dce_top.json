@@ -60,8 +60,8 @@
       "+test=shifts +seed=3",
       "+test=errors +seed=4",
       "+test=fmap +seed=5",
-      "+test=resets +seed=6",
-      "+test=transfer_resets +seed=7",
+      "+test=resets,write_ready_reset,ready_reset +seed=6",
+      "+test=transfer_resets,axi_reset_command +seed=7",
       "+test=gaps +seed=8",
       "+test=commands +seed=9",
       "+test=random +seed=10",

@@ -201,6 +201,14 @@ module dce_top_tb;
   bit aresetn_history [HISTORY];
   int last_rise_cycle = 0;
 
+  // stripe_ready after each core edge and stripe_valid driven for the next one, so a slot is
+  // accepted at edge c + 1 when both are set for c; the first s_axi_aclk rise of each AXI reset
+  // that samples s_axi_aresetn low
+  bit ready_history [HISTORY];
+  bit valid_history [HISTORY];
+  bit aresetn_last_rise = 1;
+  int axi_reset_sampled = -1;
+
   // core reset control, owned by the core-cycle process; R is the first core edge that samples
   // rst_n low, s the synchronizer's release
   int core_reset_hold = 24;
@@ -421,8 +429,12 @@ module dce_top_tb;
 
     aclk_history[cycle % HISTORY] = snap_aclk;
     aresetn_history[cycle % HISTORY] = pin_aresetn;
-    if (snap_aclk && !aclk_history[(cycle - 1) % HISTORY])
+    if (snap_aclk && !aclk_history[(cycle - 1) % HISTORY]) begin
       last_rise_cycle = cycle;
+      if (!pin_aresetn && aresetn_last_rise)
+        axi_reset_sampled = cycle;
+      aresetn_last_rise = pin_aresetn;
+    end
   endfunction
 
   function automatic bit axi_rises_at(int edge_cycle);
@@ -745,7 +757,7 @@ module dce_top_tb;
     endcase
   endfunction
 
-  // a COMMAND write whose response an AXI reset dropped: the flags are not judged until a core reset
+  // a COMMAND write whose response was not seen: the flags are not judged until a core reset
   function automatic void command_lost(int h);
 
     span_t span;
@@ -759,6 +771,40 @@ module dce_top_tb;
         span.to = core_resets[i].from + 3;
     unknown_spans.push_back(span);
     note($sformatf("COMMAND write with its handshake at cycle %0d lost its response, flags unjudged to a core reset", h));
+  endfunction
+
+  // An AXI reset after the handshake drops only the response. The command is sent at H + 2, even
+  // when that edge samples the reset, and reaches the core at H + 4 with the SLOTS, CTRL and FM
+  // values of its write. Its refusal is judged from the STATUS sample at H and SLOTS, as the
+  // register port decides it. Returns the response that it would have had, or ABORTED when the
+  // flags are not known.
+  function automatic int command_dropped(bit [3:0] bits, int h, int slots);
+
+    int x;
+    int response = OKAY;
+    bit [5:0] status;
+    if (!checking || command_cut(h) || bits == 4'h0) begin
+      write_inflight = NEVER;
+      return ABORTED;
+    end
+    x = hold_load_before(h) - 1;
+    if ((bits & (bits - 4'h1)) != 4'h0)
+      response = SLVERR;
+    else if (bits[0] || bits[1] || bits[2]) begin
+      if (x < 0 || !flags_known(x)) begin
+        command_lost(h);
+        return ABORTED;
+      end
+      status = status_at(x);
+      if (bits[0] && (status[STATUS_BUSY] || slots == 0))
+        response = SLVERR;
+      if ((bits[1] || bits[2]) && status[STATUS_FM_BUSY])
+        response = SLVERR;
+    end
+    note($sformatf("COMMAND write of %0h with its handshake at cycle %0d lost its response to an AXI reset, %0s in the core",
+                   bits, h, response == OKAY ? "carried out" : "refused"));
+    command_outcome(bits, response, h);
+    return response;
   endfunction
 
   // bvalid at the first s_axi_aclk rise after the handshake (H + 2); for a COMMAND write that carries
@@ -1083,9 +1129,9 @@ module dce_top_tb;
     ready = stripe_ready;
     start = ready && !ready_previous;
 
-    // ready protocol; a core reset takes stripe_ready low at exactly R + 3
+    // ready protocol; a core reset takes stripe_ready low at exactly R + 2
     if (checking) begin
-      if (reset_window && reset_assert_edge >= 0 && cycle >= reset_assert_edge + 3 && ready)
+      if (reset_window && reset_assert_edge >= 0 && cycle >= reset_assert_edge + 2 && ready)
         fail($sformatf("stripe_ready high at R + %0d of a core reset", cycle - reset_assert_edge));
       if (start) begin
         if (start_tokens.size() == 0)
@@ -1116,8 +1162,8 @@ module dce_top_tb;
       if (!ready && ready_previous) begin
         if (accepted != stripe_target && !reset_window)
           fail($sformatf("stripe_ready fell after %0d of %0d slots", accepted, stripe_target));
-        if (accepted != stripe_target && reset_window && reset_assert_edge >= 0 && cycle != reset_assert_edge + 3)
-          fail($sformatf("stripe_ready fell at R + %0d of a core reset, expected R + 3", cycle - reset_assert_edge));
+        if (accepted != stripe_target && reset_window && reset_assert_edge >= 0 && cycle != reset_assert_edge + 2)
+          fail($sformatf("stripe_ready fell at R + %0d of a core reset, expected R + 2", cycle - reset_assert_edge));
         if (accepted == stripe_target)
           stripe_ended(cycle);
         stripe_running = 0;
@@ -1154,6 +1200,8 @@ module dce_top_tb;
     stripe_valid = valid;
     stripe_row = row;
     stripe_pixels = pixels;
+    ready_history[cycle % HISTORY] = ready;
+    valid_history[cycle % HISTORY] = valid;
     if (valid && ready && stripe_running) begin
       accepted++;
       accepted_cycles.push_back(cycle);
@@ -1544,6 +1592,7 @@ module dce_top_tb;
   int write_response_cycle = 0;
   int read_accept_cycle = 0;
   int write_handshake_edge = 0;
+  int write_raise_edge = 0;
   int read_handshake_edge = 0;
   bit axi_abort = 0;
 
@@ -1569,6 +1618,9 @@ module dce_top_tb;
     int b_wait;
     int guard = 0;
     int token = 0;
+    int raise = 0;
+    int handshake_slots;
+    int dropped;
 
     response = ABORTED;
     if (align)
@@ -1603,6 +1655,7 @@ module dce_top_tb;
         presented = 1;
         write_presents++;
         write_present_cycle = cycle;
+        raise = cycle + 1;
       end
       axi_edge();
       if (!s_axi_aresetn || axi_abort) begin
@@ -1631,7 +1684,9 @@ module dce_top_tb;
     write_accept_cycle = cycle;
     write_handshake_edge = cycle + 1;
     release_cycle = reset_window ? -1 : core_release_cycle;
+    write_raise_edge = raise;
     write_accepts++;
+    handshake_slots = slots_register;
     if (address == REG_COMMAND && data[3:0] == COMMAND_START[3:0] && strobe == 4'hF) begin
       token = next_token++;
       start_tokens.push_back(token);
@@ -1655,9 +1710,16 @@ module dce_top_tb;
       else
         b_wait--;
       axi_edge();
+      if (guard == 0)
+        check_write_ready(address, raise, write_handshake_edge);
       if (!s_axi_aresetn || axi_abort) begin
-        if (strobe == 4'hF && address == REG_COMMAND)
-          command_lost(write_handshake_edge);
+        if (strobe == 4'hF && address == REG_COMMAND) begin
+          dropped = command_dropped(data[3:0], write_handshake_edge, handshake_slots);
+          if (dropped == SLVERR && last_start_issue_cycle >= start_issue && data[0])
+            last_start_issue_cycle = start_issue;
+          if (token != 0 && dropped == SLVERR)
+            drop_token(token);
+        end
         axi_drop();
         return;
       end
@@ -1689,17 +1751,41 @@ module dce_top_tb;
       last_start_issue_cycle = start_issue;
 
     // a refused START must not have started anything
-    if (token != 0 && response != OKAY) begin
-      foreach (consumed_tokens[i])
-        if (consumed_tokens[i] == token)
-          fail("a START answered with SLVERR started a stripe");
-      foreach (start_tokens[i])
-        if (start_tokens[i] == token) begin
-          start_tokens.delete(i);
-          break;
-        end
-    end
+    if (token != 0 && response != OKAY)
+      drop_token(token);
   endtask
+
+  function automatic void drop_token(int token);
+
+    foreach (consumed_tokens[i])
+      if (consumed_tokens[i] == token)
+        fail("a START answered with SLVERR started a stripe");
+    foreach (start_tokens[i])
+      if (start_tokens[i] == token) begin
+        start_tokens.delete(i);
+        break;
+      end
+  endfunction
+
+  // AW and W ready are asserted in the second s_axi_aclk cycle after both valids are high, so the
+  // handshake is at the third rise after the edge that raised the later valid; a core reset does
+  // not delay it. Not judged where the AXI reset was sampled low.
+  function automatic void check_write_ready(bit [7:0] address, int raise, int h);
+
+    int expected;
+    if (!checking || raise <= 0)
+      return;
+    for (int edge_cycle = raise - 2; edge_cycle <= h; edge_cycle++)
+      if (!aresetn_history[edge_cycle % HISTORY])
+        return;
+    expected = rise_number(raise, 3);
+    if (expected < 0)
+      return;
+    exact_edge_checks++;
+    if (h != expected)
+      fail($sformatf("write to %02h had its handshake %0d core edges after its valids (R + %0d of the last core reset), expected %0d",
+                     address, h - raise, edge_from_reset(raise), expected - raise));
+  endfunction
 
   task automatic axi_read_engine(input bit [7:0] address, output bit [31:0] data, output int response, input bit align);
 
@@ -2253,6 +2339,12 @@ module dce_top_tb;
   static task axi_reset(int edges);
     axi_edge();
     #1ps;
+    axi_reset_now(edges);
+  endtask
+
+  // the pin falls after the coming core edge, so the next s_axi_aclk rise but one samples it low
+  // when called just after a rise
+  static task axi_reset_now(int edges);
     axi_drop();
     s_axi_aresetn = 0;
     note($sformatf("s_axi_aresetn low after cycle %0d for %0d edges", cycle, edges));
@@ -2953,6 +3045,9 @@ module dce_top_tb;
     bit [31:0] data;
     int response;
     int write_response;
+    int accepts;
+    int handshake;
+    bit taken;
     int row;
     bit [63:0] old_word;
     bit [63:0] new_word;
@@ -3064,6 +3159,7 @@ module dce_top_tb;
       write_expect(REG_FM_WDATA_LO, new_word[31:0]);
       write_expect(REG_FM_WDATA_HI, new_word[63:32]);
       fm_cache_valid = 0;
+      accepts = write_accepts;
       fork
         axi_write(REG_COMMAND, COMMAND_FM_WRITE, 4'hF, write_response);
         begin
@@ -3074,15 +3170,24 @@ module dce_top_tb;
             axi_reset(AXI_RESET_CYCLES);
         end
       join
+      taken = write_accepts != accepts;
+      handshake = write_handshake_edge;
       if (which == 0)
         wait_core_released();
       wait_cycles(4);
       wait_fm_idle();
-      fm_word_unknown = 1;
+
+      // the AXI reset alone cancels no write whose handshake was complete
+      if (which == 1 && taken)
+        model.write_map(3, 0, row, new_word);
+      fm_word_unknown = which == 0;
       fm_access(0, 3, 0, row, 0, seen);
       fm_word_unknown = 0;
-      if (seen != old_word && seen != new_word)
+      if (which == 0 && seen != old_word && seen != new_word)
         fail($sformatf("loader write cut by a reset left %016h, neither %016h nor %016h", seen, old_word, new_word));
+      if (which == 1 && seen != (taken ? new_word : old_word))
+        fail($sformatf("loader write met by an AXI reset %0s its handshake left %016h, expected %016h (handshake at %0d, reset first sampled at %0d)",
+                       taken ? "after" : "before", seen, taken ? new_word : old_word, handshake, axi_reset_sampled));
       model.write_map(3, 0, row, seen);
       scenario_mask[3][row] = seen;
       fm_write(3, 1, row, seal(seen, scenario_field[3][row]));
@@ -3771,10 +3876,240 @@ module dce_top_tb;
     set_ctrl(3'b001);
   endtask
 
+  // a COMMAND write whose response is dropped by an AXI reset first sampled at H + delay
+  static task reset_after_command(bit [31:0] command, int delay);
+    int accepts;
+    int response;
+    int handshake = 0;
+    accepts = write_accepts;
+    fixed_timing = 1;
+    fork
+      axi_write(REG_COMMAND, command, 4'hF, response);
+      begin
+        wait (write_accepts != accepts);
+        handshake = write_handshake_edge;
+        repeat (delay / 2 - 1)
+          axi_edge();
+        #1ps;
+        axi_reset_now(AXI_RESET_CYCLES);
+      end
+    join
+    fixed_timing = 0;
+    if (response != ABORTED || axi_reset_sampled != handshake + delay)
+      fail($sformatf("COMMAND write of %08h meant to meet an AXI reset at H + %0d: response %0d, reset first sampled at H + %0d",
+                     command, delay, response, axi_reset_sampled - handshake));
+  endtask
+
+  // START, a refused command, clear_flags, a loader write and a loader read, each losing its
+  // response to an AXI reset; the registers are back at their reset values before the command
+  // reaches the core, which must still get the values of the write
+  static task axi_reset_commands(int delay, bit [63:0] guard_word);
+    bit [31:0] status;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [63:0] word;
+    bit [63:0] seen;
+    int started;
+
+    note($sformatf("commands whose responses AXI resets at H + %0d drop, cycle %0d", delay, cycle));
+
+    // START of 5 slots in bypass
+    set_ctrl(3'b000);
+    write_expect(REG_SLOTS, 5);
+    clear_flags();
+    build_plan(5, 0, 50);
+    started = stripes_started;
+    reset_after_command(COMMAND_START, delay);
+    read_expect(REG_CTRL, 32'h1);
+    read_expect(REG_SLOTS, 32'h0);
+    wait_cycles(8);
+    if (stripes_started == started)
+      fail($sformatf("START whose response an AXI reset at H + %0d dropped started no stripe", delay));
+    else begin
+      wait_stripe_done(status);
+      check_counters(status);
+      read_register(REG_SLOT_COUNT, low);
+      read_register(REG_DEAD_COUNT, high);
+      if (low != 5 || high != 0)
+        fail($sformatf("stripe of a START whose response an AXI reset at H + %0d dropped: SLOT_COUNT %0d, DEAD_COUNT %0d, expected 5 and 0 (bypass)",
+                       delay, low, high));
+    end
+
+    // done set by a stripe of its own, so that the commands below are judged apart from the START
+    build_plan(5, 0, 50);
+    run_plan(0);
+
+    // two command bits are refused, and done stays
+    reset_after_command(COMMAND_START | COMMAND_CLEAR, delay);
+    status_read(status);
+    if (status[5:0] != 6'h14)
+      fail($sformatf("STATUS %08h after COMMAND 9 whose response an AXI reset at H + %0d dropped, expected 00000014", status, delay));
+
+    // clear_flags
+    reset_after_command(COMMAND_CLEAR, delay);
+    status_read(status);
+    if (status[5:0] != 6'h00)
+      fail($sformatf("STATUS %08h after clear_flags whose response an AXI reset at H + %0d dropped, expected 00000000", status, delay));
+
+    // loader write to slice 5, field word, row 200
+    word = ~model.read_map(5, 1, 8'd200);
+    write_expect(REG_FM_ADDR, {20'b0, 3'd5, 1'b1, 8'd200});
+    write_expect(REG_FM_WDATA_LO, word[31:0]);
+    write_expect(REG_FM_WDATA_HI, word[63:32]);
+    fm_cache_valid = 0;
+    reset_after_command(COMMAND_FM_WRITE, delay);
+    queue_map_write(5, 1, 8'd200, word);
+    wait_fm_idle();
+    fm_access(0, 5, 1, 8'd200, 0, seen);
+    if (seen != word)
+      fail($sformatf("loader write whose response an AXI reset at H + %0d dropped left slice 5 field row 200 at %016h, expected %016h",
+                     delay, seen, word));
+    fm_access(0, 0, 0, 8'd0, 0, seen);
+    if (seen != guard_word)
+      fail($sformatf("slice 0 mask row 0 reads %016h after a loader write whose response an AXI reset at H + %0d dropped, expected %016h",
+                     seen, delay, guard_word));
+
+    // loader read of slice 6, mask word, row 201, with FM_RDATA holding another word
+    word = model.read_map(6, 0, 8'd201);
+    write_expect(REG_FM_ADDR, {20'b0, 3'd6, 1'b0, 8'd201});
+    fm_cache_valid = 0;
+    reset_after_command(COMMAND_FM_READ, delay);
+    wait_fm_idle();
+    read_register(REG_FM_RDATA_LO, low);
+    read_register(REG_FM_RDATA_HI, high);
+    if ({high, low} != word)
+      fail($sformatf("FM_RDATA %016h after a loader read whose response an AXI reset at H + %0d dropped, expected %016h of slice 6 mask row 201",
+                     {high, low}, delay, word));
+  endtask
+
+  static task test_axi_reset_command();
+    bit [63:0] guard_word = 64'hC3A5_0F96_5A3C_E187;
+    set_entry(100, '1, {$urandom, $urandom} | 64'h1111_1111_1111_1111, 0, 101);
+    set_entry(101, '1, {$urandom, $urandom} | 64'h8888_8888_8888_8888, 0, 100);
+    rows_in_use = '{100, 101};
+    fm_write(0, 0, 8'd0, guard_word);
+    fm_write(5, 1, 8'd200, {$urandom, $urandom});
+    fm_write(6, 0, 8'd201, {$urandom, $urandom});
+    idle_valid_percent = 100;
+    first_slot_gap = 0;
+    gap_percent = 0;
+    for (int delay = 2; delay <= 4; delay += 2)
+      axi_reset_commands(delay, guard_word);
+    set_ctrl(3'b001);
+    run_stripe(20, 40, 40);
+    idle_valid_percent = 50;
+  endtask
+
+  // a SLOTS write whose valids rise at R + 2 to R + 5 of a core reset, after an odd and an even number
+  // of commands since the last core reset; its handshake is 6 core edges after the valids
+  static task test_write_ready_reset();
+    int offsets [$] = '{2, 3, 4, 5};
+    int raise;
+    int reset_edge;
+    int response;
+    bit [31:0] value;
+
+    // each round counts its commands from a core reset of its own
+    core_reset(CORE_RESET_CYCLES);
+    wait_core_released();
+    wait_cycles(12);
+    for (int commands = 1; commands <= 2; commands++)
+      foreach (offsets[i]) begin
+        repeat (commands)
+          write_expect(REG_COMMAND, COMMAND_CLEAR);
+        value = 32'(100 * commands + offsets[i]);
+        raise = rise_after(cycle + 24);
+        reset_edge = raise - offsets[i];
+        response = ABORTED;
+        fixed_timing = 1;
+        fork
+          core_reset_at(reset_edge);
+          begin
+            while (cycle + 3 < raise)
+              axi_edge();
+            axi_write(REG_SLOTS, value, 4'hF, response);
+          end
+        join
+        fixed_timing = 0;
+        if (reset_assert_edge != reset_edge || write_raise_edge != raise)
+          fail($sformatf("core reset meant for edge %0d first sampled at %0d, SLOTS valids meant for %0d raised at %0d",
+                         reset_edge, reset_assert_edge, raise, write_raise_edge));
+        else if (response != OKAY || write_handshake_edge - raise != 6)
+          fail($sformatf("SLOTS write with its valids at R + %0d of a core reset, %0d commands since the last: handshake %0d core edges after the valids, response %0d, expected 6 and OKAY",
+                         offsets[i], commands, write_handshake_edge - raise, response));
+        slots_register = value;
+        wait_core_released();
+        wait_cycles(12);
+        read_expect(REG_SLOTS, value);
+      end
+    read_expect(REG_STATUS, 32'h0, 32'h3F);
+    run_stripe(20, 40, 40);
+  endtask
+
+  // a core reset in RUN with stripe_valid high in every cycle: stripe_ready is high up to R + 1 and
+  // low from R + 2, so slots are accepted at R + 1 and R + 2 and none at R + 3
+  static task test_ready_reset();
+    int offsets [$] = '{1, 2, 3, 4, 40, 41};
+    int reset_edge;
+    int rise;
+    int accepts;
+    bit [31:0] status;
+
+    shift_choices = '{2, 4, 8, 16};
+    make_scenario(8, 0);
+    load_scenario();
+    idle_valid_percent = 100;
+    first_slot_gap = 0;
+    gap_percent = 0;
+    foreach (offsets[i]) begin
+      build_plan(100, 40, 40);
+      if (slots_register != 100)
+        write_expect(REG_SLOTS, 100);
+      clear_flags();
+      accepts = write_accepts;
+      reset_edge = -1;
+      fixed_timing = 1;
+      fork
+        write_expect(REG_COMMAND, COMMAND_START);
+        begin
+          wait (write_accepts != accepts);
+          reset_edge = write_handshake_edge + 7 + offsets[i];
+          core_reset_at(reset_edge);
+        end
+      join
+      fixed_timing = 0;
+      rise = ready_rise_cycle;
+      wait_core_released();
+      if (reset_assert_edge != reset_edge || rise != reset_edge - offsets[i])
+        fail($sformatf("core reset meant for %0d edges after stripe_ready rose came %0d edges after it",
+                       offsets[i], reset_assert_edge - rise));
+      else begin
+        for (int c = rise; c <= reset_edge + 1; c++)
+          if (!ready_history[c % HISTORY] || !valid_history[c % HISTORY]) begin
+            fail($sformatf("stripe_ready %0b, stripe_valid %0b after R + %0d of a core reset in RUN, expected both high up to R + 1",
+                           ready_history[c % HISTORY], valid_history[c % HISTORY], c - reset_edge));
+            break;
+          end
+        if (ready_history[(reset_edge + 2) % HISTORY])
+          fail($sformatf("stripe_ready high after R + 2 of a core reset %0d edges after it rose, expected low", offsets[i]));
+        if (ready_history[(reset_edge + 2) % HISTORY] && valid_history[(reset_edge + 2) % HISTORY])
+          fail($sformatf("slot accepted at R + 3 of a core reset %0d edges after stripe_ready rose", offsets[i]));
+      end
+      wait_cycles(12);
+    end
+    status_read(status);
+    if (status[5:0] != 6'h00)
+      fail($sformatf("STATUS %08h after stripes abandoned by core resets, expected 00000000", status));
+    run_stripe(40, 40, 40);
+    idle_valid_percent = 50;
+  endtask
+
   endclass
 
   // main
   initial begin
+    string tests [$];
+    int from = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -3783,19 +4118,30 @@ module dce_top_tb;
       out_index[k] = 0;
     shift_choices = '{2, 4, 6, 8, 10, 12, 16, 20, 32, 64, 100, 128, 256, 300, 510, 512, 0};
     bench::power_up();
-    case (test_name)
-      "workload": bench::test_workload();
-      "collisions": bench::test_collisions();
-      "shifts": bench::test_shifts();
-      "errors": bench::test_errors();
-      "fmap": bench::test_fmap();
-      "resets": bench::test_resets();
-      "transfer_resets": bench::test_transfer_resets();
-      "gaps": bench::test_gaps();
-      "commands": bench::test_commands();
-      "random": bench::test_random();
-      default: fail($sformatf("unknown test %0s", test_name));
-    endcase
+
+    // +test names one test, or several separated by commas that run in that order
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (tests[i])
+      case (tests[i])
+        "workload": bench::test_workload();
+        "collisions": bench::test_collisions();
+        "shifts": bench::test_shifts();
+        "errors": bench::test_errors();
+        "fmap": bench::test_fmap();
+        "resets": bench::test_resets();
+        "transfer_resets": bench::test_transfer_resets();
+        "gaps": bench::test_gaps();
+        "commands": bench::test_commands();
+        "random": bench::test_random();
+        "axi_reset_command": bench::test_axi_reset_command();
+        "write_ready_reset": bench::test_write_ready_reset();
+        "ready_reset": bench::test_ready_reset();
+        default: fail($sformatf("unknown test %0s", tests[i]));
+      endcase
     wait_cycles(20);
     finish_bench();
   end
