@@ -51,8 +51,8 @@ lane() {
 }
 
 slice_lane() {
-  # the slice's hand-off views, which the slice's sign-off compares with the committed ones (run r18)
-  step slice_handoff make slice-handoff HANDOFF_RUN=r18
+  # the slice's hand-off views, which the slice's sign-off compares with the committed ones (run r20)
+  step slice_handoff make slice-handoff HANDOFF_RUN=r20
   # slice first: the top's check of levels reads the slice's report
   step slice_signoff signoff run signoff/dce_slice.toml -j "$((jobs / 2))" --out build/signoff/dce_slice "${flags[@]}"
   # utilization is judged at placement (3_place.odb); the check prints the routed figure beside it

@@ -135,7 +135,7 @@ top = "dce_slice_tb"
 files = ["model/dce_model.sv", "tb/dce_slice_tb.sv"]
 plusargs = ["+test=random +seed=1", "+test=resets +seed=2", "+test=resets +seed=3", "+test=random +seed=4 +stripes=40"]
 
-# hand-off views of run r18, as make slice-handoff writes them
+# hand-off views of run r20, as make slice-handoff writes them
 [[rebuilt]]
 committed = "views/dce_slice/*.lef"
 built = "build/handoff/dce_slice/*.lef"

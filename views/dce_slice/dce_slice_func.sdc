@@ -1,4 +1,4 @@
-# written by make slice-handoff (flow/slice/handoff_sdc.tcl), run r18
+# written by make slice-handoff (flow/slice/handoff_sdc.tcl), run r20
 # mode func, read from constraints/dce_slice.sdc at SS
 # port budgets from constraints/dce_slice_budgets.tcl, frozen after the one rebudget (Slice budgets and floorplan, Port budgets)
 # input and output delays count from the named register's clock pin, as the budgets count

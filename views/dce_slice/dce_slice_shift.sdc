@@ -1,4 +1,4 @@
-# written by make slice-handoff (flow/slice/handoff_sdc.tcl), run r18
+# written by make slice-handoff (flow/slice/handoff_sdc.tcl), run r20
 # mode shift, read from constraints/dce_slice_shift.sdc at SS
 # port budgets from constraints/dce_slice_shift.sdc (Slice budgets and floorplan, Port budgets)
 # input and output delays count from the named register's clock pin, as the budgets count
@@ -696,6 +696,8 @@ set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference
 set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_staging.staging_pixels[19]$_DFF_P_/CLK}] [get_ports {in_valid}]
 set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_staging.staging_pixels[19]$_DFF_P_/CLK}] [get_ports {rst_n}]
 set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_staging.staging_pixels[19]$_DFF_P_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_staging.staging_pixels[19]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_staging.staging_pixels[19]$_DFF_P_/CLK}] [get_ports {scan_en}]
 set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_staging.staging_pixels[19]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_staging.staging_pixels[19]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_staging.staging_pixels[19]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
@@ -2138,7 +2140,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[2]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[1]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[0]}]
-set_case_analysis 1 [get_ports {scan_en}]
 set_case_analysis 1 [get_ports {test_mode}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
