@@ -10,13 +10,13 @@ dce_slice,cell_area_um2,3856.99
 dce_slice,core_area_um2,19830.7
 dce_slice,die_area_um2,20481.1
 dce_slice,excepted_endpoints,0
-dce_slice,exceptions,4
+dce_slice,exceptions,3
 dce_slice,hold_slack_ns,0.003175
 dce_slice,period_ns,0.889
 dce_slice,power_mw,24.1696
 dce_slice,setup_slack_ns,0.010761
 dce_slice,synth_cells,23819
-dce_slice,timed_endpoints,19966
+dce_slice,timed_endpoints,24421
 dce_slice,wire_length_um,285452
 dce_top,bench_idle_end_ns,19384
 dce_top,bench_idle_start_ns,19028
