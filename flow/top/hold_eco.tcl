@@ -114,6 +114,52 @@ if {[llength $corners] > 1} {
   }
 }
 
+# divider to AXI clock root
+# The divider's register drives the AXI clock through the scan bypass mux, and it can also end a
+# scan chain. Run r20's sessions put three hold cells and a slew buffer on its output net for the
+# chain's path to scan_out[55], in front of the mux as well, and the routed AXI registers then
+# came 150 ps after the core registers at SS. The nets from the register to the clock's root cell
+# are left alone, so the chain's hold cells go on the nets after them.
+proc divider_nets {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[string match {u_clock_divider.divide_q*} [$inst getName]]} {
+    return [list [$net getName]]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  set nets {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend nets {*}[divider_nets $input [expr {$depth - 1}]]
+    }
+  }
+  if {[llength $nets]} {
+    lappend nets [$net getName]
+  }
+  return $nets
+}
+set clock_root [[ord::get_db_block] findITerm u_clock_divider.u_clock_out/A]
+if {$clock_root eq "NULL"} {
+  puts "hold_eco: no u_clock_divider.u_clock_out/A"
+  exit 1
+}
+set divider_path [lsort -unique [divider_nets $clock_root 3]]
+if {![llength $divider_path]} {
+  puts "hold_eco: no path from the divider's register to the AXI clock's root"
+  exit 1
+}
+set_dont_touch [get_nets $divider_path]
+puts "hold_eco: divider nets left alone: $divider_path"
+
 proc slack_line {label} {
   puts [format "hold_eco %s %s %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
     $::mode $::corner $::step $label [worst_slack -max] [total_negative_slack -max] \
