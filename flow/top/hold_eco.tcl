@@ -116,10 +116,13 @@ if {[llength $corners] > 1} {
 
 # divider to AXI clock root
 # The divider's register drives the AXI clock through the scan bypass mux, and it can also end a
-# scan chain. Run r20's sessions put three hold cells and a slew buffer on its output net for the
+# scan chain. Run r20a's sessions put three hold cells and a slew buffer on its output net for the
 # chain's path to scan_out[55], in front of the mux as well, and the routed AXI registers then
 # came 150 ps after the core registers at SS. The nets from the register to the clock's root cell
-# are left alone, so the chain's hold cells go on the nets after them.
+# are left alone, so the chain's hold cells go on the nets after them. Left alone with the chain
+# on it, the output net still carried the wire to the south pin (20.7 fF, 131 ps at SS in run
+# r20b), so the design step first gives every load of that net that is neither on the clock's
+# way nor the register's own toggle a buffer beside the register.
 proc divider_nets {iterm depth} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -156,6 +159,50 @@ set divider_path [lsort -unique [divider_nets $clock_root 3]]
 if {![llength $divider_path]} {
   puts "hold_eco: no path from the divider's register to the AXI clock's root"
   exit 1
+}
+proc divider_isolate {path} {
+  set block [ord::get_db_block]
+  foreach name $path {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {[string match {u_clock_divider.divide_q*} [[$driver getInst] getName]]} {
+      break
+    }
+  }
+  set register [$driver getInst]
+  set toggle [[$register findITerm D] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set keep 0
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set load_net [$output getNet]
+        if {$load_net eq $toggle || [$load_net getName] in $path} {
+          set keep 1
+        }
+      }
+    }
+    if {!$keep} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![llength $loads]} {
+    return
+  }
+  set micron [$block getDbUnitsPerMicron]
+  lassign [$register getLocation] x y
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name divider_branch -net_name divider_branch_net
+  puts "hold_eco: divider loads behind divider_branch: $loads"
+}
+if {$step eq "design"} {
+  global_route -start_incremental
+  divider_isolate $divider_path
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 }
 set_dont_touch [get_nets $divider_path]
 puts "hold_eco: divider nets left alone: $divider_path"
