@@ -122,7 +122,8 @@ if {[llength $corners] > 1} {
 # are left alone, so the chain's hold cells go on the nets after them. Left alone with the chain
 # on it, the output net still carried the wire to the south pin (20.7 fF, 131 ps at SS in run
 # r20b), so the design step first gives every load of that net that is neither on the clock's
-# way nor the register's own toggle a buffer beside the register.
+# way nor the register's own toggle a buffer beside the register, which detailed placement then
+# legalizes.
 proc divider_nets {iterm depth} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -172,6 +173,7 @@ proc divider_isolate {path} {
   set register [$driver getInst]
   set toggle [[$register findITerm D] getNet]
   set loads {}
+  set load_iterms {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set keep 0
@@ -185,16 +187,26 @@ proc divider_isolate {path} {
     }
     if {!$keep} {
       lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend load_iterms $iterm
     }
   }
   if {![llength $loads]} {
     return
   }
-  set micron [$block getDbUnitsPerMicron]
+  # by odb: insert_buffer with a single load legalizes the new cell at once and crashed there
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] divider_branch]
+  set branch [odb::dbNet_create $block divider_branch_net]
   lassign [$register getLocation] x y
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
-    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name divider_branch -net_name divider_branch_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  foreach iterm $load_iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
   puts "hold_eco: divider loads behind divider_branch: $loads"
 }
 if {$step eq "design"} {
