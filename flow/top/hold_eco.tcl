@@ -89,31 +89,6 @@ if {![grt::have_routes]} {
   exit 1
 }
 
-# parasitics before the constraints
-# The port budgets count from the mean clock arrival at the port registers, which the SDC
-# measures when it is read. Sign-off reads its parasitics first; read the other way round, the
-# input stage's pixel registers read 5.4 ps less hold slack at FF on r14's global routes.
-source $::env(PROJECT_DIR)/flow/common/set_rc.tcl
-estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_sdc $::env(HOLD_ECO_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-
-# With both corners loaded the divided clock's latency mixes them, and the AXI registers' inputs
-# read up to 177 ps of hold misses that no session of one corner sees. Paths of the AXI clocks are
-# therefore left out of this session alone and repaired by the sessions of one corner after it.
-if {[llength $corners] > 1} {
-  set axi_clocks [get_clocks -quiet {axi_clk axi_clk_fwd}]
-  if {[llength $axi_clocks]} {
-    set_false_path -from $axi_clocks
-    set_false_path -to $axi_clocks
-  }
-}
-
 # divider to AXI clock root
 # The divider's register drives the AXI clock through the scan bypass mux, and it can also end a
 # scan chain. Run r20a's sessions put three hold cells and a slew buffer on its output net for the
@@ -214,8 +189,33 @@ if {$step eq "design"} {
   divider_isolate $divider_path
   detailed_placement
   global_route -end_incremental
-  estimate_parasitics -global_routing
 }
+
+# parasitics before the constraints
+# The port budgets count from the mean clock arrival at the port registers, which the SDC
+# measures when it is read. Sign-off reads its parasitics first; read the other way round, the
+# input stage's pixel registers read 5.4 ps less hold slack at FF on r14's global routes.
+source $::env(PROJECT_DIR)/flow/common/set_rc.tcl
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(HOLD_ECO_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# With both corners loaded the divided clock's latency mixes them, and the AXI registers' inputs
+# read up to 177 ps of hold misses that no session of one corner sees. Paths of the AXI clocks are
+# therefore left out of this session alone and repaired by the sessions of one corner after it.
+if {[llength $corners] > 1} {
+  set axi_clocks [get_clocks -quiet {axi_clk axi_clk_fwd}]
+  if {[llength $axi_clocks]} {
+    set_false_path -from $axi_clocks
+    set_false_path -to $axi_clocks
+  }
+}
+
 set_dont_touch [get_nets $divider_path]
 puts "hold_eco: divider nets left alone: $divider_path"
 
