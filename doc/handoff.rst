@@ -207,9 +207,10 @@ the top has eight chains on ``scan_in[55:48]`` and ``scan_out[55:48]``. All 56
 chains have their own pins on the south edge. The slice's chains hold 743, 743, 743, 743, 743 and 740
 flops (r18, the slice's sign-off); the top's eight chains hold 223 to 959
 (r19). ``make scan-shift`` flushes every chain of the slice and of the chip on
-the routed netlists (r19: 56 chains of 223 to 959). In shift, ``test_mode`` is 1
-and ``scan_en`` is 1; the divider is bypassed, the root gates are open and the
-reset synchronizers are held deasserted.
+the routed netlists (r19: 56 chains of 223 to 959). In a scan session ``test_mode`` is 1,
+and ``scan_en`` is 1 for the shift edges and 0 for the capture edge; the divider
+is bypassed, the root gates are open and the reset synchronizers are held
+deasserted.
 
 Power
 -----

@@ -20,30 +20,23 @@ run r18) is in `doc/images/dce_slice_routed.png`.
 
 ## Status
 
-Figures are from run r19, the release run: `SIGNOFF_FLAGS=--release JOBS=12
-make signoff` at commit fb183f1, in the clone of the repository in which run
-r18 began with an empty `build/`. Every stage is stamped with the content of
-its inputs, and at commit fb183f1 every stage of both levels was up to date:
-the slice's stages had last run at commit 8e8234b (run r18) and the top's from
-its tree stage at commit 62cf25d (run r19), and the commits between change no
-stage's inputs. The run records r18 and r19 give each move of the clone's
-checkout and what it changed.
+The top's RTL changed at commit c590c6a (three reset repairs at the register
+port and the stripe port, in the RTL freeze table below), and the slice's
+shift constraints and timing views at commit ca7c0c5 (`scan_en` timed in
+shift). Run r20 rebuilds both levels from an empty `build/` (run record r20).
 
-- Both levels are **signed off** with the release bars: `SIGNOFF PASS
-  dce_slice` (30 checks) and `SIGNOFF PASS dce_top` (30 checks), with
-  `signoff/pending` empty.
-- Flat timing of the routed chip on the sign-off's parasitics passes
-  (FLAT TIMING PASS): every slice instance, every slice-to-top group and the
-  top in both modes at SS and FF, and the core clock through the hierarchy,
-  the AXI registers counted as sinks: skew 74.1 ps at SS and 72.4 ps at FF
-  against 100, insertion 517.8 ps at SS against 595.
-- The project's own checks on the routed chip pass: floorplan (173,830
-  checks), scan shift through all 56 chains, the RTL's four-state reset, the
-  routed chip's resets from ten start states against the reference model,
-  the SLVT share, the IR drop of both levels summed per rail (1.060% on VDD
-  and 1.036% on VSS against 2.5%), and idle power (2.55% of full load).
-- `make signoff` ended `14 passed, 0 failed` in 6,059 s (1 hour 41 minutes;
-  the layouts were up to date).
+- The slice is **signed off** on run r20: `SIGNOFF PASS dce_slice` (29
+  checks, `--record`), its layout identical to run r18's; the views in
+  `views/dce_slice/` are r20's and carry `scan_en`'s arcs.
+- The top of the current RTL is **not yet signed off**. Its first two routes
+  in r20 failed the ECO's own timing checks at SS (hold -43.9 and -37.1 ps on
+  the AXI registers, whose clock the route stage's repairs had slowed), and the
+  flow was mended at commits 7fbe4bf to the latest (the divider's output net is
+  kept off the repairs, and the scan chain's end gets its own buffer). The
+  release run, `SIGNOFF_FLAGS=--release JOBS=12 make signoff`, is under way on
+  the third route.
+- Release 1.0 below, and every top and chip figure in the table and in the
+  hand-off notes, are run r19's, on the top's RTL before commit c590c6a.
 
 ## Release 1.0
 
@@ -213,6 +206,9 @@ Changes since the freeze:
 |---|---|
 | the input stage's capture gate opens on `stripe_ready` alone; the pixel registers load in every cycle of a stripe's run and the row register on an accepted transfer (top only) | the top's timing report at global routing (run r08): the gate's enable, from the `stripe_valid` pin, missed setup by 46.6 ps at SS, since the gate is clocked a whole gated tree (about 245 ps) before the registers that the port budget counts from; 16 gates, one for each 128 bits, were tried first and missed by 255 ps at the tree stage (r09), since the enable then had to reach all 16 |
 | a hold stage in the core domain (`dce_status_hold`) between the core and the register port: every core-to-AXI signal is taken from a register that loads only at the core edges at which `axi_clk` falls, with its load enable from a phase register beside the divider that the divider's clear sets | zero-delay simulation of the RTL and the netlist saw the core value from after the core edge that coincides with an `axi_clk` rise, where timing analysis and silicon see the one from before it, so the bench accepted two outcomes (`irq` after a stripe, STATUS polled while a stripe ends); with the hold registers there is one |
+| the register port sends a COMMAND write whose handshake is complete even when the edge at which it takes effect samples the AXI reset, and resets CTRL, SLOTS, FM_ADDR and FM_WDATA one `s_axi_aclk` edge after the rest of the port (top only) | bench `test=axi_reset_command`: a command whose response an AXI reset first sampled at H + 2 dropped was lost, and the core would have read the registers' reset values at H + 4 |
+| the write channel no longer waits for the echo of a command toggle that a core reset has cleared (top only) | bench `test=write_ready_reset`: after an odd number of commands, a write whose valids came at R + 2 to R + 5 had its handshake 8 or 10 core edges after them instead of 6 |
+| `stripe_ready` is cleared by the reset synchronizer's output, so it falls at R + 2 (top only) | bench `test=ready_reset`: the stripe port accepted a slot at R + 3, while the input stage behind it was in reset |
 
 ## Tools
 
@@ -244,7 +240,7 @@ moved are recorded first with `signoff run ... --record` and committed.
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make slice-final`, `make top-final` | one level through clock tree, routing and GDS (the slice with its slew ECO; the top with its own clock trunk and balance after the tree builder, its repairs before detailed routing and its timing ECO after it) |
 | `make top-eco` | the top's timing ECO on the routed database (threshold-voltage swaps, no wire moved): first the AXI registers' clock among the core clock's sinks, judged at SS and FF with the routed slice's own arrivals, then slew, setup (15 ps margin at SS) and hold; `make top-final` runs it before finishing |
-| `make slice-views` | the slice's LEF and its Liberty at SS, TT and FF, each corner in its own session |
+| `make slice-views` | the slice's LEF and its Liberty at SS, TT and FF, each corner in its own session, with `scan_en` free so that its arcs are in the views |
 | `make slice-handoff` | the slice's hand-off views in `build/handoff/dce_slice/`: LEF, Liberty at SS, TT and FF, and one SDC per mode with the budgets resolved against a named register, readable alone (`HANDOFF_RUN` names the run in each header) |
 | `make slice-stage-report`, `make top-stage-report` | slack and clock arrivals of a stage at SS and FF |
 | `make slice-check`, `make top-check` | floorplan, utilization and scan targets |
@@ -266,7 +262,7 @@ when the content of their inputs changes.
 | `rtl/` | SystemVerilog, one module per file: `slice/`, `top/`, and `common/` wrappers for the SRAM, clock gate, reset synchronizer and divider |
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
-| `views/dce_slice/` | the slice's hand-off views of run r18 (LEF, Liberty at SS, TT and FF, one SDC per mode), written by `make slice-handoff` and compared by the slice's sign-off with the ones it builds |
+| `views/dce_slice/` | the slice's hand-off views of run r20 (LEF, Liberty at SS, TT and FF, one SDC per mode), written by `make slice-handoff` and compared by the slice's sign-off with the ones it builds |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `scripts/` | the project's own checks and reports |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the specification's limits |
