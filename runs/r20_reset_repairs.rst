@@ -1,0 +1,103 @@
+Reset repairs and the slice's scan enable: both levels again
+============================================================
+
+Run r20 builds both levels from an empty build folder after three repairs of
+the top's RTL (commit c590c6a: a COMMAND write whose response an AXI reset
+drops reaches the core with the values of its write, write ready after a core
+reset, ``stripe_ready`` at R + 2) and the slice's scan enable timed in shift
+and carried by its views (commit ca7c0c5). The slice's RTL and flow did not
+change. All times are UTC on 2026-12-28.
+
+The slice
+---------
+
+``make slice-final`` took 47 minutes (04:32 to 05:19), detailed routing 35 of
+them. The slice came out as run r18's: its hand-off views differ from the
+committed ones only in the run's name and the new ``scan_en`` lines, and its
+sign-off figures equal r18's but for the two below. The views now carry
+``scan_en``'s arcs to ``clk`` (hold 22.7 and 30.9 ps, setup 246.6 and 257.9 ps
+at SS, rise and fall); every other line of the three Liberty files is
+unchanged, which a view written the old way on the same database showed too.
+
+The slice's sign-off with ``--record`` (05:22 to
+05:45, 4 threads): ``SIGNOFF PASS dce_slice``, 29 checks. In ``shift`` the
+worst setup path is now ``scan_en`` to an SE pin (+6,500.4 ps at SS). Timed
+from ``scan_en`` alone in a session of the project's on the sign-off's
+parasitics, its hold is +102.2 ps at SS and +63.3 ps at FF (worst SE pin
+``u_near_search.near_target[177]``, three buffers from the pin). The record
+moved in two figures:
+
+.. table:: The slice's recorded figures that moved
+
+   ==================  =========  =========
+   figure              r18        r20
+   ==================  =========  =========
+   timed_endpoints     19,966     24,421
+   exceptions          4          3
+   ==================  =========  =========
+
+The top, first route (r20a)
+---------------------------
+
+``make top-final`` from synthesis (17,688 cells, 17,708 in r18) ran from
+05:21 to 06:45. The repair sessions before detailed routing ended at -0.1 ps
+setup at SS and +10.7 ps hold at SS (r19: +9.3 and +20.6); the closing slew
+session left 10 pins over 192 ps, at most 249.4 ps. Detailed routing
+converged in seven passes (12,086 / 2,271 / 1,486 / 107 / 1 / 1 / 0).
+
+The ECO's check sessions then read -0.6 ps setup and -43.9 ps hold at SS in
+``func``, and -1.5 ps hold at SS in ``shift``. The AXI registers' clock
+arrived at 666 to 675 ps at SS, against 448 to 520 ps for the core registers
+(at FF 332 to 340 against 270 to 333 ps): the route stage's sessions had put
+three hold cells and a slew buffer on the divider register's output net, which
+drives the scan bypass mux in front of the AXI clock's root cell and also ends
+top chain 55 at ``scan_out[55]``. The cells served the chain's hold to the
+port and sat on the AXI clock's path as well:
+
+::
+
+   u_clock_divider.divide_q/QN     67.1    156.9
+   hold10128 (HB4xp67)            110.1    267.1
+   load_slew10103 (BUFx2)          46.5    313.5
+   _23035_ (NOR2, bypass mux)      20.4    333.9
+   _23036_ (AO21, bypass mux)      90.6    424.5   slew 172.8 ps
+   u_clock_divider.u_clock_out     99.9    524.4
+
+The setup miss had a second cause: the ECO's setup step took two buffers of
+``stripe_valid`` to LVT (+12.5 ps), and its hold step at FF took them back to
+RVT for the input stage's row register.
+
+The top, second route (r20b, commit 7fbe4bf)
+--------------------------------------------
+
+The route stage's sessions now leave the three nets from the divider's register
+to the AXI clock's root cell alone (``set_dont_touch``), and the top ran again
+from its route stage (06:48 to 08:05). The chain's hold cells went behind
+``scan_out_buffer_55``, and the sessions ended at -0.5 ps setup and +10.6 ps
+hold at SS. Detailed routing took seven passes again (13,116 / 2,665 / 1,725 /
+69 / 13 / 13 / 0), beside CI. The ECO's checks read +12.4 ps setup at SS, but
+still -37.1 ps hold at SS in ``func`` (``held_toggle_seen`` to ``seen_q``) and
+-1.1 ps in ``shift``: the AXI registers came at 604 to 611 ps at SS, since the
+untouched output net still carried the chain's wire to the south pin (20.7 fF,
+212 ps slew, 131 ps through the register at SS) and the bypass mux's AO21 drove
+11.7 fF (102 ps).
+
+::
+
+   trunk_divider/Y                45.7     89.9
+   u_clock_divider.divide_q/QN   131.4    221.4   20.7 fF, slew 212.6 ps
+   _23035_ (NOR2)                 33.9    255.3
+   _23036_ (AO21)                102.2    357.5   11.7 fF, slew 184.9 ps
+   u_clock_divider.u_clock_out   103.3    460.8
+   AXI tree, four levels         148.3    609.1
+
+The top, third route (r20c)
+---------------------------
+
+The design session first moves every load of the divider's output net that is
+neither on the clock's way nor the register's own toggle (here
+``scan_out_buffer_55/A``) behind a buffer beside the register, made by odb
+(``insert_buffer`` with a single load crashed in the detailed placer's
+legalization, and an incremental route of the buffer inside the design step's
+window stopped the next estimate with EST-0104). The release run started at
+08:30 and runs the top's route stage again.
