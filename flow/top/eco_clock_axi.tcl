@@ -6,10 +6,11 @@
 # more from SS to FF than the core clock's path, whose trunk is long wire. Balanced at SS, the AXI
 # registers of run r15 came 22 ps before the earliest core register at FF, and the flat skew there
 # was 102.5 ps against 100. Cells of the AXI clock's path that every AXI register shares go from
-# LVT to RVT; an RVT cell is later by about 2.8 times as much at SS as at FF (run r15's trial), so
-# each swap is judged at both corners:
+# LVT to RVT, or from RVT to LVT where the registers come late, as in run r20, where the bypass mux
+# and the AXI clock's root cell drove long wires; an RVT cell is later by about 2.8 times as much at
+# SS as at FF (run r15's trial), so each swap is judged at both corners:
 #   axi_measure_slow, axi_measure_fast  (func, SS / FF) the spans of both clocks' sinks and, for
-#       each shared LVT cell with an RVT twin, how far the swap alone moves the AXI registers'
+#       each shared cell with a twin of the other Vt, how far the swap alone moves the AXI registers'
 #       late and early arrivals; written to ECO_AXI_DIR/axi_SS.tsv and axi_FF.tsv
 #   clock_axi  (func, FF) reads both tables and takes the cells in order from the divider while
 #       each lowers the larger of the two corners' predicted spans; writes the database
@@ -190,7 +191,8 @@ proc axi_clock_cells {clock_pin} {
   exit 1
 }
 
-# the LVT cells with an RVT twin that every AXI register's clock path holds, nearest the divider first
+# the cells with a twin of the other threshold voltage that every AXI register's clock path holds,
+# nearest the divider first
 proc shared_cells {axi_pins} {
   set shared ""
   foreach pin $axi_pins {
@@ -205,6 +207,9 @@ proc shared_cells {axi_pins} {
   foreach name $shared {
     set master [get_property [get_cells $name] ref_name]
     set other [twin $master L R]
+    if {$other eq ""} {
+      set other [twin $master R L]
+    }
     if {$other ne ""} {
       lappend result [list $name $master $other]
     }
