@@ -91,13 +91,48 @@ untouched output net still carried the chain's wire to the south pin (20.7 fF,
    u_clock_divider.u_clock_out   103.3    460.8
    AXI tree, four levels         148.3    609.1
 
-The top, third route (r20c)
----------------------------
+The top, third route (r20c) and the release run
+-----------------------------------------------
 
-The design session first moves every load of the divider's output net that is
-neither on the clock's way nor the register's own toggle (here
-``scan_out_buffer_55/A``) behind a buffer beside the register, made by odb
-(``insert_buffer`` with a single load crashed in the detailed placer's
-legalization, and an incremental route of the buffer inside the design step's
-window stopped the next estimate with EST-0104). The release run started at
-08:30 and runs the top's route stage again.
+The design session now first moves every load of the divider's output net that
+is neither on the clock's way nor the register's own toggle (here
+``scan_out_buffer_55/A``) behind a buffer beside the register, made by odb, in
+an incremental global route of its own before the session's parasitics
+(commits c10b06f, 76da23f and 8793e09; ``insert_buffer`` with a single load
+crashed in the detailed placer's legalization, and the buffer made inside the
+design step's window stopped the next estimate with EST-0104).
+
+The release run, ``SIGNOFF_FLAGS=--release JOBS=12 make signoff``, started at
+08:30 at commit 8793e09 with the top's route stage due. The slice's lane passed beside the top's
+layout: the hand-off views equal to the committed ones, ``SIGNOFF PASS
+dce_slice`` with the release bars (30 checks, the record check within 2% of
+r20's recorded figures) and the placed slice's floorplan check.
+
+The route stage's sessions ended at -0.3 ps setup and +10.9 ps hold at SS (10
+pins over 192 ps, at most 240.5 ps at ``u_slice_7/scan_in[5]``). Detailed
+routing took eight passes (12,230 / 2,312 / 1,488 / 114 / 17 / 8 / 8 / 0),
+08:52 to 09:33. Routed, the AXI registers came at 483 to 491 ps at SS, inside
+the core registers' 446 to 520 ps, and at 253 to 260 ps at FF, before the core
+registers' 271 to 334 ps (spans 73.9 and 81.1 ps). The divider's path now
+reads:
+
+::
+
+   u_clock_divider.divide_q/QN    78.5    (global routes, 3.5 fF)
+
+While the ECO's extraction ran, the AXI clock step was widened to take the
+shared cells in both directions (commit ca69916): the measure steps
+list the bypass mux and the clock's root cell as RVT cells with an LVT twin,
+each moving the AXI registers earlier (AO21 -20.5 ps at SS, -5.6 ps at FF;
+``u_clock_out`` -22.5 and -7.2 ps), which this layout did not need. The step
+took ``trunk_divider`` to RVT (predicted spans 73.9 ps at SS and 73.4 ps at
+FF). The edit landed after the stage's stamp had hashed its inputs (09:33:11)
+and before the measure steps read the file (09:34:14), so the stage ran with
+the committed file and its stamp holds the file's earlier content: the next
+``make top-final`` runs the ECO stage and finishing again.
+
+The ECO then swapped 60 cells for setup at SS (+6.1 to +15.0 ps) and 7 for
+hold in ``func`` at FF (-1.7 to +3.6 ps); its checks read +15.0 ps setup and
++0.4 ps hold at SS (``s_axi_rdata[8]`` against the forwarded clock), +3.6 ps
+hold at FF, and in ``shift`` +14.6 ps hold at SS and +3.6 ps at FF. ``make
+top-final`` ended at 09:46.
