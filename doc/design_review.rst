@@ -29,7 +29,7 @@ Architecture review
      - The scan flops have no reset pin, so every reset is synchronous. A root gate whose enable powers up at 0 never opens, the slice never sees its reset, and ``beam_valid`` keeps its power-up value.
      - serious
      - The root gates are forced open from the start of a core reset until 6 cycles after the synchronizer releases. The slice reset is staged, and the minimum reset length covers synchronizer, staging and the flush of the registers without reset.
-     - ``test=resets`` (core reset alone in mid-stripe), ``test=transfer_resets`` (both resets at minimum length), ``make reset-routed`` (the routed chip from eight random starts, all ones and all zeros through both resets at their minimum lengths and one stripe, against the reference model; run r19's netlists), ``make reset-four-state`` (the RTL from unknown registers), sign-off's gate-level runs of each level from random and all-ones starts.
+     - ``test=resets`` (core reset alone in mid-stripe), ``test=transfer_resets`` (both resets at minimum length), ``make reset-routed`` (the routed chip from eight random starts, all ones and all zeros through both resets at their minimum lengths and one stripe, against the reference model; run r20's netlists), ``make reset-four-state`` (the RTL from unknown registers), sign-off's gate-level runs of each level from random and all-ones starts.
    * - divider reset
      - Reset by ``rst_n`` the divide-by-2 flop stops ``axi_clk`` during a core reset. Reset by the AXI reset it stops the clock that must release that reset. Left without a reset it stays unknown in simulation.
      - serious
@@ -39,7 +39,7 @@ Architecture review
      - Sixteen chains of at most 1,000 flops hold 16,000 flops, while the pixel path alone holds 18,432 and the chip about 32,000.
      - serious
      - Six chains per slice and eight in the top, 56 in all, each at most 1,000 flops and on its own south-edge pins, fixed at the first synthesis.
-     - the CI floorplan check of chain count and length, ``make scan-shift`` (every chain of the slice and of the chip flushed on the routed netlists, run r19: 56 chains of 223 to 959 flops).
+     - the CI floorplan check of chain count and length, ``make scan-shift`` (every chain of the slice and of the chip flushed on the routed netlists, run r20: 56 chains of 223 to 959 flops).
    * - AXI clock phase
      - ``axi_clk`` was divided inside with no pin carrying it. A master on ``clk`` cannot tell which edge is an AXI edge, and an input launched on the wrong edge has 154 ps instead of 1,043 ps.
      - serious
@@ -59,12 +59,12 @@ Architecture review
      - Top registers balanced to the slice's timing model pick up the clock port's driving cell (25 ps) and an early abstract's latency (40 ps), which misjudges hold on the station-to-slice bits.
      - minor
      - Balance to the routed slice's measured insertion delay, write the views one corner to a session without a driving cell, and check in flat timing.
-     - ``make flat-timing`` (each placed instance on its own sign-off parasitics in both modes at SS and FF, run r19)
+     - ``make flat-timing`` (each placed instance on its own sign-off parasitics in both modes at SS and FF, run r20)
    * - root gate delay
      - The root gate was budgeted at 30 ps, but an ICG at SS takes 40 to 55 ps.
      - minor
      - The gate is budgeted at about 50 ps, and the insertion budget is 520 ps against the limit of 595.
-     - ``make flat-timing`` (insertion delay 517.8 ps at SS through the root gates, run r19)
+     - ``make flat-timing`` (insertion delay 519.9 ps at SS through the root gates, run r20)
    * - parity error timing
      - A parity error cannot gate the stage-3 search, because SRAM data (240 ps), parity tree (about 300 ps) and search (about 400 ps) exceed the cycle.
      - minor

@@ -7,12 +7,11 @@ set, valid in all eight placed contexts of the top assembly ``dce_top``, with it
 abstract and timing views, and with the signed-off chip around it.
 
 Each figure names its run (see ``runs/``). The figures are those of release
-1.0, run r19: ``SIGNOFF_FLAGS=--release make signoff`` at commit fb183f1 on
-the build of runs r18 and r19, in which the slice's stages last ran at commit
-8e8234b (run r18) and the top's from its tree stage at commit 62cf25d (run
-r19); at commit fb183f1 every stage was up to date. Both levels are signed off
-with the release bars. Figures of earlier runs are named as such where they are
-given for comparison.
+1.1, run r20: both levels built from an empty build folder, and the release run
+``SIGNOFF_FLAGS=--release JOBS=12 make signoff`` at commit d3cd793. Both levels
+are signed off with the release bars. The slice's layout of r20 is the same as
+run r18's. Figures of earlier runs are named as such where they are given for
+comparison.
 Every slack or power figure that touches an SRAM rests on the typical-only
 ``fakeram_256x64`` view and is an estimate.
 
@@ -101,38 +100,41 @@ parasitics (the slice's sign-off SPEF) in the top's netlist and SPEF; a group
 named by an instance holds the paths that end in it; the slice-to-top paths are
 listed with the top.
 
-.. table:: Placed contexts and flat slack, setup / hold in ps (r19; ``make handoff-contexts``)
+.. table:: Placed contexts and flat slack, setup / hold in ps (r20; ``make handoff-contexts``)
 
    =============  ================  =======  ============  ============  =============  =============
    group          origin (um)       orient.  func SS       func FF       shift SS       shift FF
    =============  ================  =======  ============  ============  =============  =============
-   u_slice_0      9.936, 29.952     MY       10.8 / 35.4   280.4 / 3.2   5378.8 / 35.4  5935.7 / 3.2
-   u_slice_1      298.080, 29.952   R0       10.8 / 35.4   280.4 / 3.2   5017.9 / 35.4  5688.8 / 3.2
-   u_slice_2      9.936, 140.736    MY       10.8 / 35.4   280.4 / 3.2   4775.8 / 35.4  5510.0 / 3.2
-   u_slice_3      298.080, 140.736  R0       10.8 / 35.4   280.4 / 3.2   4356.5 / 35.4  5212.7 / 3.2
-   u_slice_4      9.936, 251.328    MY       10.8 / 35.4   280.4 / 3.2   3988.4 / 35.4  4960.1 / 3.2
-   u_slice_5      298.080, 251.328  R0       10.8 / 35.4   280.4 / 3.2   3470.9 / 35.4  4597.6 / 3.2
-   u_slice_6      9.936, 362.112    MY       10.8 / 35.4   280.4 / 3.2   3357.1 / 35.4  4505.1 / 3.2
-   u_slice_7      298.080, 362.112  R0       10.8 / 35.4   280.4 / 3.2   2803.2 / 35.4  4104.0 / 3.2
-   u_slice_0>top                             160.4 / 75.1  274.1 / 53.4  6672.1 / 75.1  6784.8 / 53.4
-   u_slice_1>top                             159.0 / 76.8  274.7 / 53.1  6670.6 / 76.8  6785.3 / 53.1
-   u_slice_2>top                             164.1 / 67.4  276.7 / 45.6  6633.9 / 67.4  6741.6 / 45.6
-   u_slice_3>top                             164.2 / 77.3  277.5 / 55.1  6617.7 / 77.3  6720.3 / 55.1
-   u_slice_4>top                             167.7 / 75.0  277.9 / 50.7  6513.9 / 75.0  6598.7 / 50.7
-   u_slice_5>top                             172.1 / 81.0  283.1 / 53.2  6281.1 / 81.0  6364.6 / 53.2
-   u_slice_6>top                             171.0 / 84.1  280.1 / 54.9  6465.6 / 84.1  6650.0 / 54.9
-   u_slice_7>top                             169.0 / 70.7  279.5 / 48.3  6411.0 / 70.7  6602.0 / 48.3
-   top                                       6.6 / 19.6    178.1 / 0.1   838.1 / 19.6   862.9 / 0.1
+   u_slice_0      9.936, 29.952     MY       10.8 / 35.4   280.4 / 3.2   5335.2 / 35.4  5868.0 / 3.2
+   u_slice_1      298.080, 29.952   R0       10.8 / 35.4   280.4 / 3.2   5047.1 / 35.4  5723.8 / 3.2
+   u_slice_2      9.936, 140.736    MY       10.8 / 35.4   280.4 / 3.2   4642.3 / 35.4  5379.9 / 3.2
+   u_slice_3      298.080, 140.736  R0       10.8 / 35.4   280.4 / 3.2   4291.6 / 35.4  5175.2 / 3.2
+   u_slice_4      9.936, 251.328    MY       10.8 / 35.4   280.4 / 3.2   3751.9 / 35.4  4753.9 / 3.2
+   u_slice_5      298.080, 251.328  R0       10.8 / 35.4   280.4 / 3.2   3507.4 / 35.4  4599.9 / 3.2
+   u_slice_6      9.936, 362.112    MY       10.8 / 35.4   280.4 / 3.2   2992.8 / 35.4  4207.1 / 3.2
+   u_slice_7      298.080, 362.112  R0       10.8 / 35.4   280.4 / 3.2   2832.0 / 35.4  4101.7 / 3.2
+   u_slice_0>top                             161.4 / 79.3  273.8 / 55.9  6672.2 / 79.3  6784.6 / 55.9
+   u_slice_1>top                             163.4 / 76.2  277.6 / 52.6  6674.2 / 76.2  6788.4 / 52.6
+   u_slice_2>top                             163.6 / 78.1  276.3 / 55.7  6649.3 / 78.1  6780.0 / 55.7
+   u_slice_3>top                             162.4 / 81.2  275.9 / 57.2  6541.5 / 81.2  6640.5 / 57.2
+   u_slice_4>top                             168.2 / 70.2  278.1 / 45.9  6468.2 / 70.2  6564.1 / 45.9
+   u_slice_5>top                             171.5 / 80.0  282.3 / 51.3  6405.2 / 80.0  6485.6 / 51.3
+   u_slice_6>top                             169.4 / 82.3  278.2 / 55.9  6424.8 / 82.3  6599.6 / 55.9
+   u_slice_7>top                             173.7 / 72.5  282.3 / 48.6  6454.0 / 72.5  6650.5 / 48.6
+   top                                       5.3 / 0.4     168.5 / 3.1   836.9 / 19.2   863.0 / 3.1
    =============  ================  =======  ============  ============  =============  =============
 
-Inside a slice every instance shows the same slack, since those paths start
-and end on the slice's own tree. Flat timing counts the chip's port budgets
+In ``func``, and for hold in ``shift``, every instance shows the same slack,
+since those paths start and end on the slice's own tree. Setup in ``shift``
+lies below the slice's own figure (+6,500.4 ps in its sign-off) and falls from
+the south pair to the north one, so paths from the top into the slices set it;
+those paths were not read one by one. Flat timing counts the chip's port budgets
 from the register nearest the mean arrival over every sink, the slices'
 included, and the top's sign-off from the one nearest the mean over the top's
 own registers, which on the routed top lies about 10 ps earlier (r18). At the
 ECO's earlier setup margin of 5 ps the top's stripe inputs read -3.1 ps in flat
 timing (run record r18, section Flat timing); the ECO keeps 15 ps at SS on the
-top alone, and the top's worst setup reads +6.6 ps flat in r19 (+15.3 ps in
+top alone, and the top's worst setup reads +5.3 ps flat in r20 (+15.0 ps in
 the top's sign-off). The slice's constraint set is not
 involved.
 
@@ -155,41 +157,49 @@ registers count; the divider's register makes ``axi_clk`` and its clock pin is a
 point on the path, not a sink. Skew is the spread of the late and of the early
 arrivals at SS and at FF, timed flat on the sign-off parasitics.
 
-.. table:: The core clock's sinks through the hierarchy, flat (r19, ``make flat-timing``)
+.. table:: The core clock's sinks through the hierarchy, flat (r20, ``make flat-timing``)
 
    ==============================================  ===============  ===============
    figure                                          SS               FF
    ==============================================  ===============  ===============
-   insertion delay, ``clk`` pin to latest sink     517.8            333.0
-   skew over every sink, late / early (limit 100)  74.1 / 66.2      72.4 / 66.2
-   core registers and SRAMs only, late / early     72.1 / 66.2      64.9 / 58.2
-   AXI registers only, late / early                8.0 / 6.8        8.0 / 6.4
-   divider's register, arrival late / early        104.3 / 91.5     59.9 / 52.3
-   its own paths, worst setup / hold               183.6 / 84.9     466.4 / 36.0
+   insertion delay, ``clk`` pin to latest sink     519.9            334.2
+   skew over every sink, the AXI registers in      75.0             73.4
+   (limit 100)
+   sinks on ``core_clk``, late / early             75.0 / 70.5      66.1 / 60.5
+   sinks on ``axi_clk``, late / early              7.6 / 6.7        6.6 / 5.4
+   divider's register, arrival late / early        107.6 / 94.5     62.1 / 54.3
+   its own paths, worst setup / hold               192.8 / 86.9     469.5 / 37.1
    ==============================================  ===============  ===============
 
 There are 42,432 sinks on ``core_clk`` and 222 on ``axi_clk``. The latest sink
-at SS is an AXI register (``u_register_port.fm_address[1]``), the earliest a
-station's register; at FF the latest is a slice's SRAM and the earliest an AXI
-register. r15, the top before the rebuild, read 88.2 ps at SS and 102.5 ps at
-FF, the AXI registers then before every core register at FF. Inside the slice,
-run r18's tree spreads 23.0 ps at SS against the slice's budget of 40 ps, with
-203.9 ps from the slice's clock pin (the slice's sign-off).
+at both corners is a counter register (``u_counters.u_errors.middle_q[6]``);
+the earliest at SS is a station's register
+(``u_station_6.slice_ctl_repair_enable``) and at FF an AXI register
+(``u_register_port.wdata_q[1]``). r15, the top before the rebuild, read
+88.2 ps at SS and 102.5 ps at FF, the AXI registers then before every core
+register at FF. Inside the slice, the tree of runs r18 and r20 spreads 23.0 ps
+at SS against the slice's budget of 40 ps, with 203.9 ps from the slice's clock
+pin (the slice's sign-off).
 
 The AXI registers' clock passes a tap of the trunk, the divider's register, its
 bypass gate and the AXI tree, which are cells and shrink more from SS to FF than
 the trunk's wires. The top's ECO stage therefore swaps cells of that shared path
-from LVT to RVT where the swap lowers the larger corner's span, judged from the
-moves measured at SS and at FF (``flow/top/eco_clock_axi.tcl``): on r19's
-routed top the spans were 86.2 ps at FF and 71.9 ps at SS before the swaps;
-the divider's clock buffer (``trunk_divider``), the root of the AXI tree and
-the capture tree's buffer went to RVT (73.2 ps predicted at FF, 73.1 ps as
-timed in the ECO), and the divider's register was left, which would have taken
-SS to 80.7 ps. (On r18's top the same step took the divider's buffer and
-register and left the other two.) The AXI registers then sit late in the core
-registers' spread at SS rather than at their mean, which costs the AXI-to-core
-paths setup at SS; the ECO's setup step after it repairs what falls under
-15 ps.
+between LVT and RVT, in either direction, where the swap lowers the larger
+corner's span, judged from the moves measured at SS and at FF
+(``flow/top/eco_clock_axi.tcl``): on r20's routed top the spans were 73.9 ps
+at SS and 81.1 ps at FF before the swaps; the divider's clock buffer
+(``trunk_divider``) went to RVT (73.9 ps predicted at SS and 73.4 ps at FF,
+73.4 ps at FF as timed in the ECO), and the six other cells were left (the
+divider's register to RVT would have taken SS to 92.1 ps). The AXI registers
+then sit late in the core registers' spread at SS (501 to 509 ps against 446
+to 520 ps), which costs the AXI-to-core paths setup at SS; the ECO's setup step
+after it repairs what falls under 15 ps.
+
+The divider register's output net carries only the AXI clock's way and the
+register's own toggle: the route stage puts every other load of that net (the
+end of top chain 55) behind a buffer beside the register, and the repair
+sessions leave the nets from the register to the AXI clock's root cell alone
+(``flow/top/hold_eco.tcl``).
 
 The top's register trees hang below the trunk (``flow/top/clock_trunk.tcl``):
 leaf buffers that the tree builder left far from any net of the right arrival
@@ -205,9 +215,9 @@ chains, on ``scan_in[5:0]`` and ``scan_out[5:0]`` of the slice, which the chip
 brings out as ``scan_in[6k+m]`` and ``scan_out[6k+m]`` for chain m of slice k;
 the top has eight chains on ``scan_in[55:48]`` and ``scan_out[55:48]``. All 56
 chains have their own pins on the south edge. The slice's chains hold 743, 743, 743, 743, 743 and 740
-flops (r18, the slice's sign-off); the top's eight chains hold 223 to 959
-(r19). ``make scan-shift`` flushes every chain of the slice and of the chip on
-the routed netlists (r19: 56 chains of 223 to 959). In a scan session ``test_mode`` is 1,
+flops (r20, the slice's floorplan check); the top's eight chains hold 223 to 959
+(r20). ``make scan-shift`` flushes every chain of the slice and of the chip on
+the routed netlists (r20: 56 chains of 223 to 959). In a scan session ``test_mode`` is 1,
 and ``scan_en`` is 1 for the shift edges and 0 for the capture edge; the divider
 is bypassed, the root gates are open and the reset synchronizers are held
 deasserted.
@@ -228,8 +238,8 @@ two levels' drops are added per rail (``make ir-sum``):
    ======  =====================  =====================  =============================  =====
    rail    slice (share 1.0%)     top (share 1.5%)       both levels (``make ir-sum``)  limit
    ======  =====================  =====================  =============================  =====
-   VDD     0.129 (r18)            0.931 (r19)            1.060 (r19)                    2.5
-   VSS     0.135 (r18)            0.901 (r19)            1.036 (r19)                    2.5
+   VDD     0.129 (r20)            0.952 (r20)            1.081 (r20)                    2.5
+   VSS     0.135 (r20)            0.942 (r20)            1.077 (r20)                    2.5
    ======  =====================  =====================  =============================  =====
 
 The SRAMs' 2.0 mW each is the sign-off's ``power.macro_mw``; the SRAMs' view has
@@ -240,8 +250,8 @@ are simulated without delays over a window of 400 cycles at full load (one
 stripe streaming at 512 pixels per cycle) and over a window with the sequencer
 and loader idle, from the same start; the switching of each window is read by
 the timer at TT with typical parasitics. Standard cells only; the SRAMs' power
-is left out, since their view carries no figures for it. Run r19: idle
-5.637 mW against 220.693 mW at full load, 2.55% (limit 15%; r18 2.56%; run
+is left out, since their view carries no figures for it. Run r20: idle
+5.749 mW against 220.780 mW at full load, 2.60% (limit 15%; r19 2.55%; run
 r15, the top before the rebuild: 1.93%). The check's runs start every register at 0:
 four-state simulation starts the divider, which has no reset, at X, and the
 AXI domain could then not be reset before the core reset ended. The slice's
@@ -249,9 +259,9 @@ root gate closes while the sequencer and the loader are idle, so the slices'
 trees stop.
 
 Threshold-voltage share (``make vt-share``, SLVT at most 25% of cells on each
-level and as placed): slice 12.94% (r18's routed netlist), top 0% (r19:
-24,767 RVT and 9,667 LVT cells of 34,434), 11.20% as placed over the eight
-slices and the top (r19, 256,122 cells).
+level and as placed): slice 12.94% (r20's routed netlist), top 0% (r20:
+25,637 RVT and 9,224 LVT cells of 34,861), 11.18% as placed over the eight
+slices and the top (r20, 256,549 cells).
 
 Latency and throughput
 ----------------------
@@ -263,29 +273,29 @@ cycles plus its row's time shift; the slice's part is 7 cycles plus the shift
 Known weaknesses and open items
 -------------------------------
 
-There is no open item: ``signoff/pending`` is empty at release 1.0. The
-top's slew at SS and one M3 corner-spacing marker, open on run r18's top, were
-closed in run r19 (a slew repair on the fresh global routes before detailed
-routing; a fresh route), each at its third attempt (run record r19).
+There is no open item: ``signoff/pending`` is empty at release 1.1.
 
 Known weaknesses, each with its figure:
 
 - Every slack and power figure that touches an SRAM rests on the typical-only
   fakeram view, with a 10% derate at every corner: the slice's hold at FF
-  (+3.2 ps, r18) is on an SRAM input.
+  (+3.2 ps, r20) is on an SRAM input.
+- Hold at the top has little room: +0.4 ps at SS in ``func`` on
+  ``s_axi_rdata[8]`` against the forwarded AXI clock, and +3.6 ps at FF in both
+  modes (r20, the top's sign-off; flat timing +0.4 ps at SS and +3.1 ps at FF).
 - The top's tree is the tree builder's below an own trunk, set by script from
   arrivals at SS on placement parasitics; the divider's tap rests on an
-  estimate that puts the AXI registers 108 ps after the core registers' mean
-  (r18: 651 against 543 ps at placement; r19 has the same tree), while
-  routed, before the ECO, they came inside the core registers' spread (r18:
-  473 to 481 ps against 448.5 to 520.6 ps at SS). The ECO step above corrects
-  the AXI registers' arrival after routing, but only by threshold-voltage
-  swaps on the shared path: four cells there, two taken in r18 and three in
-  r19.
+  estimate that puts the AXI registers about 108 ps after the core registers'
+  mean (r18: 651 against 543 ps at placement), while routed, before the ECO,
+  they came inside the core registers' spread (r20: 483 to 491 ps against 446
+  to 520 ps at SS). The ECO step above corrects the AXI registers' arrival
+  after routing, but only by threshold-voltage swaps on the shared path: seven
+  cells there, one taken in r20.
 - The top's registers were balanced to the slices' sinks on placement
   parasitics and came about 10 ps before them routed, so the chip's port
   budgets (flat) and the top's (sign-off) count from references about 10 ps
-  apart; the ECO's setup margin of 15 ps covers the difference (+6.6 ps flat, r19).
+  apart; the ECO's setup margin of 15 ps covers the difference (+5.3 ps flat,
+  r20).
 - Below the trunk's first stage the register trees part at once, so 5% OCV
   falls on nearly the whole clock path of any two registers: the stripe pixel
   inputs need delay cells at both corners (about 4,800 in r16c's repair, most
@@ -293,9 +303,9 @@ Known weaknesses, each with its figure:
 - The timing ECO after detailed routing only swaps cells between RVT and LVT
   and clock leaves to RVT; a larger miss needs cells resized and nets rerouted,
   for which the flow has no stage.
-- Slew at SS is met with little room: 309.2 ps at worst against 320 ps on the
-  routed top (r19). The repair before detailed routing aims at 192 ps on the
-  global routes and leaves 70 pins above that, at most 251.8 ps, on slice
+- Slew at SS is met with 32.8 ps of room: 287.2 ps at worst against 320 ps on
+  the routed top (r20). The repair before detailed routing aims at 192 ps on
+  the global routes and leaves 10 pins above that, at most 240.5 ps, on slice
   inputs and the top's output buffers.
 - In the flow's own constraints (not the sign-off's) the AXI ports count from
   the AXI registers' mean arrival and ``scan_en`` has no setup check; the

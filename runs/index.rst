@@ -43,6 +43,10 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r15e  dce_top    timing ECO        +5.1      0        +3.4 FF   n/a       n/a     flat skew 89.6 SS, 86.7 FF       r18_rebuild
    r19a  dce_top    detailed route    +9.7      0        +10.0 FF  0         n/a     slew session before reroute      r19_release
    r19   dce_top    GDS, release      +15.3     0        +1.1 FF   0         0       34,434 cells, both levels pass   r19_release
+   r20   dce_slice  GDS, sign-off     +10.8     0        +3.2 FF   0         0       r18's layout, scan_en timed      r20_reset_repairs
+   r20a  dce_top    timing ECO        -0.6      -0.6     -43.9 SS  0         n/a     AXI clock slowed, stopped        r20_reset_repairs
+   r20b  dce_top    timing ECO        +12.4     0        -37.1 SS  0         n/a     divider net 131 ps, stopped      r20_reset_repairs
+   r20c  dce_top    GDS, release      +15.0     0        +0.4 SS   0         0       34,861 cells, both levels pass   r20_reset_repairs
    ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.
@@ -73,7 +77,12 @@ stage of commit ca6cffd, with the ECO's own check sessions' slack; it was not
 finished or signed off. r19a is r18's top from the route stage at commit
 7e140ba, with the last repair session's slack on the global routes, stopped in
 detailed routing; r19 is the top from the route stage at commit 62cf25d and
-the release run at commit fb183f1 on it, with sign-off's slack.
+the release run at commit fb183f1 on it, with sign-off's slack. r20 rebuilds
+both levels from an empty build folder after the reset repairs: its slice row
+is sign-off's; r20a and r20b are the top's first two routes, with the ECO's
+own check sessions' slack, stopped there; r20c is the third route and the
+release run at commit d3cd793, with sign-off's slack (its worst hold is at SS;
+at FF +3.6 ps).
 
 Global routing was not run on the placements of r02 and r03. Earlier placements
 of the same floorplans (before W was set to 13 and before the counter change)

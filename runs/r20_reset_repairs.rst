@@ -128,11 +128,74 @@ each moving the AXI registers earlier (AO21 -20.5 ps at SS, -5.6 ps at FF;
 took ``trunk_divider`` to RVT (predicted spans 73.9 ps at SS and 73.4 ps at
 FF). The edit landed after the stage's stamp had hashed its inputs (09:33:11)
 and before the measure steps read the file (09:34:14), so the stage ran with
-the committed file and its stamp holds the file's earlier content: the next
-``make top-final`` runs the ECO stage and finishing again.
+the file as commit ca69916 has it while its stamp held the file's earlier
+content.
 
 The ECO then swapped 60 cells for setup at SS (+6.1 to +15.0 ps) and 7 for
 hold in ``func`` at FF (-1.7 to +3.6 ps); its checks read +15.0 ps setup and
 +0.4 ps hold at SS (``s_axi_rdata[8]`` against the forwarded clock), +3.6 ps
 hold at FF, and in ``shift`` +14.6 ps hold at SS and +3.6 ps at FF. ``make
 top-final`` ended at 09:46.
+
+The first release run went on to the top's sign-off and the project's checks
+and ended at 10:52 with ``14 passed, 0 failed``. Since the ECO stage's stamp
+did not match the file it had run with, the release run was made again at
+commit d3cd793, whose build inputs are those of ca69916.
+
+The release run at commit d3cd793
+---------------------------------
+
+``SIGNOFF_FLAGS=--release JOBS=12 make signoff``, 15:03 to 16:05, on the same
+build folder: the top's ECO stage and finishing ran again (400 s), and every
+other stage was up to date by content. The ECO's database, the final database
+and the GDS came out bit for bit as the first release run's (SHA-256 of
+``5_4_eco.odb``, ``6_final.odb`` and ``6_final.gds``), and every sign-off
+figure of the top equals the first run's but for the RTL simulation's time.
+The run ended ``14 passed, 0 failed``.
+
+.. table:: Steps of the release run at d3cd793
+
+   ==================  =======  ===========================================================
+   step                seconds  result
+   ==================  =======  ===========================================================
+   top_layout          400      ECO stage and finishing; 1 clock, 60 setup, 7 hold swaps
+   slice_signoff       648      ``SIGNOFF PASS dce_slice``, 30 checks, release bars
+   floorplan_slice     4        53.95% at placement; chains 743 x 5 and 740; 4,455 SE pins
+   top_signoff         2,166    ``SIGNOFF PASS dce_top``, 30 checks, release bars
+   floorplan_top       10       175,117 checks passed
+   scan_shift          310      56 chains of 223 to 959 flops flushed
+   reset_four_state    248      pass
+   reset_routed        156      10 start states
+   vt_share            1        slice 12.94%, top 0%, 11.18% as placed (256,549 cells)
+   flat_timing         373      pass in both modes at SS and FF
+   ir_sum              0        1.081% VDD, 1.077% VSS
+   idle_power          920      5.749 of 220.780 mW, 2.60%
+   ==================  =======  ===========================================================
+
+.. table:: The top's sign-off, slack in ps (release run at d3cd793)
+
+   ======  ==========  =========  ===========  ==========
+   corner  setup func  hold func  setup shift  hold shift
+   ======  ==========  =========  ===========  ==========
+   SS      +15.0       +0.4       +836.9       +14.6
+   TT      +132.5      +4.9       +854.7       +10.0
+   FF      +188.3      +3.6       +863.0       +3.6
+   ======  ==========  =========  ===========  ==========
+
+The worst setup at SS ends at the capture register of ``stripe_pixels[677]``;
+the worst hold at SS is the output ``s_axi_rdata[8]`` against the forwarded
+AXI clock. Slew:
+287.2 ps at worst at SS (``output4372/A``), 0 pins over in either mode at any
+corner. Port skew at SS 21.8 ps on ``core_clk`` and 4.0 ps on ``axi_clk``;
+clock slew 30.5 ps at TT. Routing: 0 violations over 39,326 nets; DRC on 480
+windows passes. IR 0.952% VDD and 0.942% VSS; power 203.3 mW (193.4 mW of it
+the SRAMs' fixed figure); 17,680 cells synthesized, 34,861 placed, cell area
+5,678.1 um2, 966,820 um of wire. The record check passed its 22 items within
+2%, so ``runs/signoff.csv`` was not changed for the top.
+
+Flat timing (``make flat-timing``): inside the slices +10.8 ps setup at SS
+and +3.2 ps hold at FF; slice to top at least +161.4 ps setup and +45.9 ps
+hold; the top +5.3 ps setup at SS, +0.4 ps hold at SS and +3.1 ps at FF.
+Over the core clock's 42,432 sinks and the AXI clock's 222, skew 75.0 ps at SS
+and 73.4 ps at FF, insertion 519.9 ps at SS and 334.2 ps at FF (latest sink
+``u_counters.u_errors.middle_q[6]`` at both corners).
