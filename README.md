@@ -23,6 +23,8 @@ run r20, the same layout as run r18's) is in `doc/images/dce_slice_routed.png`.
 Release 1.1 is commit d3cd793. Run r20 built both levels from an empty
 `build/` and the release run, `SIGNOFF_FLAGS=--release JOBS=12 make signoff`,
 signed them off at that commit: `14 passed, 0 failed` (run record r20).
+The figures below are that run's (rows marked r20), unless a row names an
+earlier run.
 
 - Closed: `SIGNOFF PASS dce_slice` and `SIGNOFF PASS dce_top`, 30 checks each,
   with the release bars, the record check within 2% of `runs/signoff.csv`;
