@@ -305,8 +305,9 @@ Known weaknesses, each with its figure:
   for which the flow has no stage.
 - Slew at SS is met with 32.8 ps of room: 287.2 ps at worst against 320 ps on
   the routed top (r20). The repair before detailed routing aims at 192 ps on
-  the global routes and leaves 10 pins above that, at most 240.5 ps, on slice
-  inputs and the top's output buffers.
+  the global routes and leaves 71 pins above that, at most 240.5 ps; of the ten
+  worst, which the step lists, eight are slice inputs, one is an output buffer
+  of the top and one a logic cell's output.
 - In the flow's own constraints (not the sign-off's) the AXI ports count from
   the AXI registers' mean arrival and ``scan_en`` has no setup check; the
   two-corner hold session leaves the AXI clocks' paths to the one-corner

@@ -42,7 +42,7 @@ The top, first route (r20a)
 ``make top-final`` from synthesis (17,688 cells, 17,708 in r18) ran from
 05:21 to 06:45. The repair sessions before detailed routing ended at -0.1 ps
 setup at SS and +10.7 ps hold at SS (r19: +9.3 and +20.6); the closing slew
-session left 10 pins over 192 ps, at most 249.4 ps. Detailed routing
+session left 81 pins over 192 ps, at most 249.4 ps. Detailed routing
 converged in seven passes (12,086 / 2,271 / 1,486 / 107 / 1 / 1 / 0).
 
 The ECO's check sessions then read -0.6 ps setup and -43.9 ps hold at SS in
@@ -108,13 +108,15 @@ layout: the hand-off views equal to the committed ones, ``SIGNOFF PASS
 dce_slice`` with the release bars (30 checks, the record check within 2% of
 r20's recorded figures) and the placed slice's floorplan check.
 
-The route stage's sessions ended at -0.3 ps setup and +10.9 ps hold at SS (10
-pins over 192 ps, at most 240.5 ps at ``u_slice_7/scan_in[5]``). Detailed
-routing took eight passes (12,230 / 2,312 / 1,488 / 114 / 17 / 8 / 8 / 0),
-08:52 to 09:33. Routed, the AXI registers came at 483 to 491 ps at SS, inside
-the core registers' 446 to 520 ps, and at 253 to 260 ps at FF, before the core
-registers' 271 to 334 ps (spans 73.9 and 81.1 ps). The divider's path now
-reads:
+The route stage's sessions ended at -0.3 ps setup and +10.9 ps hold at SS (71
+pins over 192 ps, at most 240.5 ps at ``u_slice_7/scan_in[5]``; the count is
+the report step's count line, and the step prints only the ten worst rows,
+which this record and release 1.1's notes had first given as the count).
+Detailed routing took eight passes (12,230 / 2,312 / 1,488 / 114 / 17 / 8 /
+8 / 0), 08:52 to 09:33. Routed, the AXI registers came at 483 to 491 ps at
+SS, inside the core registers' 446 to 520 ps, and at 253 to 260 ps at FF,
+before the core registers' 271 to 334 ps (spans 73.9 and 81.1 ps). The
+divider's path now reads:
 
 ::
 

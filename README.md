@@ -120,9 +120,10 @@ Known weaknesses:
   repaired before detailed routing, on the fresh global routes.
 - Slew at SS is met with 32.8 ps of room: 287.2 ps at worst against 320 ps on
   r20's routed top. The closing slew session aims at 192 ps (a margin of
-  40%) on the global routes and leaves 10 pins above that, at most 240.5 ps
-  (`u_slice_7/scan_in[5]`), on slice inputs and the top's output buffers,
-  which it does not repair.
+  40%) on the global routes and leaves 71 pins above that, at most 240.5 ps
+  (`u_slice_7/scan_in[5]`), which it does not repair; the step lists the ten
+  worst, eight slice inputs, one of the top's output buffers and one logic
+  cell's output.
 - The detailed router's last pass can report no marker where sign-off's
   routing check and the DRC deck find one (r18: one M3 corner-spacing
   marker). r20's route has none; the flow has no step that mends such a marker
