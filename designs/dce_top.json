@@ -56,7 +56,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=collisions +seed=2",
+      "+test=collisions,long_stripes +seed=2",
       "+test=shifts +seed=3",
       "+test=errors +seed=4",
       "+test=fmap +seed=5",

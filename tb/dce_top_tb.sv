@@ -3539,6 +3539,26 @@ module dce_top_tb;
     back_to_back();
   endtask
 
+  // Stripes of more than 4,096 slots. The sequencer's count of remaining slots and the
+  // slot counter are each kept in two 12-bit halves, and the upper half takes the borrow
+  // or the carry of the lower one a cycle later, so only a stripe of more than 4,096 slots
+  // moves it. SLOTS = 4,096 borrows at the first accepted slot and carries at the last one;
+  // SLOTS = 4,099, with valid gaps, borrows at the fourth accepted slot. Each stripe must
+  // end after exactly SLOTS accepted slots, and SLOT_COUNT must then read SLOTS.
+  static task test_long_stripes();
+    int lengths [2] = '{4096, 4099};
+    int gaps [2] = '{0, 25};
+    shift_choices = '{2, 4, 8, 16, 64, 512};
+    dead_percent = 15;
+    make_scenario(10, 0);
+    load_scenario();
+    foreach (lengths[i]) begin
+      run_stripe(lengths[i], 40, 40, gaps[i]);
+      if (model.slot_count != lengths[i])
+        fail($sformatf("stripe of %0d slots: %0d slots accepted", lengths[i], model.slot_count));
+    end
+  endtask
+
   // register map outcomes
   static task test_commands();
     bit [31:0] data;
@@ -4140,6 +4160,7 @@ module dce_top_tb;
         "axi_reset_command": bench::test_axi_reset_command();
         "write_ready_reset": bench::test_write_ready_reset();
         "ready_reset": bench::test_ready_reset();
+        "long_stripes": bench::test_long_stripes();
         default: fail($sformatf("unknown test %0s", tests[i]));
       endcase
     wait_cycles(20);
