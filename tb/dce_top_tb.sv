@@ -3543,11 +3543,12 @@ module dce_top_tb;
   // slot counter are each kept in two 12-bit halves, and the upper half takes the borrow
   // or the carry of the lower one a cycle later, so only a stripe of more than 4,096 slots
   // moves it. SLOTS = 4,096 borrows at the first accepted slot and carries at the last one;
-  // SLOTS = 4,099, with valid gaps, borrows at the fourth accepted slot. Each stripe must
-  // end after exactly SLOTS accepted slots, and SLOT_COUNT must then read SLOTS.
+  // SLOTS = 4,099, with valid gaps, borrows at the fourth accepted slot; SLOTS = 12,291
+  // takes each upper half through 3, 2, 1 and 0, with a borrow and a carry inside it. Each
+  // stripe must end after exactly SLOTS accepted slots, and SLOT_COUNT must then read SLOTS.
   static task test_long_stripes();
-    int lengths [2] = '{4096, 4099};
-    int gaps [2] = '{0, 25};
+    int lengths [3] = '{4096, 4099, 12291};
+    int gaps [3] = '{0, 25, 10};
     shift_choices = '{2, 4, 8, 16, 64, 512};
     dead_percent = 15;
     make_scenario(10, 0);
