@@ -26,6 +26,16 @@ signed them off at that commit: `14 passed, 0 failed` (run record r20).
 The figures below are that run's (rows marked r20), unless a row names an
 earlier run.
 
+Since release 1.1 the bench has one more test, `test=long_stripes`
+(stripes of 4,096, 4,099 and 12,291 slots, which move the upper halves of the
+sequencer's remaining-slot count and slot counter), in the top's run with
+seed 2; the RTL, constraints and flow are release 1.1's. With it the
+sign-off's bench, coverage and mutant checks pass (`signoff run --only
+lock,design,bench,coverage,mutants` at commit b5dab42: mutants 29 of 30 and
+20 of 20, as before). Its gate-level runs (the sign-off's gatesim) have not
+been run yet: they need the routed layout, which this machine's build did not
+hold.
+
 - Closed: `SIGNOFF PASS dce_slice` and `SIGNOFF PASS dce_top`, 30 checks each,
   with the release bars, the record check within 2% of `runs/signoff.csv`;
   flat timing of the chip in both modes at SS and FF; the project's own checks
@@ -84,6 +94,13 @@ Known weaknesses:
   benches that drive those blocks directly, with each mutant applied to a copy
   of the RTL; the sign-off's mutant check builds the top or the slice alone
   and does not count them.
+- The bench's longest stripe has 12,291 slots (`test=long_stripes`), so the
+  upper 12-bit halves of the sequencer's remaining-slot count and slot counter
+  count only from 0 to 3: a fault that shows only from 16,384 slots (one of
+  their bits 2 to 11 stuck at 0, or a wrong borrow or carry into those bits)
+  is seen by no run. A stripe of the largest SLOTS, 2^24 - 1, is 14.9 ms of
+  core time, about 750 s of simulation at the bench's speed against 40 s for
+  all its runs together.
 - The top's tree is the tree builder's below an own trunk (`flow/top/clock_trunk.tcl`,
   run r14): the trunk, the slices' clock pins on their root gates and the moves
   that balance the register trees are set by script from arrivals at SS on
