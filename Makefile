@@ -24,7 +24,7 @@ help:
 	@echo "make ci               checks that run at every landing"
 	@echo "make bench            sign-off bench runs at both levels"
 	@echo "make mutants          bench, then mutants, at the top level"
-	@echo "make unit-benches     unit benches of the loader, input stage and slice, with their mutants"
+	@echo "make unit-benches     unit benches of the loader, input stage, sequencer and slice, with their mutants"
 	@echo "make slice-place      slice flow through detailed placement"
 	@echo "make top-place        top flow through detailed placement"
 	@echo "make early            constraint checks before routing, both levels"

@@ -320,8 +320,10 @@ Known weaknesses, each with its figure:
 - Two mutants survive the sign-off's own count at the top (29 of 30): the
   loader's access start and the elapsed-count saturation; unit benches kill
   both (``make unit-benches``).
-- The bench's longest stripe has 12,291 slots (``test=long_stripes``), so the
-  upper 12-bit halves of the sequencer's remaining-slot count and slot counter
-  count only from 0 to 3: a fault that shows only from 16,384 slots (one of
-  their bits 2 to 11 stuck at 0, or a wrong borrow or carry into those bits)
-  is seen by no run.
+- The chip's bench's longest stripe has 12,291 slots (``test=long_stripes``),
+  so in the sign-off's bench and gate-level runs the upper 12-bit halves of
+  the sequencer's remaining-slot count and slot counter count only from 0 to
+  3. The sequencer's unit bench (``make unit-benches``) runs stripes of
+  2^24 - 1 and 2^23 slots and checks its outputs at every edge, on the RTL
+  only: a fault that shows only from 16,384 slots is seen there and by no
+  chip-level or gate-level run.

@@ -21,6 +21,9 @@ sources[dce_loader_tb]="rtl/dce_pkg.sv rtl/top/dce_loader.sv tb/dce_loader_tb.sv
 runs[dce_loader_tb]="+test=single +seed=1|+test=overlap +seed=2|+test=resets +seed=3"
 sources[dce_input_stage_tb]="rtl/dce_pkg.sv rtl/slice/dce_input_stage.sv tb/dce_input_stage_tb.sv"
 runs[dce_input_stage_tb]="+test=random +seed=1|+test=random +seed=2"
+# the sequencer's slot counts through their whole 24-bit range, far past the chip bench's stripes
+sources[dce_sequencer_tb]="rtl/top/dce_sequencer.sv tb/dce_sequencer_tb.sv"
+runs[dce_sequencer_tb]="+test=full +seed=1|+test=borders +seed=2"
 slice=$(python3 - "$root" <<'EOF'
 import json
 import sys
@@ -38,7 +41,7 @@ EOF
 ) || fail "no slice bench settings"
 sources[dce_slice_tb]=$(sed -n 1p <<< "$slice")
 runs[dce_slice_tb]=$(sed -n 2p <<< "$slice")
-benches=(dce_loader_tb dce_input_stage_tb dce_slice_tb)
+benches=(dce_loader_tb dce_input_stage_tb dce_sequencer_tb dce_slice_tb)
 
 # bench, folder, and optionally a source and the copy that replaces it
 build() {

@@ -34,7 +34,10 @@ sign-off's bench, coverage and mutant checks pass (`signoff run --only
 lock,design,bench,coverage,mutants` at commit b5dab42: mutants 29 of 30 and
 20 of 20, as before). Its gate-level runs (the sign-off's gatesim) have not
 been run yet: they need the routed layout, which this machine's build did not
-hold.
+hold. `make unit-benches` (in CI) has a fourth bench, `tb/dce_sequencer_tb.sv`,
+which runs stripes of up to 2^24 - 1 slots on the sequencer alone and checks
+its outputs at every edge; it fails on each of three more listed mutants,
+faults of the upper halves that show only from 16,384 slots.
 
 - Closed: `SIGNOFF PASS dce_slice` and `SIGNOFF PASS dce_top`, 30 checks each,
   with the release bars, the record check within 2% of `runs/signoff.csv`;
@@ -94,13 +97,16 @@ Known weaknesses:
   benches that drive those blocks directly, with each mutant applied to a copy
   of the RTL; the sign-off's mutant check builds the top or the slice alone
   and does not count them.
-- The bench's longest stripe has 12,291 slots (`test=long_stripes`), so the
-  upper 12-bit halves of the sequencer's remaining-slot count and slot counter
-  count only from 0 to 3: a fault that shows only from 16,384 slots (one of
-  their bits 2 to 11 stuck at 0, or a wrong borrow or carry into those bits)
-  is seen by no run. A stripe of the largest SLOTS, 2^24 - 1, is 14.9 ms of
-  core time, about 750 s of simulation at the bench's speed against 40 s for
-  all its runs together.
+- The chip's bench's longest stripe has 12,291 slots (`test=long_stripes`),
+  so in the sign-off's bench and gate-level runs the upper 12-bit halves of
+  the sequencer's remaining-slot count and slot counter count only from 0 to
+  3. A stripe of the largest SLOTS, 2^24 - 1, is 14.9 ms of core time, about
+  750 s of simulation at the chip bench's speed against 40 s for all its runs
+  together. The sequencer's unit bench (`make unit-benches`) runs stripes of
+  2^24 - 1 and 2^23 slots with valid gaps and checks `stripe_ready`, the slot
+  counter and the sequencer's other outputs at every edge, on the RTL only
+  (about 16 s and 9 s of simulation); a fault that shows only from 16,384
+  slots is seen there and by no chip-level or gate-level run.
 - The top's tree is the tree builder's below an own trunk (`flow/top/clock_trunk.tcl`,
   run r14): the trunk, the slices' clock pins on their root gates and the moves
   that balance the register trees are set by script from arrivals at SS on
@@ -216,7 +222,7 @@ moved are recorded first with `signoff run ... --record` and committed.
 | `make handoff-contexts` | the eight placed contexts of the slice (origin, orientation) with each one's flat setup and hold slack in both modes at SS and FF, as the hand-off notes give them |
 | `make scan-shift`, `make reset-four-state` | shift through every chain; power-up of the RTL from unknown registers |
 | `make reset-routed` | the routed chip from random, all-ones and all-zeros starts through both resets at their minimum lengths and one stripe, against the reference model |
-| `make unit-benches` | unit benches of the loader, the input stage and the slice, each also on the mutants that it must kill |
+| `make unit-benches` | unit benches of the loader, the input stage, the sequencer and the slice, each also on the mutants that it must kill |
 | `make idle-power`, `make vt-share`, `make ir-sum` | idle against full-load power, SLVT share, IR drop over both levels |
 | `make sim-checks-bad`, `make power-checks-bad`, `make flat-timing-bad` | each own check on inputs that must fail |
 
