@@ -47,6 +47,7 @@ fakeram view with a 10% derate, so every slack is an estimate.
    r20a  dce_top    timing ECO        -0.6      -0.6     -43.9 SS  0         n/a     AXI clock slowed, stopped        r20_reset_repairs
    r20b  dce_top    timing ECO        +12.4     0        -37.1 SS  0         n/a     divider net 131 ps, stopped      r20_reset_repairs
    r20c  dce_top    GDS, release      +15.0     0        +0.4 SS   0         0       34,861 cells, both levels pass   r20_reset_repairs
+   r21   dce_top    GDS, sign-off     +15.0     0        +0.4 SS   0         0       r20c's figures, new bench test   r21_long_stripes
    ====  =========  ================  ========  =======  ========  ========  ======  ===============================  ==========================
 
 Record r04 shows each of the project's own checks failing once on a bad input.
@@ -82,7 +83,9 @@ both levels from an empty build folder after the reset repairs: its slice row
 is sign-off's; r20a and r20b are the top's first two routes, with the ECO's
 own check sessions' slack, stopped there; r20c is the third route and the
 release run at commit d3cd793, with sign-off's slack (its worst hold is at SS;
-at FF +3.6 ps).
+at FF +3.6 ps). r21 rebuilds both levels at commit 93ed8c0 (release
+1.1's design, the bench with ``test=long_stripes``), with sign-off's slack; its
+slice passed too, with r20's figures.
 
 Global routing was not run on the placements of r02 and r03. Earlier placements
 of the same floorplans (before W was set to 13 and before the counter change)

@@ -29,15 +29,17 @@ earlier run.
 Since release 1.1 the bench has one more test, `test=long_stripes`
 (stripes of 4,096, 4,099 and 12,291 slots, which move the upper halves of the
 sequencer's remaining-slot count and slot counter), in the top's run with
-seed 2; the RTL, constraints and flow are release 1.1's. With it the
-sign-off's bench, coverage and mutant checks pass (`signoff run --only
-lock,design,bench,coverage,mutants` at commit b5dab42: mutants 29 of 30 and
-20 of 20, as before). Its gate-level runs (the sign-off's gatesim) have not
-been run yet: they need the routed layout, which this machine's build did not
-hold. `make unit-benches` (in CI) has a fourth bench, `tb/dce_sequencer_tb.sv`,
+seed 2; the RTL, constraints and flow are release 1.1's. Run r21 rebuilt both
+levels from an empty `build/` at commit 93ed8c0 with it, `JOBS=12 make
+signoff` without the release bars: `14 passed, 0 failed`, `SIGNOFF PASS` at
+both levels (30 checks each), the top's gatesim 24 of 24 with the new run on
+the synthesized and the final netlist, mutants 29 of 30 and 20 of 20 as
+before, and every sign-off figure equal to r20's (run record r21).
+`make unit-benches` (in CI) has a fourth bench, `tb/dce_sequencer_tb.sv`,
 which runs stripes of up to 2^24 - 1 slots on the sequencer alone and checks
 its outputs at every edge; it fails on each of three more listed mutants,
-faults of the upper halves that show only from 16,384 slots.
+faults of the upper halves that show only from 16,384 slots (CI in a clean
+clone of commit c4bb8a5: 10 passed, 0 failed).
 
 - Closed: `SIGNOFF PASS dce_slice` and `SIGNOFF PASS dce_top`, 30 checks each,
   with the release bars, the record check within 2% of `runs/signoff.csv`;
